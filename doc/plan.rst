@@ -1,0 +1,409 @@
+Markdale-DCC design plan
+========================
+
+Markdale-DCC is the delayed-coincidence correlator of a 64x64-pixel implant-decay
+readout chip, built in IHP SG13G2 for a 137 MHz core clock. The pixel array is split
+into four quadrants of 32x32 pixels, each handled by one hardened partition
+(`dcc_quadrant`, placed four times as `u_quadrant_0` to `u_quadrant_3`). The top
+(`dcc_top`) takes hits from the readout neighbor, sends each to the quadrants that
+need it, merges the quadrants' results into framed rounds and returns them through a
+256-word event buffer. What is seen at the ports is specified in the interface note;
+this plan describes how the design does it.
+
+Data flow
+---------
+
+A hit enters a two-entry skid buffer at the port, so that hit_ready can be a flip-flop.
+The distributor decides which quadrants need the hit, marks it late or not against
+`now`, updates `now`, and registers it towards the quadrants. An implant goes to the
+quadrant that owns its pixel. A decay goes to every quadrant that owns a pixel of its
+clipped 3x3 neighborhood: one, two, or four at the center of the array. The
+distributor passes a word only when every target can take it, so every quadrant sees
+its hits in port order. Time markers stop at the distributor.
+
+Inside a quadrant, hits wait in an eight-entry hit queue. A bank scheduler grants them
+to four read-modify-write (RMW) pipelines, one per bank SRAM. Implants read and write
+one record. Decays read up to nine records over four cycles, and a candidate evaluator
+picks the youngest record in the window. Results go to an event queue of
+EVENT_QUEUE_DEPTH entries and leave through the quadrant's output register.
+
+At the top, each quadrant stream enters a two-entry skid buffer. A seam combiner joins
+the results of one decay from two or four quadrants into one word. Four merger input
+queues of four words each feed the merger, which frames rounds with a header and a
+footer and writes them into the event buffer, or past it when it is empty, towards
+the output register.
+
+Quadrant
+--------
+
+Banks and addresses
+~~~~~~~~~~~~~~~~~~~
+
+Within a quadrant, pixel (row, column) lies in bank {row[0], column[0]} at address
+{row[4:1], column[4:1]}. Each bank is one 256x48 single-port SRAM
+(RM_IHPSG13_1P_256x48_c2_bm_bist) holding records of valid (bit 47), pile-up (46),
+energy (45:32) and timestamp (31:0). A 3x3 neighborhood reads one record in the
+center's bank, two in each of the two banks that share its row or column parity, and
+four in the opposite bank. Pixels outside the quadrant or the detector are skipped.
+
+Hit queue and issue window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hit queue holds eight words and has a fall-through path when empty. hit_ready is
+registered and is 1 while at least two entries would be free, which covers the word
+that may arrive in the cycle where hit_ready falls. The scheduler looks at the four
+oldest entries (the issue window) each cycle and grants at most one of them:
+
+- An implant may be granted ahead of older implants, but never ahead of an older
+  implant to the same pixel, and never ahead of a decay.
+- A decay is granted only as the oldest entry. Nothing is granted ahead of it.
+- Among the eligible entries the oldest wins.
+
+In-order issue would reach only about 0.8 implants per cycle on random pixels, because
+an implant waits whenever the implant two ahead of it used the same bank. With the
+window a cycle is lost only when all four entries are blocked.
+
+Bank slots
+~~~~~~~~~~
+
+Every bank SRAM does one access per cycle. A grant in cycle g uses SRAM cycles as
+follows, where an SRAM cycle is the cycle at whose end the SRAM samples its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - reads
+     - write
+   * - implant
+     - g+1
+     - g+3
+   * - expiry sweep
+     - g+1
+     - g+3, dropped if taken by a hit (not for a forced sweep)
+   * - decay, bank with n reads (n = 1, 2 or 4)
+     - g+1 to g+n
+     - none
+
+The scheduler keeps a reservation table for each bank over the next four SRAM
+cycles. A grant needs all its SRAM cycles free. So an implant granted at g blocks that
+bank for any grant at g+2, and a decay blocks its 4-read bank until g+4.
+
+In-flight compare. A hit is held while any RMW in flight in the same bank (granted but
+not yet written, sweeps included) has the same address, because its read would return
+the record before that write. A decay is held while any RMW is in flight in a bank that
+it reads. This costs nothing in the steady states that set the throughput, since a
+decay waits for the slots of the last implants anyway.
+
+Decay credit. The evaluator never stalls, because a decay's reads return at fixed
+cycles. A decay is therefore granted only while the event queue has a free entry after
+one is reserved for every decay already in flight. A decay that gives no word returns
+its credit when it completes.
+
+One decay at a time. A decay is granted at least four cycles after the previous one,
+so the evaluator works on one decay's reads at a time.
+
+RMW pipeline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what happens
+   * - G
+     - grant; the request registers take bank, address, the new record, kind and the
+       precomputed values of the compare
+   * - R
+     - A_ADDR, A_MEN and A_REN are driven from the G registers; the SRAM samples them
+   * - A
+     - A_DOUT arrives (about 5.3 ns after the edge at the slow corner) and the read
+       register next to the DOUT pins captures it
+   * - W
+     - the compare and the record mux drive A_DIN directly; A_ADDR comes from the
+       pipeline registers and A_WEN from a flip-flop; the SRAM samples the write
+
+Same-pixel read to write-back is two cycles; the limit is four. A_WEN does not depend
+on the read data: an implant always writes, and a sweep writes the record back with
+valid cleared when it has expired. So only A_DIN carries the compare, and the write
+path is read register, a 32-bit subtract, two 32-bit compares in parallel and a
+48-bit mux.
+
+Implant compare. With d = (new - old) mod 2^32, close = old_valid and (d <= WINDOW or
+(2^32 - d) mod 2^32 <= WINDOW). If old_valid and d >= 2^31 the old record is kept with
+pile-up |= close, else the new one is written with pile-up = close. A late implant,
+older than the stored one, thus never replaces a younger record. The reference model
+uses the same arithmetic, and a directed test checks the compare at the wrap
+(old = 2^32 - 50, new = 40, WINDOW = 100) and at both window edges.
+
+Expiry sweep
+~~~~~~~~~~~~
+
+Each bank has a sweep pointer. A sweep reads the record at the pointer and clears it
+when it is valid and (ref - ts) mod 2^32 > EXPIRY. The pointer advances once the record
+is known to need no write, or after its write.
+
+- Opportunistic sweeps take a bank that no entry of the issue window needs, at most
+  once every 16 cycles per bank. Their write is dropped when a hit takes that SRAM
+  cycle, and the pointer is then kept, so the record is read again later.
+- Forced sweeps run every 1,024 cycles in all four banks together. The scheduler stops
+  granting hits until all four banks have their read and write cycles free, then
+  grants the four sweeps and reserves their write cycles. This costs about three cycles
+  every 1,024, or 0.3% of the implant rate, and bounds a pass over every record to
+  2^18 cycles (1.92 ms).
+- Sweep reference. ref is the quadrant's own time, not the top's `now`: it follows
+  `now` while the hit queue is empty, and otherwise advances to the timestamp of each
+  granted hit that is later in serial order. A decay that waits in the queue therefore
+  holds back the sweep of its quadrant. Every record that an on-time waiting decay can
+  find has an age of at most WINDOW against that decay, and so at most EXPIRY against
+  ref, so the sweep cannot clear it while other quadrants move `now` on.
+- Power-up clear. After a core reset every bank writes all 256 addresses to zero, one
+  per cycle, before hit_ready rises. stat_clear_done reports the end.
+
+Candidate evaluator
+~~~~~~~~~~~~~~~~~~~
+
+For each record read for the decay, one cycle after its capture, the evaluator forms
+the age (t - ts) mod 2^32, the candidate flag (valid, inside the quadrant and the
+detector, age <= WINDOW) and compares it with the other records of the same cycle and
+the best so far, keyed by {age, neighborhood index}. After the last read the best
+record and the decay form the result word. A decay inside one quadrant without a
+candidate gives no word and pulses stat_no_candidate. A seam decay always gives a word,
+found or empty.
+
+Quadrant result word (to the top, bits as the event data word unless listed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:126
+     - 10
+   * - 125
+     - found
+   * - 124
+     - late (from the hit)
+   * - 123:122
+     - cfg_quadrant of the sending quadrant
+   * - 121
+     - seam
+   * - 120:117
+     - neighborhood index of the winner
+   * - 116:0
+     - pile-up, decay and implant fields (implant fields 0 when not found)
+
+Quadrant hit word (from the top): the hit word with bit 61 = late, bit 60 = seam and
+bits 59:58 = 0. Markers are never sent to a quadrant.
+
+Event queue
+~~~~~~~~~~~
+
+EVENT_QUEUE_DEPTH entries (planned 8, accepted 4 to 16), plus the output register. The
+depth was chosen at the first synthesis to bring the quadrant nearest 17,000 cells.
+Backpressure from the top reaches the decay credit and then hit_ready; nothing is
+dropped.
+
+Top
+---
+
+Time. `now` and TIME_VALID are registers in the distributor. The first word after a
+core reset loads `now` and is never late. Each later word is late when
+(ts - now) mod 2^32 >= 2^31; a word that is not late sets `now` to ts. The quadrants
+receive `now` from this register, in step with the hit words.
+
+Seam combiner. The head of every quadrant stream is looked at in turn. A word that is
+not a seam result moves to the merger input queue of its quadrant. A seam result waits
+at the head of its stream until every target quadrant of that decay has a seam result
+at its head. Since each quadrant returns its results in port order, those heads belong
+to the same decay. The combiner then takes all of them, picks the youngest found
+implant (serial order of the timestamps, tie to the lower neighborhood index), and
+writes one data word to the merger input queue of the decay's own quadrant, or none,
+which counts in NO_CANDIDATE. The combiner never waits for the merger except for room
+in one input queue.
+
+Merger. A round starts when any merger input queue holds a word. The merger takes the
+count of words in each input queue at that moment, sends a header, then exactly those
+words from queues 0 to 3, then a footer with their number. Words that arrive during a
+round wait for the next one. It never waits for a word that is still upstream, so the
+combiner and the merger cannot wait for each other. The framing follows the readout
+slice in the reference document (Appendix B, the Read Out Slice component), which tags
+each word with the FIFO address, an error bit and a validation bit.
+
+Event buffer and output stage. The buffer holds 256 words in four 256x32 two-port
+SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist), one 32-bit slice each, port A written by the
+merger and port B read by the output stage. The output stage has an output register
+and a prefetch register. event_ready moves the prefetch register into the output
+register in the same cycle, because a registered event_ready would send a word twice.
+When the buffer and the prefetch path are empty, a merger word goes straight to the
+prefetch or output register, because the latency budget has no room for a write, a
+read and a capture.
+
+Registers and APB. The configuration and counters live in the clk_core domain. The APB
+slave in the pclk domain captures the address, write flag and data in held registers
+without reset and raises a request. The core side sees the request through a two-flop
+synchronizer, does the access, stores read data and an error flag in held registers
+without reset, and raises an acknowledge, which returns through a two-flop
+synchronizer. The request then falls and the acknowledge follows (four phases). The
+held values are stable from one handshake edge to the next, so they cross
+unsynchronized, qualified by it. The pclk side also synchronizes the inverted
+rst_core_n and answers with apb_pslverr = 1 while it reads 1, sampled on the same edge
+as the acknowledge. After a core reset the core side waits until it sees the request
+low before it takes a new one, so a request that was answered with an error is never
+done later.
+
+Pipeline and latency
+--------------------
+
+Cycles of an uncontended decay, counted from the edge that takes it at the port. The
+latency limit is 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where the decay or its word is
+   * - 1
+     - hit skid buffer
+   * - 2
+     - distributor register, driving the quadrant's hit port
+   * - 3
+     - hit queue head, grant (G)
+   * - 4
+     - SRAM read (R), first read of every bank
+   * - 5 to 8
+     - first to fourth read data (A), captured in the read registers
+   * - 6 to 9
+     - read registers
+   * - 7 to 10
+     - evaluator best; final at 10
+   * - 11
+     - quadrant output register
+   * - 12
+     - top stream skid buffer
+   * - 13
+     - merger input queue (after the seam combiner)
+   * - 14
+     - header in the output register
+   * - 15
+     - data word in the output register, event_valid = 1
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - clk_core
+     - 7.299 ns
+     - port, shared with the readout neighbor
+     - quadrants, top core logic, event buffer
+   * - pclk
+     - 25 ns
+     - port, asynchronous
+     - APB slave
+   * - scan_clk
+     - 40 ns
+     - port, shift mode only
+     - every register, through the two clock muxes
+
+clk_core and pclk each pass a clock mux (`clock_mux`) at the top, and test_mode
+selects scan_clk on both, so every register shifts on scan_clk. The quadrants have
+only the clk_core pin, so the quadrant's shift-mode constraints create scan_clk on
+that pin. Clock gates (`clock_gate`, on sg13g2_slgcp_1) have GATE from the register
+group's enable and SCE from scan_en. We gate the hit and event queue entries, the
+pipeline data registers, the merger queues, the counters and the configuration.
+
+Timing budget at the slow corner
+--------------------------------
+
+The period is 7.299 ns. 220 ps of setup uncertainty and the 5% derate leave about
+7.08 ns, less 5% of the path.
+
+- SRAM read. Clock to A_DOUT is 5.15 to 5.57 ns, up to 5.85 ns derated. With the read
+  register at the DOUT pins about 1.3 ns remain for setup and wire.
+- RMW write. Read register clock to Q, the subtract, the compares, the record mux and
+  A_DIN setup fit in about 4 ns of the 7 ns. A_WEN comes from a flip-flop.
+- Scheduled skew. The bank SRAM clock pins may be advanced by up to 0.75 ns, which moves
+  slack from the write path to the read path and adds margin to the SRAM input hold
+  (A_ADDR needs up to 1.38 ns at slow and 0.64 ns at fast). Every offset is at most
+  1.2 ns and is listed, with its endpoints and reason, in the skew table.
+- Tree. Insertion delay within 2.7 ns inside a quadrant and 5.1 ns from the top clock
+  port. Other sinks spread within 0.6 ns per partition and 0.8 ns across the
+  hierarchy.
+- Hold buffers stay under 10% of standard-cell area at each level.
+
+Port budgets. Every input from the readout neighbor has 3.3 ns of input delay and every
+output to it 3.6 ns, against the mean clock arrival at the port registers, because
+clk_core is shared with the neighbor. APB inputs have 12 ns and outputs 10 ns.
+event_ready drives the output register's load enable through a buffer tree, with
+about 3.8 ns left after the input delay.
+
+Resets, CDC and scan
+--------------------
+
+Reset synchronizers (`reset_sync`) at the top, one per domain, assert asynchronously
+and release in step with their clock; test_mode holds their outputs released in the
+shift mode. The quadrants take the synchronized core reset. The minimum reset lengths
+and the outcome of every reset in mid-transfer are given in the interface note.
+
+The only crossings are the APB handshake (request, acknowledge, the held values
+qualified by them, and the core-reset flag) and the two resets. Each crossing is
+bounded by one clk_core period. In the shift mode both trees carry scan_clk and the
+scan flops check hold on D whether or not D is selected, so the paths between the two
+trees get their own shift-mode constraint, with the reason written beside it.
+
+Every flip-flop is a scan flop. Chains stay within one clock domain and one level, are
+stitched by placement, and never end on a synchronizer's first stage. Scan ports are
+declared in the RTL, with outputs tied low until insertion. A chain that steps from an
+early group of registers to a late one passes a lockup latch (sg13g2_dllrq_1).
+
+Floorplan
+---------
+
+The die is 2:1, first estimate 3,500 x 1,750 um; the outline is fixed at RTL freeze
+from the measured utilization. The four quadrants stand in one row along the north
+edge, in quadrant order from west to east, all in R0, with channels of at most 40 um.
+Every quadrant's ports are on its south edge, so each event bus runs straight south
+into the top's own strip along the south edge. A 2x2 arrangement would make the north
+quadrants' 128-bit buses cross the south quadrants.
+
+- Top strip. Its height comes from a corridor budget: at every vertical cut, the
+  signals that cross it (quadrant buses, configuration, `now`, status, scan, reset)
+  against the tracks left there after global-route derating. The first estimate is
+  450 um.
+- Event buffer. The four slices (702.83 x 136.97 um) form one cluster next to the
+  merger and the event pins: two facing pairs (R0 above MX) with the write logic and
+  a read register at each slice's DOUT pins in the band between them. Spread across
+  the strip, they would need about 780 signals through one cut and a 3 mm read path.
+- Pins. South edge from the west corner: hit_data[0] to hit_data[63], hit_valid,
+  hit_ready, then event_data[127] down to event_data[0], event_valid, event_ready. West
+  edge: clocks, resets, test_mode, scan_en, scan ports and APB.
+- Quadrant. About 830 x 1,230 um at 53% starting utilization. The bank SRAMs
+  (596.48 x 118.78 um, pins on the bottom edge) stand flush to the east edge in two
+  facing pairs: b0 R0 at the north edge, a band, b1 MX, then b2 R0 back to back with
+  b1, a band, b3 MX. Each band holds both pairs' RMW pipelines. The scheduler,
+  evaluator and queues lie south of the lower pair, next to the south ports.
+
+Power
+-----
+
+- Quadrant. Metal1 followpins, Metal5 horizontal straps that also cross the SRAMs'
+  Metal4 supply pins, TopMetal1 vertical straps as the block's power pins. Signals
+  route on Metal1 to Metal5.
+- Top. Metal1 followpins in the strip, TopMetal1 straps, and TopMetal2 straps over the
+  whole die that join the quadrants' TopMetal1 pins. A Metal5 macro grid crosses the
+  event-buffer SRAMs' Metal4 supply pins and joins TopMetal1. Signals route up to
+  TopMetal1. TopMetal2 lines keep 5 um where one over 5 um wide runs beside another for
+  over 50 um (rule TM2.bR).
+- Static IR drop: 1.5% per level, so that the two levels add to 3%.
+
+Sizes
+-----
+
+About 17,000 cells per quadrant and 11,000 of the top's own, 79,000 in all, with 20
+SRAMs. Measured counts and the chosen EVENT_QUEUE_DEPTH are in the README.
