@@ -42,6 +42,21 @@ package dcc_pkg;
   localparam int REC_TS_HI = 31;
   localparam int REC_TS_LO = 0;
 
+  // QUADRANT HIT QUEUE ENTRY
+  typedef struct packed {
+    logic decay;
+    logic late;
+    logic seam;
+    logic [57:0] hit;              // hit word bits 57:0
+    logic [2:0] row_inside;        // rows +1, 0 and -1 of a decay lie in the quadrant
+    logic [2:0] column_inside;     // columns +1, 0 and -1
+    logic [3:0][2:0] slots;        // per bank, SRAM cycles g+3, g+2 and g+1 used
+  } hit_entry_t;
+
+  // QUADRANT RESULT AS QUEUED
+  // Bits 121:0 are those of the result word, bits 123:122 its bits 125:124.
+  localparam int RESULT_WIDTH = 124;
+
   // a is later than b, or equal, in serial-number order
   function automatic logic serial_not_before(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] difference;

@@ -1,0 +1,152 @@
+// Eight-entry hit queue of the quadrant; its four oldest entries form the issue window.
+module hit_queue
+  import dcc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [1:0]       quadrant,
+  input  logic             clear_done,
+  input  logic             hit_valid,
+  input  logic [63:0]      hit_data,
+  output logic             hit_ready,
+  input  logic [3:0]       grant,
+  output logic [3:0]       window_valid,
+  output hit_entry_t [3:0] window,
+  output logic             empty
+);
+
+  localparam int DEPTH = 8;
+
+  // NEIGHBORHOOD LINES INSIDE THE QUADRANT
+  // Bit 2 is line+1, bit 1 the line itself, bit 0 line-1; the detector edges clip.
+  function automatic logic [2:0] lines_inside(input logic [5:0] line, input logic half);
+    logic same;
+    logic first;
+    logic last;
+    same = line[5] == half;
+    first = line[4:0] == 5'd0;
+    last = line[4:0] == 5'd31;
+    lines_inside[0] = (same & ~first) | (~half & line[5] & first);
+    lines_inside[1] = same;
+    lines_inside[2] = (same & ~last) | (half & ~line[5] & last);
+  endfunction
+
+  // PRECOMPUTE ON ENTRY
+  logic [5:0] row;
+  logic [5:0] column;
+  logic [2:0] row_inside;
+  logic [2:0] column_inside;
+  logic       row_shift_one;
+  logic       row_shift_two;
+  logic       column_shift_one;
+  logic       column_shift_two;
+  logic [3:0][2:0] type_slots;   // indexed by {row parity differs, column parity differs}
+  hit_entry_t incoming;
+
+  assign row = hit_data[HIT_ROW_HI:HIT_ROW_LO];
+  assign column = hit_data[HIT_COL_HI:HIT_COL_LO];
+  assign row_inside = lines_inside(row, quadrant[1]);
+  assign column_inside = lines_inside(column, quadrant[0]);
+
+  assign row_shift_one = row_inside[0] | row_inside[2];
+  assign row_shift_two = row_inside[0] & row_inside[2];
+  assign column_shift_one = column_inside[0] | column_inside[2];
+  assign column_shift_two = column_inside[0] & column_inside[2];
+
+  // reads of a decay per bank type: one slot per read from g+1
+  assign type_slots[0] = {2'b00, row_inside[1] & column_inside[1]};
+  assign type_slots[1] = {1'b0, row_inside[1] & column_shift_two, row_inside[1] & column_shift_one};
+  assign type_slots[2] = {1'b0, column_inside[1] & row_shift_two, column_inside[1] & row_shift_one};
+  assign type_slots[3] = {row_shift_two & column_shift_two,
+                          (row_shift_two & column_shift_one) | (row_shift_one & column_shift_two),
+                          row_shift_one & column_shift_one};
+
+  always_comb begin
+    incoming.decay = hit_data[HIT_KIND];
+    incoming.late = hit_data[HIT_LATE];
+    incoming.seam = hit_data[HIT_SEAM];
+    incoming.hit = hit_data[57:0];
+    incoming.row_inside = row_inside;
+    incoming.column_inside = column_inside;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (hit_data[HIT_KIND]) begin
+        incoming.slots[bank] = type_slots[bank[1:0] ^ {row[0], column[0]}];
+      end else begin
+        incoming.slots[bank] = (bank[1:0] == {row[0], column[0]}) ? 3'b101 : 3'b000;
+      end
+    end
+  end
+
+  // OCCUPANCY
+  logic [3:0] count;
+  logic       accept;
+  logic       taken;
+  logic [3:0] position;   // entry that takes the incoming word
+
+  assign accept = hit_valid & hit_ready;
+  assign taken = |grant;
+  assign position = count - {3'd0, taken};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 4'd0;
+      hit_ready <= 1'b0;
+    end else begin
+      count <= count + {3'd0, accept} - {3'd0, taken};
+      hit_ready <= clear_done & (count <= 4'd6);
+    end
+  end
+
+  assign empty = count == 4'd0;
+
+  // ENTRIES
+  // A grant removes its entry and every younger entry moves down by one.
+  hit_entry_t entry [DEPTH];
+  logic [DEPTH-1:0] removed;
+  logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+    localparam int WINDOW_LAST = (index < 3) ? index : 3;
+    logic from_above;
+
+    assign removed[index] = |grant[WINDOW_LAST:0];
+    assign from_above = 4'(index + 1) < count;
+    assign load[index] = (removed[index] & from_above) | (accept & (position == 4'(index)));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(load[index]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[index])
+    );
+
+    // no reset: count qualifies every entry
+    hit_entry_t stored;
+
+    if (index < DEPTH - 1) begin : gen_shift
+      always_ff @(posedge entry_clk[index]) begin
+        stored <= from_above ? entry[index + 1] : incoming;
+      end
+    end else begin : gen_last
+      always_ff @(posedge entry_clk[index]) begin
+        stored <= incoming;
+      end
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // ISSUE WINDOW
+  for (genvar index = 0; index < 4; index++) begin : gen_window
+    assign window_valid[index] = 4'(index) < count;
+    assign window[index] = entry[index];
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !accept || position < 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~window_valid) == 4'd0);
+
+endmodule

@@ -1,0 +1,237 @@
+// Read-modify-write pipeline of one record bank.
+module rmw_pipeline
+  import dcc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [30:0] window,
+  input  logic [30:0] expiry,
+  input  logic        clear_active,
+  input  logic [7:0]  clear_address,
+  input  logic        issue_read,
+  input  logic        issue_implant,
+  input  logic        issue_decay,
+  input  logic        issue_sweep,
+  input  logic        issue_forced,
+  input  logic [7:0]  issue_address,
+  input  logic [3:0]  issue_index,
+  input  logic [13:0] request_energy,
+  input  logic [31:0] request_timestamp,
+  input  logic [31:0] reference,
+  output logic        inflight_rmw,
+  output logic [7:0]  inflight_address,
+  output logic        sram_mem_enable,
+  output logic        sram_write_enable,
+  output logic        sram_read_enable,
+  output logic [7:0]  sram_address,
+  output logic [47:0] sram_write_data,
+  input  logic [47:0] sram_read_data,
+  output logic        read_decay,
+  output logic [3:0]  read_index,
+  output logic [47:0] read_record,
+  output logic        pileup,
+  output logic        sweep_done,
+  output logic        sweep_advance,
+  output logic        sweep_cleared
+);
+
+  // REQUEST STAGE (R)
+  logic       request_read;
+  logic       request_implant;
+  logic       request_decay;
+  logic       request_sweep;
+  logic       request_forced;
+  logic [7:0] request_address;
+  logic [3:0] request_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_read <= 1'b0;
+      request_implant <= 1'b0;
+      request_decay <= 1'b0;
+      request_sweep <= 1'b0;
+      request_forced <= 1'b0;
+    end else begin
+      request_read <= issue_read;
+      request_implant <= issue_implant;
+      request_decay <= issue_decay;
+      request_sweep <= issue_sweep;
+      request_forced <= issue_forced;
+    end
+  end
+
+  // no reset: qualified by the stage flags
+  always_ff @(posedge clk) begin
+    request_address <= issue_address;
+    request_index <= issue_index;
+  end
+
+  assign inflight_rmw = request_implant | request_sweep;
+  assign inflight_address = request_address;
+
+  // ACCESS STAGE (A)
+  logic        access_read;
+  logic        access_implant;
+  logic        access_decay;
+  logic        access_sweep;
+  logic        access_forced;
+  logic [7:0]  access_address;
+  logic [3:0]  access_index;
+  logic [13:0] access_energy;
+  logic [31:0] access_timestamp;
+  logic        access_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_read <= 1'b0;
+      access_implant <= 1'b0;
+      access_decay <= 1'b0;
+      access_sweep <= 1'b0;
+      access_forced <= 1'b0;
+    end else begin
+      access_read <= request_read;
+      access_implant <= request_implant;
+      access_decay <= request_decay;
+      access_sweep <= request_sweep;
+      access_forced <= request_forced;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_address <= request_address;
+    access_index <= request_index;
+  end
+
+  clock_gate u_access_gate (
+    .clk(clk),
+    .enable(inflight_rmw),
+    .scan_en(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  // a sweep compares against the reference time in place of a new timestamp
+  always_ff @(posedge access_clk) begin
+    access_energy <= request_energy;
+    access_timestamp <= request_sweep ? reference : request_timestamp;
+  end
+
+  // WRITE STAGE (W)
+  // An opportunistic sweep gives its write cycle up to a hit read in the same cycle.
+  logic        write_next;
+  logic        write_enable;
+  logic        mem_enable;
+  logic        write_implant;
+  logic        write_sweep;
+  logic        write_keep;       // write back the stored record, sweep or power-up clear
+  logic        write_decay;
+  logic [7:0]  write_address;
+  logic [3:0]  write_index;
+  logic [13:0] write_energy;
+  logic [31:0] write_timestamp;
+  logic        write_clk;
+  logic        read_clk;
+
+  assign write_next = clear_active | access_implant | (access_sweep & (access_forced | ~issue_read));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      mem_enable <= 1'b0;
+      write_implant <= 1'b0;
+      write_sweep <= 1'b0;
+      write_keep <= 1'b0;
+      write_decay <= 1'b0;
+    end else begin
+      write_enable <= write_next;
+      mem_enable <= write_next | issue_read;
+      write_implant <= access_implant;
+      write_sweep <= access_sweep;
+      write_keep <= access_sweep | clear_active;
+      write_decay <= access_decay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= clear_active ? clear_address : access_address;
+    write_index <= access_index;
+  end
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(access_implant | access_sweep),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_energy <= access_energy;
+    write_timestamp <= access_timestamp;
+  end
+
+  // read register at the DOUT pins
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(access_read),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  // Reset to zero because the power-up clear writes this register's contents back.
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_record <= 48'd0;
+    end else begin
+      read_record <= sram_read_data;
+    end
+  end
+
+  // SRAM PINS
+  assign sram_mem_enable = mem_enable;
+  assign sram_write_enable = write_enable;
+  assign sram_read_enable = request_read;
+  assign sram_address = write_enable ? write_address : request_address;
+
+  // RECORD UPDATE
+  // d = new - old; -d <= WINDOW is tested as d - 1 >= ~WINDOW, from the same operands.
+  logic        old_valid;
+  logic        old_pileup;
+  logic [31:0] old_timestamp;
+  logic [31:0] difference;
+  logic [31:0] difference_less_one;
+  logic [30:0] threshold;
+  logic        below_threshold;
+  logic        behind_close;
+  logic        close;
+  logic        keep;
+
+  assign old_valid = read_record[REC_VALID];
+  assign old_pileup = read_record[REC_PILEUP];
+  assign old_timestamp = read_record[REC_TS_HI:REC_TS_LO];
+
+  assign difference = write_timestamp - old_timestamp;
+  assign difference_less_one = write_timestamp + ~old_timestamp;
+  assign threshold = write_sweep ? expiry : window;
+  assign below_threshold = difference <= {1'b0, threshold};
+  assign behind_close = difference_less_one >= {1'b1, ~window};
+  assign close = old_valid & (below_threshold | behind_close);
+  assign keep = write_keep | (old_valid & difference[31]);
+
+  assign sram_write_data[REC_VALID] = write_keep ? old_valid & below_threshold : 1'b1;
+  assign sram_write_data[REC_PILEUP] = keep ? old_pileup | (close & ~write_keep) : close;
+  assign sram_write_data[REC_ENERGY_HI:0] = keep ? read_record[REC_ENERGY_HI:0] : {write_energy, write_timestamp};
+
+  // RESULTS
+  assign pileup = write_implant & close;
+  assign sweep_done = write_sweep;
+  assign sweep_advance = write_sweep & (write_enable | ~(old_valid & ~below_threshold));
+  assign sweep_cleared = write_sweep & write_enable & old_valid & ~below_threshold;
+  assign read_decay = write_decay;
+  assign read_index = write_index;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && request_read));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, access_implant} + {1'b0, access_sweep} + {1'b0, access_decay} <= 2'd1);
+
+endmodule

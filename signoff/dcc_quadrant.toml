@@ -1,0 +1,28 @@
+include = "signoff/dcc_quadrant.limits.toml"
+design = "designs/dcc_quadrant.json"
+
+[files]
+synth = "build/flow/dcc_quadrant/1_synth.v"
+odb = "build/flow/dcc_quadrant/final.odb"
+gds = "build/flow/dcc_quadrant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dcc_quadrant_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcc_quadrant_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# used by the top around the quadrant in the bench
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the two chains are stitched by placement"
