@@ -26,3 +26,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the two chains are stitched by placement"
+
+# Every quadrant port meets a register at the top, which takes 40% of the period.
+[[timing.port]]
+name = "*"
+input_pct = [1.37, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10

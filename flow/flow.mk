@@ -1,0 +1,140 @@
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_PYTHON  ?= python3
+FLOW_DESIGNS ?= dcc_quadrant
+SIGNOFF      ?= signoff
+
+# STAGES
+# Each stage reads the database of the one before and writes its own. A stage
+# is redone when the stamp of its inputs changes: the variables listed here,
+# the files those variables name, its scripts and the previous database.
+FLOW_STAGES := 2_floorplan 3_scan_replace 4_power_grid 5_global_place 6_scan_stitch 7_repair_design 8_detail_place
+
+FLOW_SCRIPT_2_floorplan     := floorplan
+FLOW_SCRIPT_3_scan_replace  := scan_replace
+FLOW_SCRIPT_4_power_grid    := power_grid
+FLOW_SCRIPT_5_global_place  := global_place
+FLOW_SCRIPT_6_scan_stitch   := scan_stitch
+FLOW_SCRIPT_7_repair_design := repair_design
+FLOW_SCRIPT_8_detail_place  := detail_place
+
+FLOW_INPUT_2_floorplan     := 1_synth.v
+FLOW_INPUT_3_scan_replace  := 2_floorplan.odb
+FLOW_INPUT_4_power_grid    := 3_scan_replace.odb
+FLOW_INPUT_5_global_place  := 4_power_grid.odb
+FLOW_INPUT_6_scan_stitch   := 5_global_place.odb
+FLOW_INPUT_7_repair_design := 6_scan_stitch.odb
+FLOW_INPUT_8_detail_place  := 7_repair_design.odb
+
+FLOW_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE PLATFORM_DIR
+
+FLOW_VARS_1_synth := DESIGN_NAME PLATFORM VERILOG_FILES VERILOG_DEFINES VERILOG_TOP_PARAMS \
+  VERILOG_INCLUDE_DIRS SYNTH_HDL_FRONTEND SDC_FILE LIB_FILES ADDITIONAL_LIBS ADDITIONAL_LEFS \
+  DONT_USE_CELLS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_KEEP_MODULES SYNTH_ARGS \
+  ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE LATCH_MAP_FILE CLKGATE_MAP_FILE
+FLOW_VARS_2_floorplan := $(FLOW_SESSION_VARS) DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS \
+  PLACE_SITE CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO MACRO_PLACEMENT_TCL \
+  WEST_CHANNEL RMW_INSTANCES MIN_ROUTING_LAYER MAX_ROUTING_LAYER REMOVE_ABC_BUFFERS \
+  TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT TIE_SEPARATION
+FLOW_VARS_3_scan_replace  := $(FLOW_SESSION_VARS) SCAN_ENABLE
+FLOW_VARS_4_power_grid    := $(FLOW_SESSION_VARS) PDN_TCL SRAM_NAME
+FLOW_VARS_5_global_place  := $(FLOW_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  PLACE_DENSITY_LB_ADDON IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS
+FLOW_VARS_6_scan_stitch   := $(FLOW_SESSION_VARS) SCAN_CHAINS SCAN_CLOCK SCAN_IN SCAN_OUT SCAN_ROW_BAND
+FLOW_VARS_7_repair_design := $(FLOW_SESSION_VARS) SLEW_MARGIN CAP_MARGIN
+FLOW_VARS_8_detail_place  := $(FLOW_SESSION_VARS)
+FLOW_VARS_reports := SLOW_LIB_FILES PLATFORM_DIR SDC_FILE SHIFT_SDC_FILE
+
+FLOW_ALL_VARS = $(sort $(foreach stage,1_synth $(FLOW_STAGES) reports,$(FLOW_VARS_$(stage))))
+
+.PHONY: flow flow-check flow_force
+flow: $(addsuffix -reports,$(FLOW_DESIGNS))
+flow-check: $(addsuffix -check,$(FLOW_DESIGNS)) $(addsuffix -check-fault,$(FLOW_DESIGNS))
+flow_force:
+
+# $(1) design
+define flow_design
+$(1)_DIR := $(FLOW_BUILD)/$(1)
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+  NUM_CORES=$$(FLOW_THREADS) RESULTS_DIR=$$(abspath $$($(1)_DIR)/synth) LOG_DIR=$$(abspath $$($(1)_DIR)/logs) \
+  REPORTS_DIR=$$(abspath $$($(1)_DIR)/reports) OBJECTS_DIR=$$(abspath $$($(1)_DIR)/synth/objects)
+$(1)_STAGE = $$(FLOW_PYTHON) flow/stamp.py stage $$@ --variables $$($(1)_DIR)/variables.txt
+
+# Make's view of the design's settings, rewritten only when one changes.
+$$($(1)_DIR)/variables.txt: flow_force
+	@mkdir -p $$(@D)
+	@TMPDIR=/tmp $$($(1)_ORFS) -s $$(addprefix print-,$$(FLOW_ALL_VARS)) | $$(FLOW_PYTHON) flow/stamp.py variables $$@
+
+# SYNTHESIS
+$$($(1)_DIR)/1_synth.stamp: $$($(1)_DIR)/variables.txt flow_force
+	@$$($(1)_STAGE) --names $$(FLOW_VARS_1_synth) --required VERILOG_FILES
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	TMPDIR=/tmp $$($(1)_ORFS) do-yosys-canonicalize do-yosys
+	cp $$($(1)_DIR)/synth/1_2_yosys.v $$@
+
+.PHONY: $(1)-synth
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+
+# PLACE AND ROUTE STAGES
+$$(foreach stage,$$(FLOW_STAGES),$$(eval $$(call flow_stage,$(1),$$(stage))))
+
+.PHONY: $(1)-place
+$(1)-place: $$($(1)_DIR)/8_detail_place.odb
+
+# REPORTS
+$$($(1)_DIR)/reports.stamp: $$($(1)_DIR)/8_detail_place.odb $$($(1)_DIR)/variables.txt flow_force
+	@$$($(1)_STAGE) --names $$(FLOW_VARS_reports) \
+	  --files flow/scripts/flow_util.tcl flow/scripts/report_timing.tcl flow/scripts/save_images.tcl $$<
+
+$$($(1)_DIR)/reports/8_detail_place_func_slow_summary.txt: $$($(1)_DIR)/reports.stamp
+	@mkdir -p $$(@D)
+	for mode in func shift; do \
+	  FLOW_INPUT=$$($(1)_DIR)/8_detail_place.odb FLOW_REPORTS=$$($(1)_DIR)/reports REPORT_MODE=$$$$mode \
+	  $$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=9_timing_$$$$mode || exit 1; \
+	done
+	FLOW_INPUT=$$($(1)_DIR)/8_detail_place.odb FLOW_REPORTS=$$($(1)_DIR)/reports QT_QPA_PLATFORM=offscreen \
+	  $$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/save_images.tcl RUN_LOG_NAME_STEM=9_images
+
+.PHONY: $(1)-reports
+$(1)-reports: $$($(1)_DIR)/reports/8_detail_place_func_slow_summary.txt
+
+# CHECKS
+# The floorplan check runs on the placed database. Its fault case flips one
+# bank in a copy of that database and must be rejected.
+.PHONY: $(1)-check $(1)-check-fault $(1)-early
+$(1)-check: $$($(1)_DIR)/8_detail_place.odb $$($(1)_DIR)/variables.txt
+	CHECK_FLOORPLAN=$$($(1)_DIR)/2_floorplan.odb CHECK_PLACED=$$< CHECK_SCAN_REPORT=$$($(1)_DIR)/reports/scan_chains.txt \
+	  $$($(1)_ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+$$($(1)_DIR)/fault/flipped_bank.odb: $$($(1)_DIR)/8_detail_place.odb flow/scripts/flip_bank.tcl
+	@mkdir -p $$(@D)
+	FLOW_INPUT=$$< FLOW_OUTPUT=$$@ $$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/flip_bank.tcl RUN_LOG_NAME_STEM=fault_flipped_bank
+
+$(1)-check-fault: $$($(1)_DIR)/fault/flipped_bank.odb $$($(1)_DIR)/variables.txt
+	@if CHECK_FLOORPLAN=$$($(1)_DIR)/2_floorplan.odb CHECK_PLACED=$$< CHECK_SCAN_REPORT=$$($(1)_DIR)/reports/scan_chains.txt \
+	  $$($(1)_ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault; then \
+	  echo "check_floorplan passed a database with a flipped bank"; exit 1; \
+	else echo "check_floorplan rejected the flipped bank, as it must"; fi
+
+$(1)-early: $$($(1)_DIR)/8_detail_place.odb
+	$$(SIGNOFF) run signoff/$(1).toml --early $$< --out $$($(1)_DIR)/signoff_early
+endef
+
+# $(1) design, $(2) stage
+define flow_stage
+$$($(1)_DIR)/$(2).stamp: $$($(1)_DIR)/$$(FLOW_INPUT_$(2)) $$($(1)_DIR)/variables.txt flow_force
+	@$$($(1)_STAGE) --names $$(FLOW_VARS_$(2)) \
+	  --files flow/scripts/flow_util.tcl flow/scripts/$$(FLOW_SCRIPT_$(2)).tcl $$<
+
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
+	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
+	FLOW_INPUT=$$($(1)_DIR)/$$(FLOW_INPUT_$(2)) FLOW_OUTPUT=$$@.partial FLOW_REPORTS=$$($(1)_DIR)/reports \
+	  $$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/$$(FLOW_SCRIPT_$(2)).tcl RUN_LOG_NAME_STEM=$(2)
+	mv $$@.partial $$@
+
+.PHONY: $(1)-$$(FLOW_SCRIPT_$(2))
+$(1)-$$(FLOW_SCRIPT_$(2)): $$($(1)_DIR)/$(2).odb
+endef
+
+$(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))

@@ -1,0 +1,19 @@
+read_db $::env(FLOW_INPUT)
+set bank {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {(?:^|/)u_bank_1(?:/|$)} [$inst getName]]} {
+    set bank $inst
+  }
+}
+if {$bank eq ""} {
+  error "no macro under u_bank_1"
+}
+# A known-bad copy for the floorplan check: u_bank_1 turns from MX to R0 in
+# place, so that its pins face away from its band.
+set x [[$bank getBBox] xMin]
+set y [[$bank getBBox] yMin]
+$bank setPlacementStatus PLACED
+$bank setOrient R0
+$bank setLocation $x $y
+$bank setPlacementStatus FIRM
+write_db $::env(FLOW_OUTPUT)

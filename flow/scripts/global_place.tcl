@@ -1,0 +1,15 @@
+source flow/scripts/flow_util.tcl
+flow_open
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# DENSITY
+set utilization [expr {[flow_cell_area] / [flow_row_area]}]
+set density [expr {min(1.0, $utilization + $::env(PLACE_DENSITY_LB_ADDON))}]
+puts [format "Utilization %.1f%%, placement density %.2f" [expr {100 * $utilization}] $density]
+
+# CELLS, THEN PINS, THEN CELLS AGAIN
+global_placement -skip_io -density $density
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}[flow_env PLACE_PINS_ARGS]
+global_placement -density $density -routability_driven -timing_driven
+
+flow_save
