@@ -122,8 +122,9 @@ Ports
 
 Both streaming ports follow the usual valid/ready rules. Once hit_valid is 1 the
 neighbor holds it and hit_data until the word is taken. Markdale-DCC does the same on
-the event port. hit_ready and event_valid may change in any cycle. hit_ready, event_valid
-and event_data come straight from flip-flops.
+the event port. hit_ready and event_valid may change in any cycle. hit_ready, event_valid and
+event_data come straight from flip-flops, except event_data[125] and [121:117], which
+are constant (1 and 0) and tied.
 
 Hit word
 --------
@@ -218,8 +219,11 @@ timestamp ts is late when (ts - now) mod 2^32 >= 2^31, that is, when ts lies bef
 `now` in serial-number order. A word that is not late sets `now` to ts. A late word
 leaves `now` unchanged. All ages below are taken mod 2^32.
 
-The neighbor must send a hit or marker at least every 2^30 microseconds, and software
-must keep WINDOW <= EXPIRY. Both registers are 31 bits wide, so EXPIRY < 2^31.
+The neighbor must send a hit or marker at least every 2^30 microseconds, and its
+timestamps must follow real time, so that `now` never runs ahead of the clock. Software
+must keep WINDOW <= EXPIRY. Both registers are 31 bits wide, so EXPIRY < 2^31. The
+expiry sweep then clears every expired record within milliseconds, long before its age
+could pass 2^31, where the serial compare would take it for a later one.
 
 Function
 --------
@@ -400,7 +404,7 @@ a core reset. An erroring read returns 0, and an erroring write changes nothing.
      - PILEUPS
      - RO
      - 0
-     - implants that set a pile-up flag
+     - implants that were close to the stored record
    * - 0x030
      - EVENTS
      - RO
@@ -417,8 +421,8 @@ a core reset. An erroring read returns 0, and an erroring write changes nothing.
      - 0
      - records cleared by the expiry sweep
 
-Counters wrap at 2^32. All other offsets are unmapped. A new WINDOW or EXPIRY applies
-to hits taken 8 or more cycles after the write completes in the core; for hits in
+Counters wrap at 2^32. All other offsets are unmapped. A new CONTROL, WINDOW or EXPIRY
+applies to hits taken 8 or more cycles after the write completes in the core; for hits in
 flight the old or the new value may apply. Software should change them only with
 ACCEPT = 0 and the chip idle.
 
@@ -460,7 +464,9 @@ APB transfer against a reset:
 
    * - case
      - outcome
-   * - rst_core_n low when the access phase starts, or asserted during it
+   * - rst_core_n low for 2 pclk cycles or more when the access phase starts
+     - the transfer completes with apb_pslverr = 1
+   * - rst_core_n asserted during the transfer, or less than 2 pclk cycles before it
      - the transfer completes with apb_pslverr = 1; or, if the core had already done
        the access, with apb_pslverr = 0 and the register's value for a read. A write
        that was done is then undone by the reset, which restores the defaults.

@@ -51,7 +51,7 @@ Hit queue and issue window
 
 The hit queue holds eight words and has a fall-through path when empty. hit_ready is
 registered and is 1 while at least two entries would be free, which covers the word
-that may arrive in the cycle where hit_ready falls. The scheduler looks at the four
+that may arrive in the cycle where hit_ready falls. The scheduler looks at the six
 oldest entries (the issue window) each cycle and grants at most one of them:
 
 - An implant may be granted ahead of older implants, but never ahead of an older
@@ -61,7 +61,10 @@ oldest entries (the issue window) each cycle and grants at most one of them:
 
 In-order issue would reach only about 0.8 implants per cycle on random pixels, because
 an implant waits whenever the implant two ahead of it used the same bank. With the
-window a cycle is lost only when all four entries are blocked.
+window a cycle is lost only when every entry is blocked. The bank used two cycles
+earlier is the usual block, so a window of four loses (1/4)^4 = 0.4% of the cycles and
+a window of six 0.02%. A window of four measured 0.9885 to 0.9912 implants per cycle
+over five random sequences, against the limit of 0.99, so the window is six.
 
 Bank slots
 ~~~~~~~~~~
@@ -80,7 +83,8 @@ follows, where an SRAM cycle is the cycle at whose end the SRAM samples its pins
      - g+3
    * - expiry sweep
      - g+1
-     - g+3, dropped if taken by a hit (not for a forced sweep)
+     - g+3, dropped if a hit takes that cycle (not for a forced sweep with reserved
+       writes)
    * - decay, bank with n reads (n = 1, 2 or 4)
      - g+1 to g+n
      - none
@@ -91,9 +95,12 @@ bank for any grant at g+2, and a decay blocks its 4-read bank until g+4.
 
 In-flight compare. A hit is held while any RMW in flight in the same bank (granted but
 not yet written, sweeps included) has the same address, because its read would return
-the record before that write. A decay is held while any RMW is in flight in a bank that
-it reads. This costs nothing in the steady states that set the throughput, since a
-decay waits for the slots of the last implants anyway.
+the record before that write. A decay is held while an implant is in flight in a bank
+that it reads. This costs nothing in the steady states that set the throughput, since a
+decay waits for the slots of the last implants anyway. A sweep in flight does not hold
+a decay, because an on-time decay finds the same candidates whether a sweep has cleared
+an expired record or not. A sweep never holds up a hit, so an uncontended decay always
+takes the 15 cycles of the latency table.
 
 Decay credit. The evaluator never stalls, because a decay's reads return at fixed
 cycles. A decay is therefore granted only while the event queue has a free entry after
@@ -146,11 +153,15 @@ is known to need no write, or after its write.
 - Opportunistic sweeps take a bank that no entry of the issue window needs, at most
   once every 16 cycles per bank. Their write is dropped when a hit takes that SRAM
   cycle, and the pointer is then kept, so the record is read again later.
-- Forced sweeps run every 1,024 cycles in all four banks together. The scheduler stops
-  granting hits until all four banks have their read and write cycles free, then
-  grants the four sweeps and reserves their write cycles. This costs about three cycles
-  every 1,024, or 0.3% of the implant rate, and bounds a pass over every record to
-  2^18 cycles (1.92 ms).
+- Forced sweeps are due every 1,024 cycles in all four banks together. A forced sweep
+  first goes like an opportunistic one, in a cycle where the hit queue is empty, with
+  writes that yield to hits; a bank whose write was dropped stays due. A forced sweep
+  that is still due 64 cycles after it fell due stops hit grants until all four banks
+  have their read and write cycles free, then goes with its write cycles reserved. So an
+  idle chip never delays a hit for a sweep, while under load the sweep costs about
+  three cycles every 1,024 (0.3% of the implant rate, 4.016 cycles per decay), and a
+  pass over every record takes at most about 2^18 cycles (1.92 ms) whatever the load.
+  The bench checks EXPIRED after such a pass.
 - Sweep reference. ref is the quadrant's own time, not the top's `now`: it follows
   `now` while the hit queue is empty, and otherwise advances to the timestamp of each
   granted hit that is later in serial order. A decay that waits in the queue therefore
@@ -215,8 +226,11 @@ receive `now` from this register, in step with the hit words.
 Seam combiner. The head of every quadrant stream is looked at in turn. A word that is
 not a seam result moves to the merger input queue of its quadrant. A seam result waits
 at the head of its stream until every target quadrant of that decay has a seam result
-at its head. Since each quadrant returns its results in port order, those heads belong
-to the same decay. The combiner then takes all of them, picks the youngest found
+for the same decay pixel at its head. Seam results alone are not enough: with decay A
+on quadrants 0 and 1 and a younger decay B on 1 and 3, stream 3 can show B while stream
+1 still shows A. Since each quadrant returns its results in port order, heads with the
+same pixel belong to the same decay. The combiner joins one decay per cycle, the lowest
+home quadrant first, and takes all of its heads, picks the youngest found
 implant (serial order of the timestamps, tie to the lower neighborhood index), and
 writes one data word to the merger input queue of the decay's own quadrant, or none,
 which counts in NO_CANDIDATE. The combiner never waits for the merger except for room

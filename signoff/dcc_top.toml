@@ -39,3 +39,9 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched by placement"
