@@ -2,30 +2,33 @@
 module bank_scheduler
   import dcc_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic [3:0]       window_valid,
-  input  hit_entry_t [3:0] window,
-  output logic [3:0]       grant,
-  output logic             decay_grant,
-  input  logic             credit_available,
-  input  logic [3:0]       inflight_rmw,
-  input  logic [3:0][7:0]  inflight_address,
-  input  logic [3:0]       sweep_want,
-  input  logic [3:0]       sweep_busy,
-  input  logic [3:0][7:0]  sweep_pointer,
-  input  logic             forced_pending,
-  output logic [3:0]       issue_read,
-  output logic [3:0]       issue_implant,
-  output logic [3:0]       issue_decay,
-  output logic [3:0]       issue_sweep,
-  output logic             issue_forced,
-  output logic [3:0][7:0]  issue_address,
-  output logic [3:0][3:0]  issue_index,
-  output logic             request_valid,
-  output logic [13:0]      request_energy,
-  output logic [31:0]      request_timestamp
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic [ISSUE_WINDOW-1:0]       window_valid,
+  input  hit_entry_t [ISSUE_WINDOW-1:0] window,
+  output logic [ISSUE_WINDOW-1:0]       grant,
+  output logic                          decay_grant,
+  input  logic                          credit_available,
+  input  logic [3:0]                    inflight_implant,
+  input  logic [3:0]                    inflight_locked,
+  input  logic [3:0][7:0]               inflight_address,
+  input  logic [3:0]                    sweep_want,
+  input  logic [3:0]                    sweep_busy,
+  input  logic [3:0][7:0]               sweep_pointer,
+  input  logic [3:0]                    forced_due,
+  input  logic                          forced_pending,
+  input  logic                          forced_second,
+  output logic [3:0]                    issue_read,
+  output logic [3:0]                    issue_implant,
+  output logic [3:0]                    issue_decay,
+  output logic [3:0]                    issue_sweep,
+  output logic [3:0]                    issue_forced,
+  output logic [3:0][7:0]               issue_address,
+  output logic [3:0][3:0]               issue_index,
+  output logic                          request_valid,
+  output logic [13:0]                   request_energy,
+  output logic [31:0]                   request_timestamp
 );
 
   // NEIGHBORHOOD READS
@@ -101,32 +104,37 @@ module bank_scheduler
   endfunction
 
   // WINDOW FIELDS
-  logic [3:0][7:0] address;
-  logic [3:0][9:0] pixel;
+  logic [ISSUE_WINDOW-1:0][7:0] address;
+  logic [ISSUE_WINDOW-1:0][9:0] pixel;
 
-  for (genvar index = 0; index < 4; index++) begin : gen_fields
+  for (genvar index = 0; index < ISSUE_WINDOW; index++) begin : gen_fields
     assign address[index] = {window[index].hit[56:53], window[index].hit[50:47]};
     assign pixel[index] = {window[index].hit[56:52], window[index].hit[50:46]};
   end
 
   // ELIGIBILITY
-  logic [3:0][2:0] reserved;   // per bank, SRAM cycles c+3, c+2 and c+1 taken
-  logic [1:0]      decay_spacing;
-  logic            decay_allowed;
-  logic [3:0]      slot_free;
-  logic [3:0]      inflight_hold;
-  logic [3:0]      ahead_blocks;
-  logic [3:0]      eligible;
+  // An implant waits for an implant or reserved sweep in flight at its address. A decay waits
+  // for any implant in flight in a bank it reads. Yielding sweeps hold neither.
+  logic [3:0][2:0]          reserved;   // per bank, SRAM cycles c+3, c+2 and c+1 taken
+  logic [1:0]               decay_spacing;
+  logic                     decay_allowed;
+  logic [ISSUE_WINDOW-1:0]  slot_free;
+  logic [ISSUE_WINDOW-1:0]  inflight_hold;
+  logic [ISSUE_WINDOW-1:0]  ahead_blocks;
+  logic [ISSUE_WINDOW-1:0]  eligible;
+  logic                     forced_go;
+  logic                     implants_stopped;
 
-  assign decay_allowed = credit_available & (decay_spacing == 2'd0);
+  assign decay_allowed = credit_available & (decay_spacing == 2'd0) & ~forced_pending;
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < ISSUE_WINDOW; index++) begin
       slot_free[index] = (window[index].slots & reserved) == 12'd0;
       inflight_hold[index] = 1'b0;
       for (int bank = 0; bank < 4; bank++) begin
-        inflight_hold[index] |= window[index].slots[bank][0] & inflight_rmw[bank]
-                                & (window[index].decay | (inflight_address[bank] == address[index]));
+        inflight_hold[index] |= window[index].slots[bank][0]
+                                & (window[index].decay ? inflight_implant[bank]
+                                   : inflight_locked[bank] & (inflight_address[bank] == address[index]));
       end
       ahead_blocks[index] = 1'b0;
       for (int older = 0; older < index; older++) begin
@@ -135,12 +143,16 @@ module bank_scheduler
     end
   end
 
+  // A reserved forced sweep stops the hits. In its second cycle an implant can still go, because
+  // its slots g+1 and g+3 miss the sweep's read and write when the sweep follows one cycle later.
+  assign implants_stopped = forced_pending & ~(forced_second & ~forced_go);
+
   // decays only from the head, implants past older implants to other pixels
   assign eligible[0] = window_valid[0] & slot_free[0] & ~inflight_hold[0]
-                       & (~window[0].decay | decay_allowed) & ~forced_pending;
-  for (genvar index = 1; index < 4; index++) begin : gen_eligible
+                       & (window[0].decay ? decay_allowed : ~implants_stopped);
+  for (genvar index = 1; index < ISSUE_WINDOW; index++) begin : gen_eligible
     assign eligible[index] = window_valid[index] & ~window[index].decay & ~ahead_blocks[index]
-                             & slot_free[index] & ~inflight_hold[index] & ~forced_pending;
+                             & slot_free[index] & ~inflight_hold[index] & ~implants_stopped;
   end
 
   // GRANT
@@ -151,9 +163,9 @@ module bank_scheduler
   logic [31:0]     granted_timestamp;
 
   assign grant[0] = eligible[0];
-  assign grant[1] = eligible[1] & ~eligible[0];
-  assign grant[2] = eligible[2] & ~|eligible[1:0];
-  assign grant[3] = eligible[3] & ~|eligible[2:0];
+  for (genvar index = 1; index < ISSUE_WINDOW; index++) begin : gen_grant
+    assign grant[index] = eligible[index] & ~|eligible[index-1:0];
+  end
   assign taken = |eligible;
   assign decay_grant = grant[0] & window[0].decay;
 
@@ -163,7 +175,7 @@ module bank_scheduler
     granted_energy = 14'd0;
     granted_timestamp = 32'd0;
     issue_implant = 4'd0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < ISSUE_WINDOW; index++) begin
       granted_address |= {8{grant[index]}} & address[index];
       granted_slots |= {12{grant[index]}} & window[index].slots;
       granted_energy |= {14{grant[index]}} & window[index].hit[HIT_ENERGY_HI:HIT_ENERGY_LO];
@@ -218,13 +230,15 @@ module bank_scheduler
     .gated_clk(sequence_clk)
   );
 
-  // no reset: sequence_pending qualifies the position
+  // no reset, qualified by sequence_pending
   always_ff @(posedge sequence_clk) begin
     sequence_row <= pixel[0][9:5];
     sequence_column <= pixel[0][4:0];
   end
 
   // SWEEPS
+  // Yielding sweeps only go to banks that no window entry needs. A reserved forced sweep waits
+  // until every bank has its read and write cycles free.
   logic [3:0] bank_needed;
   logic [3:0] pointer_hold;
   logic [3:0] forced_ready;
@@ -232,18 +246,18 @@ module bank_scheduler
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_needed[bank] = 1'b0;
-      for (int index = 0; index < 4; index++) begin
+      for (int index = 0; index < ISSUE_WINDOW; index++) begin
         bank_needed[bank] |= window_valid[index] & window[index].slots[bank][0];
       end
-      pointer_hold[bank] = inflight_rmw[bank] & (inflight_address[bank] == sweep_pointer[bank]);
+      pointer_hold[bank] = inflight_implant[bank] & (inflight_address[bank] == sweep_pointer[bank]);
       forced_ready[bank] = ~reserved[bank][0] & ~reserved[bank][2] & ~sweep_busy[bank] & ~pointer_hold[bank];
     end
   end
 
-  // opportunistic sweeps only in banks that no window entry needs
-  assign issue_forced = forced_pending & (&forced_ready);
+  assign forced_go = &forced_ready;
+  assign issue_forced = {4{forced_pending & forced_go}} & forced_due;
   assign issue_sweep = (sweep_want & ~bank_needed & ~pointer_hold & ~{reserved[3][0], reserved[2][0],
-                        reserved[1][0], reserved[0][0]}) | {4{issue_forced}};
+                        reserved[1][0], reserved[0][0]}) | issue_forced;
 
   // ISSUE
   always_comb begin
@@ -259,13 +273,13 @@ module bank_scheduler
   end
 
   // RESERVATION UPDATE
-  // Slot c+1 is never kept: the grant that used it is the only access in that SRAM cycle.
+  // Slot c+1 is never kept, because the grant that used it is the only access in that SRAM cycle.
   logic [3:0][2:0] reserved_next;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       reserved_next[bank][0] = reserved[bank][1] | granted_slots[bank][1];
-      reserved_next[bank][1] = reserved[bank][2] | granted_slots[bank][2] | issue_forced;
+      reserved_next[bank][1] = reserved[bank][2] | granted_slots[bank][2] | issue_forced[bank];
       reserved_next[bank][2] = decay_grant & window[0].slots[bank][2];
     end
   end
@@ -296,7 +310,7 @@ module bank_scheduler
     .gated_clk(request_clk)
   );
 
-  // no reset: used only behind request_valid and the pipelines' own valid bits
+  // no reset, qualified by request_valid and the pipeline stage flags
   always_ff @(posedge request_clk) begin
     request_energy <= granted_energy;
     request_timestamp <= granted_timestamp;

@@ -20,7 +20,7 @@ module candidate_evaluator
 );
 
   // DECAY PHASE
-  // Bit k is set in cycle g+1+k of a decay granted in cycle g; reads compare in g+3 to g+6.
+  // Bit k is set in cycle g+1+k of a decay granted in cycle g, and its reads compare in g+3 to g+6.
   logic [6:0] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,7 +53,7 @@ module candidate_evaluator
     .gated_clk(hold_clk)
   );
 
-  // no reset: qualified by phase
+  // no reset, qualified by phase
   always_ff @(posedge request_clk) begin
     request <= {decay_late, decay_seam, decay_hit};
   end
@@ -62,7 +62,7 @@ module candidate_evaluator
     hold <= request;
   end
 
-  // AGES AND CANDIDATES
+  // CANDIDATES
   logic [31:0]      decay_timestamp;
   logic [3:0][31:0] age;
   logic [3:0]       candidate;
@@ -76,7 +76,6 @@ module candidate_evaluator
 
   // BEST SO FAR
   logic        best_found;
-  logic [31:0] best_age;
   logic [3:0]  best_index;
   logic [46:0] best_record;      // pile-up, energy, timestamp
   logic        best_candidate;
@@ -84,24 +83,33 @@ module candidate_evaluator
   assign best_candidate = best_found & ~phase[2];
 
   // PAIRWISE ORDER
-  // Records of one cycle and the best so far are ranked by {age, index}; every index is distinct.
-  logic [4:0][35:0] key;
+  // Candidates are ranked by timestamp in serial order. Every age is at most WINDOW, so this is
+  // the order of the ages, and the ranking runs beside the age subtracts. Equal timestamps go
+  // to the lower index.
+  logic [4:0][31:0] timestamp;
+  logic [4:0][3:0]  index;
   logic [4:0]       contender;
   logic [4:0][4:0]  beats;
   logic [4:0]       wins;
 
-  for (genvar bank = 0; bank < 4; bank++) begin : gen_key
-    assign key[bank] = {age[bank], read_index[bank]};
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_contender
+    assign timestamp[bank] = read_record[bank][REC_TS_HI:REC_TS_LO];
+    assign index[bank] = read_index[bank];
     assign contender[bank] = candidate[bank];
   end
-  assign key[4] = {best_age, best_index};
+  assign timestamp[4] = best_record[REC_TS_HI:REC_TS_LO];
+  assign index[4] = best_index;
   assign contender[4] = best_candidate;
 
   for (genvar first = 0; first < 5; first++) begin : gen_order
     assign beats[first][first] = 1'b1;
     for (genvar second = first + 1; second < 5; second++) begin : gen_pair
+      logic first_later;          // sign of the timestamp difference, from its borrow
       logic first_younger;
-      assign first_younger = key[first] < key[second];
+      assign first_later = ~(timestamp[first][31] ^ timestamp[second][31]
+                             ^ (timestamp[first][30:0] < timestamp[second][30:0]));
+      assign first_younger = (timestamp[first] == timestamp[second]) ? index[first] < index[second]
+                                                                     : first_later;
       assign beats[first][second] = ~contender[second] | first_younger;
       assign beats[second][first] = ~contender[first] | ~first_younger;
     end
@@ -109,18 +117,15 @@ module candidate_evaluator
   end
 
   // BEST UPDATE
-  logic [31:0] winner_age;
   logic [3:0]  winner_index;
   logic [46:0] winner_record;
   logic        best_load;
   logic        best_clk;
 
   always_comb begin
-    winner_age = 32'd0;
     winner_index = 4'd0;
     winner_record = 47'd0;
     for (int bank = 0; bank < 4; bank++) begin
-      winner_age |= {32{wins[bank]}} & age[bank];
       winner_index |= {4{wins[bank]}} & read_index[bank];
       winner_record |= {47{wins[bank]}} & read_record[bank][REC_PILEUP:0];
     end
@@ -143,9 +148,8 @@ module candidate_evaluator
     .gated_clk(best_clk)
   );
 
-  // no reset: qualified by best_found
+  // no reset, qualified by best_found
   always_ff @(posedge best_clk) begin
-    best_age <= winner_age;
     best_index <= winner_index;
     best_record <= winner_record;
   end

@@ -43,6 +43,8 @@ package dcc_pkg;
   localparam int REC_TS_LO = 0;
 
   // QUADRANT HIT QUEUE ENTRY
+  localparam int ISSUE_WINDOW = 6;        // oldest entries the scheduler looks at
+
   typedef struct packed {
     logic decay;
     logic late;

@@ -29,23 +29,21 @@ module dcc_quadrant
   // Chains are stitched by the flow.
   assign scan_out = 2'b00;
 
-  // CONFIGURATION AND TIME
+  // CONFIGURATION
   logic [30:0] window;
   logic [30:0] expiry;
-  logic [31:0] now_copy;
 
-  // no reset: quasi-static copies, reloaded every cycle
+  // no reset, quasi-static copies reloaded every cycle
   always_ff @(posedge clk_core) begin
     window <= cfg_window;
     expiry <= cfg_expiry;
-    now_copy <= now;
   end
 
   // HIT QUEUE
   logic             clear_done;
-  logic [3:0]       grant;
-  logic [3:0]       window_valid;
-  hit_entry_t [3:0] window_entry;
+  logic [ISSUE_WINDOW-1:0]       grant;
+  logic [ISSUE_WINDOW-1:0]       window_valid;
+  hit_entry_t [ISSUE_WINDOW-1:0] window_entry;
   logic             queue_empty;
 
   hit_queue u_hit_queue (
@@ -66,17 +64,20 @@ module dcc_quadrant
   // SCHEDULER
   logic            decay_grant;
   logic            credit_available;
-  logic [3:0]      inflight_rmw;
+  logic [3:0]      inflight_implant;
+  logic [3:0]      inflight_locked;
   logic [3:0][7:0] inflight_address;
   logic [3:0]      sweep_want;
   logic [3:0]      sweep_busy;
   logic [3:0][7:0] sweep_pointer;
+  logic [3:0]      forced_due;
   logic            forced_pending;
+  logic            forced_second;
   logic [3:0]      issue_read;
   logic [3:0]      issue_implant;
   logic [3:0]      issue_decay;
   logic [3:0]      issue_sweep;
-  logic            issue_forced;
+  logic [3:0]      issue_forced;
   logic [3:0][7:0] issue_address;
   logic [3:0][3:0] issue_index;
   logic            request_valid;
@@ -92,12 +93,15 @@ module dcc_quadrant
     .grant(grant),
     .decay_grant(decay_grant),
     .credit_available(credit_available),
-    .inflight_rmw(inflight_rmw),
+    .inflight_implant(inflight_implant),
+    .inflight_locked(inflight_locked),
     .inflight_address(inflight_address),
     .sweep_want(sweep_want),
     .sweep_busy(sweep_busy),
     .sweep_pointer(sweep_pointer),
+    .forced_due(forced_due),
     .forced_pending(forced_pending),
+    .forced_second(forced_second),
     .issue_read(issue_read),
     .issue_implant(issue_implant),
     .issue_decay(issue_decay),
@@ -122,7 +126,7 @@ module dcc_quadrant
     .clk(clk_core),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
-    .now(now_copy),
+    .now(now),
     .queue_empty(queue_empty),
     .request_valid(request_valid),
     .request_timestamp(request_timestamp),
@@ -138,7 +142,9 @@ module dcc_quadrant
     .sweep_want(sweep_want),
     .sweep_busy(sweep_busy),
     .sweep_pointer(sweep_pointer),
+    .forced_due(forced_due),
     .forced_pending(forced_pending),
+    .forced_second(forced_second),
     .stat_expired(stat_expired)
   );
 
@@ -169,13 +175,14 @@ module dcc_quadrant
       .issue_implant(issue_implant[bank]),
       .issue_decay(issue_decay[bank]),
       .issue_sweep(issue_sweep[bank]),
-      .issue_forced(issue_forced),
+      .issue_forced(issue_forced[bank]),
       .issue_address(issue_address[bank]),
       .issue_index(issue_index[bank]),
       .request_energy(request_energy),
       .request_timestamp(request_timestamp),
       .reference(reference),
-      .inflight_rmw(inflight_rmw[bank]),
+      .inflight_implant(inflight_implant[bank]),
+      .inflight_locked(inflight_locked[bank]),
       .inflight_address(inflight_address[bank]),
       .sram_mem_enable(sram_mem_enable[bank]),
       .sram_write_enable(sram_write_enable[bank]),

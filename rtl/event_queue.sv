@@ -54,20 +54,21 @@ module event_queue
 
   // ENTRIES
   logic [RESULT_WIDTH-1:0] entry [DEPTH];
-  logic [DEPTH-1:0]        entry_clk;
 
   for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+    logic entry_clk;
+
     clock_gate u_gate (
       .clk(clk),
       .enable(write & (write_pointer == POINTER_WIDTH'(index))),
       .scan_en(scan_en),
-      .gated_clk(entry_clk[index])
+      .gated_clk(entry_clk)
     );
 
-    // no reset: count qualifies every entry
+    // no reset, qualified by count
     logic [RESULT_WIDTH-1:0] stored;
 
-    always_ff @(posedge entry_clk[index]) begin
+    always_ff @(posedge entry_clk) begin
       stored <= push_result;
     end
 
@@ -94,7 +95,7 @@ module event_queue
     .gated_clk(output_clk)
   );
 
-  // no reset: qualified by event_valid
+  // no reset, qualified by event_valid
   always_ff @(posedge output_clk) begin
     output_result <= pop ? entry[read_pointer] : push_result;
     output_quadrant <= quadrant;

@@ -1,25 +1,25 @@
-// Eight-entry hit queue of the quadrant; its four oldest entries form the issue window.
+// Eight-entry hit queue of the quadrant, whose oldest entries form the issue window.
 module hit_queue
   import dcc_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic [1:0]       quadrant,
-  input  logic             clear_done,
-  input  logic             hit_valid,
-  input  logic [63:0]      hit_data,
-  output logic             hit_ready,
-  input  logic [3:0]       grant,
-  output logic [3:0]       window_valid,
-  output hit_entry_t [3:0] window,
-  output logic             empty
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic [1:0]                    quadrant,
+  input  logic                          clear_done,
+  input  logic                          hit_valid,
+  input  logic [63:0]                   hit_data,
+  output logic                          hit_ready,
+  input  logic [ISSUE_WINDOW-1:0]       grant,
+  output logic [ISSUE_WINDOW-1:0]       window_valid,
+  output hit_entry_t [ISSUE_WINDOW-1:0] window,
+  output logic                          empty
 );
 
   localparam int DEPTH = 8;
 
   // NEIGHBORHOOD LINES INSIDE THE QUADRANT
-  // Bit 2 is line+1, bit 1 the line itself, bit 0 line-1; the detector edges clip.
+  // Bit 2 is line+1, bit 1 the line and bit 0 line-1, clipped at the detector edges.
   function automatic logic [2:0] lines_inside(input logic [5:0] line, input logic half);
     logic same;
     logic first;
@@ -54,7 +54,7 @@ module hit_queue
   assign column_shift_one = column_inside[0] | column_inside[2];
   assign column_shift_two = column_inside[0] & column_inside[2];
 
-  // reads of a decay per bank type: one slot per read from g+1
+  // decay reads per bank type, one slot each from g+1
   assign type_slots[0] = {2'b00, row_inside[1] & column_inside[1]};
   assign type_slots[1] = {1'b0, row_inside[1] & column_shift_two, row_inside[1] & column_shift_one};
   assign type_slots[2] = {1'b0, column_inside[1] & row_shift_two, column_inside[1] & row_shift_one};
@@ -62,21 +62,17 @@ module hit_queue
                           (row_shift_two & column_shift_one) | (row_shift_one & column_shift_two),
                           row_shift_one & column_shift_one};
 
-  always_comb begin
-    incoming.decay = hit_data[HIT_KIND];
-    incoming.late = hit_data[HIT_LATE];
-    incoming.seam = hit_data[HIT_SEAM];
-    incoming.hit = hit_data[57:0];
-    incoming.row_inside = row_inside;
-    incoming.column_inside = column_inside;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (hit_data[HIT_KIND]) begin
-        incoming.slots[bank] = type_slots[bank[1:0] ^ {row[0], column[0]}];
-      end else begin
-        incoming.slots[bank] = (bank[1:0] == {row[0], column[0]}) ? 3'b101 : 3'b000;
-      end
-    end
+  logic [3:0][2:0] entry_slots;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_slots
+    localparam logic [1:0] BANK = 2'(bank);
+    assign entry_slots[bank] = hit_data[HIT_KIND] ? type_slots[BANK ^ {row[0], column[0]}]
+                             : (BANK == {row[0], column[0]}) ? 3'b101 : 3'b000;
   end
+
+  // field order of hit_entry_t
+  assign incoming = {hit_data[HIT_KIND], hit_data[HIT_LATE], hit_data[HIT_SEAM], hit_data[57:0],
+                     row_inside, column_inside, entry_slots};
 
   // OCCUPANCY
   logic [3:0] count;
@@ -105,11 +101,11 @@ module hit_queue
   hit_entry_t entry [DEPTH];
   logic [DEPTH-1:0] removed;
   logic [DEPTH-1:0] load;
-  logic [DEPTH-1:0] entry_clk;
 
   for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
-    localparam int WINDOW_LAST = (index < 3) ? index : 3;
+    localparam int WINDOW_LAST = (index < ISSUE_WINDOW) ? index : ISSUE_WINDOW - 1;
     logic from_above;
+    logic entry_clk;
 
     assign removed[index] = |grant[WINDOW_LAST:0];
     assign from_above = 4'(index + 1) < count;
@@ -119,18 +115,18 @@ module hit_queue
       .clk(clk),
       .enable(load[index]),
       .scan_en(scan_en),
-      .gated_clk(entry_clk[index])
+      .gated_clk(entry_clk)
     );
 
-    // no reset: count qualifies every entry
+    // no reset, qualified by count
     hit_entry_t stored;
 
     if (index < DEPTH - 1) begin : gen_shift
-      always_ff @(posedge entry_clk[index]) begin
+      always_ff @(posedge entry_clk) begin
         stored <= from_above ? entry[index + 1] : incoming;
       end
     end else begin : gen_last
-      always_ff @(posedge entry_clk[index]) begin
+      always_ff @(posedge entry_clk) begin
         stored <= incoming;
       end
     end
@@ -139,14 +135,14 @@ module hit_queue
   end
 
   // ISSUE WINDOW
-  for (genvar index = 0; index < 4; index++) begin : gen_window
+  for (genvar index = 0; index < ISSUE_WINDOW; index++) begin : gen_window
     assign window_valid[index] = 4'(index) < count;
     assign window[index] = entry[index];
   end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !accept || position < 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~window_valid) == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~window_valid) == '0);
 
 endmodule

@@ -19,7 +19,8 @@ module rmw_pipeline
   input  logic [13:0] request_energy,
   input  logic [31:0] request_timestamp,
   input  logic [31:0] reference,
-  output logic        inflight_rmw,
+  output logic        inflight_implant,
+  output logic        inflight_locked,
   output logic [7:0]  inflight_address,
   output logic        sram_mem_enable,
   output logic        sram_write_enable,
@@ -61,14 +62,21 @@ module rmw_pipeline
     end
   end
 
-  // no reset: qualified by the stage flags
+  // no reset, qualified by the stage flags
   always_ff @(posedge clk) begin
     request_address <= issue_address;
     request_index <= issue_index;
   end
 
-  assign inflight_rmw = request_implant | request_sweep;
+  assign inflight_implant = request_implant;
+  assign inflight_locked = request_implant | (request_sweep & request_forced);
   assign inflight_address = request_address;
+
+  // An implant issued to the address of a yielding sweep in this stage reads before the
+  // sweep writes, so the sweep gives its write up.
+  logic request_yield;
+
+  assign request_yield = request_sweep & ~request_forced & issue_implant & (issue_address == request_address);
 
   // ACCESS STAGE (A)
   logic        access_read;
@@ -76,6 +84,7 @@ module rmw_pipeline
   logic        access_decay;
   logic        access_sweep;
   logic        access_forced;
+  logic        access_yield;
   logic [7:0]  access_address;
   logic [3:0]  access_index;
   logic [13:0] access_energy;
@@ -89,12 +98,14 @@ module rmw_pipeline
       access_decay <= 1'b0;
       access_sweep <= 1'b0;
       access_forced <= 1'b0;
+      access_yield <= 1'b0;
     end else begin
       access_read <= request_read;
       access_implant <= request_implant;
       access_decay <= request_decay;
       access_sweep <= request_sweep;
       access_forced <= request_forced;
+      access_yield <= request_yield;
     end
   end
 
@@ -105,7 +116,7 @@ module rmw_pipeline
 
   clock_gate u_access_gate (
     .clk(clk),
-    .enable(inflight_rmw),
+    .enable(request_implant | request_sweep),
     .scan_en(scan_en),
     .gated_clk(access_clk)
   );
@@ -117,7 +128,7 @@ module rmw_pipeline
   end
 
   // WRITE STAGE (W)
-  // An opportunistic sweep gives its write cycle up to a hit read in the same cycle.
+  // A yielding sweep also gives its write cycle up to a hit read in the same cycle.
   logic        write_next;
   logic        write_enable;
   logic        mem_enable;
@@ -132,7 +143,8 @@ module rmw_pipeline
   logic        write_clk;
   logic        read_clk;
 
-  assign write_next = clear_active | access_implant | (access_sweep & (access_forced | ~issue_read));
+  assign write_next = clear_active | access_implant
+                      | (access_sweep & (access_forced | (~access_yield & ~issue_read)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,7 +205,7 @@ module rmw_pipeline
   assign sram_address = write_enable ? write_address : request_address;
 
   // RECORD UPDATE
-  // d = new - old; -d <= WINDOW is tested as d - 1 >= ~WINDOW, from the same operands.
+  // With d = new - old, the test -d <= WINDOW is made as d - 1 >= ~WINDOW on the same operands.
   logic        old_valid;
   logic        old_pileup;
   logic [31:0] old_timestamp;

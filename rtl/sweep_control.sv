@@ -14,14 +14,16 @@ module sweep_control
   output logic [7:0]      clear_address,
   output logic            clear_done,
   input  logic [3:0]      issue_sweep,
-  input  logic            issue_forced,
+  input  logic [3:0]      issue_forced,
   input  logic [3:0]      sweep_done,
   input  logic [3:0]      sweep_advance,
   input  logic [3:0]      sweep_cleared,
   output logic [3:0]      sweep_want,
   output logic [3:0]      sweep_busy,
   output logic [3:0][7:0] sweep_pointer,
+  output logic [3:0]      forced_due,
   output logic            forced_pending,
+  output logic            forced_second,
   output logic            stat_expired
 );
 
@@ -38,26 +40,42 @@ module sweep_control
 
   assign clear_active = ~clear_done;
 
-  // FORCED SWEEP TIMER
+  // FORCED SWEEPS
+  // Every 1,024 cycles each bank falls due. A due bank sweeps whenever the hit queue is empty,
+  // with a write that yields to hits, and stops being due once its pointer moves. A bank
+  // still due 64 cycles later gets a reserved sweep, for which the hits stop.
   logic [9:0] forced_timer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forced_timer <= 10'd0;
-      forced_pending <= 1'b0;
     end else if (clear_done) begin
       forced_timer <= forced_timer + 10'd1;
-      if (forced_timer == 10'd1023) begin
-        forced_pending <= 1'b1;
-      end else if (issue_forced) begin
-        forced_pending <= 1'b0;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_due
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        forced_due[bank] <= 1'b0;
+      end else if (clear_done && forced_timer == 10'd1023) begin
+        forced_due[bank] <= 1'b1;
+      end else if (issue_forced[bank] || sweep_advance[bank]) begin
+        forced_due[bank] <= 1'b0;
       end
     end
   end
 
+  assign forced_pending = (|forced_due) & (forced_timer[9:6] != 4'd0);
+  assign forced_second = forced_pending & (forced_timer == 10'd65);
+
   // BANK SWEEPS
-  // An opportunistic sweep waits 16 cycles after the last sweep of its bank.
+  // An opportunistic sweep waits 16 cycles after the last sweep of its bank. None starts in the
+  // four cycles before a reserved forced sweep, so that it finds every bank free.
+  logic            opportunistic_open;
   logic [3:0][3:0] sweep_timer;
+
+  assign opportunistic_open = clear_done & ~forced_pending & ~((|forced_due) & (forced_timer[9:2] == 8'd15));
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
     always_ff @(posedge clk or negedge rst_n) begin
@@ -82,11 +100,14 @@ module sweep_control
       end
     end
 
-    assign sweep_want[bank] = clear_done & ~forced_pending & ~sweep_busy[bank] & (sweep_timer[bank] == 4'd15);
+    assign sweep_want[bank] = opportunistic_open & ~sweep_busy[bank]
+                              & ((sweep_timer[bank] == 4'd15) | (forced_due[bank] & queue_empty));
   end
 
   // REFERENCE TIME
   // Follows now while no hit waits, else the latest granted timestamp in serial order.
+  // now is taken straight from the port. It moves in step with the word on hit_data, so the
+  // first hit after reset loads the reference before the queue fills.
   logic reference_load;
   logic reference_clk;
 
@@ -99,7 +120,7 @@ module sweep_control
     .gated_clk(reference_clk)
   );
 
-  // no reset: the queue is empty during reset, so now is loaded
+  // no reset, loaded from now while the queue is empty in reset
   always_ff @(posedge reference_clk) begin
     reference <= queue_empty ? now : request_timestamp;
   end
@@ -124,7 +145,8 @@ module sweep_control
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) (issue_sweep & sweep_busy) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) !issue_forced || forced_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) issue_forced == '0 || forced_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) !(clear_done && forced_timer == 10'd1023 && forced_due != 4'd0));
   assert property (@(posedge clk) disable iff (!rst_n)
     {1'b0, expired_pending} + 4'(sweep_cleared[0]) + 4'(sweep_cleared[1]) + 4'(sweep_cleared[2])
     + 4'(sweep_cleared[3]) <= 4'd7);
