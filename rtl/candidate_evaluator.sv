@@ -62,16 +62,43 @@ module candidate_evaluator
     hold <= request;
   end
 
+  // WINDOW BOUNDS
+  // An age (t - ts) mod 2^32 of at most WINDOW means ts lies in [t - WINDOW, t], which
+  // may wrap. The bounds are loaded in g+2, so each read needs two compares in parallel
+  // rather than a subtract followed by a compare.
+  logic [31:0] lower_bound;
+  logic [31:0] upper_bound;
+  logic [32:0] lower_difference;
+  logic        bound_wraps;
+  logic        bound_clk;
+
+  assign lower_difference = {1'b0, request[HIT_TS_HI:HIT_TS_LO]} - {2'b0, window};
+
+  clock_gate u_bound_gate (
+    .clk(clk),
+    .enable(phase[1]),
+    .scan_en(scan_en),
+    .gated_clk(bound_clk)
+  );
+
+  // no reset, qualified by phase
+  always_ff @(posedge bound_clk) begin
+    lower_bound <= lower_difference[31:0];
+    upper_bound <= request[HIT_TS_HI:HIT_TS_LO];
+    bound_wraps <= lower_difference[32];
+  end
+
   // CANDIDATES
-  logic [31:0]      decay_timestamp;
-  logic [3:0][31:0] age;
-  logic [3:0]       candidate;
+  logic [3:0] not_below;
+  logic [3:0] not_above;
+  logic [3:0] in_window;
+  logic [3:0] candidate;
 
-  assign decay_timestamp = phase[2] ? request[HIT_TS_HI:HIT_TS_LO] : hold[HIT_TS_HI:HIT_TS_LO];
-
-  for (genvar bank = 0; bank < 4; bank++) begin : gen_age
-    assign age[bank] = decay_timestamp - read_record[bank][REC_TS_HI:REC_TS_LO];
-    assign candidate[bank] = read_decay[bank] & read_record[bank][REC_VALID] & (age[bank] <= {1'b0, window});
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_candidate
+    assign not_below[bank] = read_record[bank][REC_TS_HI:REC_TS_LO] >= lower_bound;
+    assign not_above[bank] = read_record[bank][REC_TS_HI:REC_TS_LO] <= upper_bound;
+    assign in_window[bank] = bound_wraps ? (not_below[bank] | not_above[bank]) : (not_below[bank] & not_above[bank]);
+    assign candidate[bank] = read_decay[bank] & read_record[bank][REC_VALID] & in_window[bank];
   end
 
   // BEST SO FAR
@@ -84,8 +111,8 @@ module candidate_evaluator
 
   // PAIRWISE ORDER
   // Candidates are ranked by timestamp in serial order. Every age is at most WINDOW, so this is
-  // the order of the ages, and the ranking runs beside the age subtracts. Equal timestamps go
-  // to the lower index.
+  // the order of the ages, and the ranking runs beside the window compares. Equal timestamps
+  // go to the lower index.
   logic [4:0][31:0] timestamp;
   logic [4:0][3:0]  index;
   logic [4:0]       contender;
