@@ -2,7 +2,7 @@
 module dcc_quadrant
   import dcc_pkg::*;
 #(
-  parameter int EVENT_QUEUE_DEPTH = 8
+  parameter int EVENT_QUEUE_DEPTH = 10
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
