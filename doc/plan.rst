@@ -138,7 +138,7 @@ path is read register, a 32-bit subtract, two 32-bit compares in parallel and a
 
 Implant compare. With d = (new - old) mod 2^32, close = old_valid and (d <= WINDOW or
 (2^32 - d) mod 2^32 <= WINDOW). If old_valid and d >= 2^31 the old record is kept with
-pile-up |= close, else the new one is written with pile-up = close. A late implant,
+its pile-up flag ORed with close, else the new one is written with pile-up = close. A late implant,
 older than the stored one, thus never replaces a younger record. The reference model
 uses the same arithmetic, and a directed test checks the compare at the wrap
 (old = 2^32 - 50, new = 40, WINDOW = 100) and at both window edges.
