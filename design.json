@@ -71,14 +71,14 @@
       "+test=wrap",
       "+test=sweep",
       "+test=stall",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random",
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=full_rate",
-      "+test=workload"
+      "+test=workload",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

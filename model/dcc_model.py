@@ -107,7 +107,6 @@ class Chip:
         self.advance = 0
         self.config = dict(DEFAULTS)
         self.counters = dict.fromkeys(COUNTERS.values(), 0)
-        self.pileups_repeat = 0      # close late implants whose kept record had pile-up set already
         self.expired_certain = 0
         self.expired_uncertain = 0
 
@@ -140,7 +139,7 @@ class Chip:
         return False
 
     def read(self, offset):
-        """Returns (value, pslverr). EXPIRED and PILEUPS are given by expired_range and pileup_values."""
+        """Returns (value, pslverr). EXPIRED is given by expired_range."""
         offset &= 0xFFC
         if offset == ID:
             return ID_VALUE, False
@@ -153,11 +152,6 @@ class Chip:
         if offset in COUNTERS:
             return self.counters[COUNTERS[offset]] & MASK, False
         return 0, True
-
-    def pileup_values(self):
-        """PILEUPS counting every close implant, and counting only a flag that was clear before."""
-        count = self.counters["pileups"]
-        return count & MASK, (count - self.pileups_repeat) & MASK
 
     def expired_range(self):
         standing = sum(self.maybe_swept(record) for line in self.records for record in line)
@@ -211,7 +205,6 @@ class Chip:
         action, close = result
         self.counters["pileups"] += close
         if action == "keep":
-            self.pileups_repeat += close and record.pileup
             record.pileup = record.pileup or close
             return
         self.expired_uncertain += swept

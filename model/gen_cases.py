@@ -26,17 +26,23 @@ BACKGROUND = 0x0D    # a on
 FIGURES = 0x0E       # a figures to print
 WAIT_READY = 0x0F
 IMPLANTS = 0x10      # a implants, b seed, c quadrant, shift << 8 and measurement << 16, d first timestamp
+FILL = 0x11          # a hits, b words, c hits fewer than the last stall took
+LOAD = 0x12          # a hits, b seed, c decaying quadrants and shift << 8, d first timestamp
+SEED = 0x13          # a bench seed
+TEST_MODE = 0x14     # a test_mode
 
 # FLAGS
 MEASURE_DECAY, MEASURE_EVENTS = 2, 4
 READ_ERROR, READ_EITHER = 1, 2
 READY_ALWAYS, READY_RANDOM, READY_LOW = 0, 1, 2
-CORE, APB, APB_READ_AFTER = 1, 2, 4
+CORE, APB, APB_READ_AFTER, APB_READ_DURING = 1, 2, 4, 8
 SWEEP_WRITE, SWEEP_CORE, SWEEP_APB = 1, 2, 4
 FIGURE_INSERT, FIGURE_DECAY, FIGURE_LATENCY, FIGURE_EVENTS = 1, 2, 4, 8
 
 CORE_LOW_PS = 75_000         # 3 pclk periods
 APB_LOW_PS = 50_000          # 2 pclk periods
+LOAD_LATE = 16_384           # us, the late implants of a load
+PULSE_PS = 600_000           # resets held released by test_mode, long enough to span a transfer
 FULL_SWEEP_CYCLES = (1 << 18) + 2048
 
 
@@ -47,7 +53,7 @@ class Case:
         self.chip = dcc.Chip()
         self.program = []
         self.hits = []
-        self.gives = []         # 1 where the hit gives a data word
+        self.gives = []         # bit 0 where the hit gives a data word, bit 1 for an idle port cycle before it
         self.words = []
 
     def op(self, code, a=0, b=0, c=0, d=0):
@@ -59,16 +65,54 @@ class Case:
 
     # TRAFFIC
 
-    def send(self, hits, flags=0, stall=False):
+    def take(self, hits, idle=()):
         words = []
-        for hit in hits:
+        for index, hit in enumerate(hits):
             given = self.chip.take(hit)
             words += given
-            self.gives.append(len(given))
+            self.gives.append(len(given) | (index in idle) << 1)
         self.hits += hits
         self.words += words
+        return words
+
+    def send(self, hits, flags=0, stall=False, idle=()):
+        """idle holds the indices of hits that follow one idle cycle at the port."""
+        words = self.take(hits, idle)
         self.op(STALL if stall else HITS, len(hits), len(words), flags)
         return words
+
+    def fill(self, hits, margin):
+        """The bench sends only the first (hits the last stall took - margin) of these decays."""
+        assert all(hit >> 63 for hit in hits), "only decays may be left out, as they change no record"
+        assert len({hit & MASK for hit in hits}) == 1, "a common timestamp keeps `now` whatever the count"
+        words = self.take(hits)
+        assert len(words) == len(hits), "the bench adjusts HITS and EVENTS for decays with a winner only"
+        self.op(FILL, len(hits), len(words), margin)
+
+    def load(self, count, decaying, timestamp, shift):
+        """Made by the bench: hit i goes to quadrant i % 4. A quadrant in the mask `decaying` gets
+        decays at bank-0 pixels inside it, the others implants to their young pixels (see
+        young_pixel). One implant in 32 goes instead, late, to the decaying quadrant (i / 32) % 4,
+        where it keeps the stored record but shifts the decays by a few cycles."""
+        seed = self.random.randrange(1, 1 << 32)
+        for index, state in enumerate(xorshift(seed, count)):
+            number = index % 4
+            late = not decaying >> number & 1 and index // 4 % 8 == 1 and decaying >> (index // 32 % 4) & 1
+            if late:
+                number = index // 32 % 4
+            base_row, base_column = (number >> 1) << 5, (number & 1) << 5
+            local = state & 31
+            young = base_row | local, base_column | (local & 30) | state >> 5 & 1
+            if late:
+                hit = dcc.implant(*young, state >> 6 & 0x3FFF, timestamp - LOAD_LATE)
+            elif not decaying >> number & 1:
+                hit = dcc.implant(*young, state >> 6 & 0x3FFF, timestamp + (index >> shift))
+            else:
+                row = base_row | 2 + 2 * ((state & 15) % 15)
+                column = base_column | 2 + 2 * ((state >> 4 & 15) % 15)
+                hit = dcc.decay(row, column, state >> 8 & 0x3FFF, timestamp + (index >> shift))
+            assert not self.chip.take(hit), "load decays find nothing"
+        self.op(LOAD, count, seed, decaying | shift << 8, timestamp)
 
     def implants(self, count, quadrant, timestamp, shift=0, measure=False):
         """Implants to random pixels of one quadrant, made by the bench from the same sequence as here."""
@@ -112,7 +156,7 @@ class Case:
         """A configuration change with the chip idle, and the 8-cycle settling time after it."""
         self.drain()
         self.write(offset, value)
-        self.wait(16)
+        self.wait(8)
 
     def read(self, offset):
         """The bench also allows an error where a core reset has just met or preceded the transfer."""
@@ -123,9 +167,12 @@ class Case:
         self.drain(64)
         for offset in (dcc.HITS, dcc.MARKERS, dcc.LATE, dcc.EVENTS, dcc.NO_CANDIDATE, dcc.NOW, dcc.STATUS):
             self.read(offset)
-        counted, first_only = self.chip.pileup_values()
-        self.op(READ, dcc.PILEUPS, counted, READ_EITHER, first_only)
+        self.read(dcc.PILEUPS)
+        self.expired()
+
+    def expired(self, exact=False):
         low, high = self.chip.expired_range()
+        assert low == high or not exact, f"EXPIRED is only known to lie in {low} to {high}"
         self.op(READ_RANGE, dcc.EXPIRED, low, high)
 
     def full_sweep(self):
@@ -159,6 +206,18 @@ class Case:
         self.chip.reset()
         self.read(dcc.ID)
 
+    def pulse(self, which, hits=(), after=1):
+        """Resets pulsed in test mode, which holds them released: the model goes on unchanged."""
+        self.op(RESET, which, PULSE_PS if which & CORE else 0, PULSE_PS if which & APB else 0, after if hits else 0)
+        if hits:
+            self.send(list(hits))
+
+    def test_mode(self, value):
+        self.op(TEST_MODE, value)
+
+    def seed(self, value):
+        self.op(SEED, value)
+
     # FILES
 
     def save(self, folder):
@@ -178,7 +237,7 @@ def result(word):
     return (word >> 124 & 1) << 63 | (word >> 116 & 1) << 62 | word & (1 << 58) - 1
 
 
-# STIMULUS HELPERS
+# STIMULUS
 
 def xorshift(state, count):
     for _ in range(count):
@@ -199,10 +258,34 @@ def in_quadrant(rng, number, margin=0):
     return row, column
 
 
+def distinct_pixels(rng, count, draw, spacing=1):
+    """count pixels from draw(), at least `spacing` rows or columns apart."""
+    chosen = []
+    while len(chosen) < count:
+        pixel = draw()
+        if all(max(abs(pixel[0] - row), abs(pixel[1] - column)) >= spacing for row, column in chosen):
+            chosen.append(pixel)
+    return chosen
+
+
+def or_all(values):
+    total = 0
+    for value in values:
+        total |= value
+    return total
+
+
 def grid(number, step=2, start=0):
     """Pixels of one quadrant at every `step` rows and columns."""
     base_row, base_column = 32 * (number >> 1), 32 * (number & 1)
     return [(base_row + r, base_column + c) for r in range(start, 32, step) for c in range(start, 32, step)]
+
+
+def bank_pixel(rng, number, bank, margin=1):
+    """A pixel of one quadrant in one bank, at least `margin` pixels from the quadrant's edges."""
+    row = rng.randrange((margin + 1 - (bank >> 1)) // 2, (32 - margin - (bank >> 1)) // 2) * 2 + (bank >> 1)
+    column = rng.randrange((margin + 1 - (bank & 1)) // 2, (32 - margin - (bank & 1)) // 2) * 2 + (bank & 1)
+    return row + 32 * (number >> 1), column + 32 * (number & 1)
 
 
 def neighbors(row, column):
@@ -346,6 +429,148 @@ def directed(case):
     case.send(hits)
     case.counters()
 
+    every_bank(case)
+    issue_window(case)
+    backlog(case)
+    window_positions(case)
+    case.counters()
+    full_range(case)
+    case.counters()
+
+
+def every_bank(case):
+    """Same-pixel pairs, equal timestamps and a decay followed by an implant, in every bank of every quadrant."""
+    rng = case.random
+    for number in range(4):
+        for bank in range(4):
+            t = case.now + 1500
+            first, second, third, fourth = distinct_pixels(rng, 4, lambda: bank_pixel(rng, number, bank, 2))
+            hits, idle = [], set()
+
+            # two implants on consecutive port cycles, then two with one idle cycle between
+            hits += [dcc.implant(*first, energy(rng), t), dcc.implant(*first, energy(rng), t + 1),
+                     dcc.decay(*first, energy(rng), t + 2)]
+            idle.add(len(hits) + 1)
+            hits += [dcc.implant(*second, energy(rng), t + 2), dcc.implant(*second, energy(rng), t + 3),
+                     dcc.decay(*second, energy(rng), t + 3)]
+
+            # equal timestamps: the second implant is stored
+            hits += [dcc.implant(*third, energy(rng), t + 4), dcc.implant(*third, energy(rng), t + 4),
+                     dcc.decay(*third, energy(rng), t + 4)]
+
+            # a decay held by the one before it, then an implant with its timestamp that it must not see
+            down, right = rng.choice(dcc.NEIGHBORHOOD[1:])
+            center = fourth[0] - down, fourth[1] - right
+            if rng.random() < 0.5:
+                older = rng.choice(list(neighbors(*center)))
+                hits.append(dcc.implant(*older, energy(rng), t))
+            hits += [dcc.decay(*first, energy(rng), t + 5), dcc.decay(*center, energy(rng), t + 5),
+                     dcc.implant(*fourth, energy(rng), t + 5), dcc.decay(*center, energy(rng), t + 5)]
+
+            # the same at the decay's own pixel
+            hits += [dcc.decay(*second, energy(rng), t + 6), dcc.implant(*second, energy(rng), t + 6),
+                     dcc.decay(*second, energy(rng), t + 6)]
+            case.send(hits, idle=idle)
+
+
+def issue_window(case):
+    """Dense bursts that put same-pixel implants, and decays with implants of their own timestamp, in the window."""
+    rng = case.random
+    for number in range(4):
+        t = case.now + 1500
+        pixels = distinct_pixels(rng, 6, lambda: in_quadrant(rng, number, 1), spacing=3)
+        hits = []
+        for index in range(90):
+            timestamp = t + index // 12
+            row, column = rng.choice(pixels)
+            if rng.random() < 0.25:
+                down, right = rng.choice(dcc.NEIGHBORHOOD)
+                hits += [dcc.decay(row, column, energy(rng), timestamp),
+                         dcc.implant(row + down, column + right, energy(rng), timestamp)]
+            else:
+                hits.append(dcc.implant(row, column, energy(rng), timestamp))
+        hits += [dcc.decay(row, column, energy(rng), t + 8) for row, column in pixels]
+        case.send(hits)
+
+
+def backlog(case):
+    """Implants that queue up in one bank while a pair to one pixel of another bank passes them."""
+    rng = case.random
+    for number in range(4):
+        t = case.now + 1500
+        hits = []
+        for group, waiting in enumerate(rng.sample(range(14), 14)):
+            blocked, free = rng.sample(range(4), 2)
+            at = t + group
+            queued = distinct_pixels(rng, waiting, lambda: bank_pixel(rng, number, blocked))
+            pair = bank_pixel(rng, number, free)
+            hits += [dcc.implant(*pixel, energy(rng), at) for pixel in queued]
+            hits += [dcc.implant(*pair, energy(rng), at), dcc.implant(*pair, energy(rng), at + rng.randrange(2)),
+                     dcc.decay(*pair, energy(rng), at + 1)]
+            hits += [dcc.decay(*pixel, energy(rng), at + 1) for pixel in queued[:2]]
+        case.send(hits)
+
+
+def window_positions(case):
+    """Two decays hold the queue while implants gather behind them. The second decay reads the
+    bank of the queued implants four times, so they stay blocked while an implant pair to one
+    pixel of another bank passes them. With `before` of them ahead of the pair and `between` of
+    them inside it, the second of the pair meets the first in flight at window position
+    before + between."""
+    rng = case.random
+    for number in range(4):
+        t = case.now + 1500
+        hits = []
+        for group, (before, between) in enumerate((b, i) for b in range(4) for i in range(3)):
+            blocked, free = rng.sample(range(4), 2)
+            at = t + group
+            center = bank_pixel(rng, number, blocked ^ 3, 1)
+            queued = distinct_pixels(rng, before + between, lambda: bank_pixel(rng, number, blocked))
+            pair = bank_pixel(rng, number, free)
+            hits += [dcc.decay(*in_quadrant(rng, number, 1), energy(rng), at) for _ in range(2)]
+            hits.append(dcc.decay(*center, energy(rng), at))
+            hits += [dcc.implant(*pixel, energy(rng), at) for pixel in queued[:before]]
+            hits.append(dcc.implant(*pair, energy(rng), at))
+            hits += [dcc.implant(*pixel, energy(rng), at) for pixel in queued[before:]]
+            hits += [dcc.implant(*pair, energy(rng), at + rng.randrange(2)), dcc.decay(*pair, energy(rng), at + 1)]
+            hits += [dcc.decay(*pixel, energy(rng), at + 1) for pixel in queued[:1]]
+        case.send(hits)
+
+
+def full_range(case):
+    """Records whose timestamps take every bit as 0 and as 1 in every bank of every quadrant.
+
+    `now` goes once nearly around the 2^32 range in steps under 2^30, so no earlier record
+    comes back into the window, and each record is found by a decay before `now` moves on.
+    """
+    rng = case.random
+    while True:
+        steps = [rng.randrange(4096, 1 << 25) for _ in range(208)]
+        delays = [rng.randrange(case.chip.window) for _ in steps]
+        slots = [(number, bank) for number in range(4) for bank in range(4)] * 13
+        rng.shuffle(slots)
+        t, stamps, plan = case.now, {}, []
+        for step, delay, slot in zip(steps, delays, slots):
+            t += step
+            stamps.setdefault(slot, []).append(t & MASK)
+            plan.append((t & MASK, delay, slot))
+            t += delay
+        covered = all(or_all(values) == MASK and or_all(~value & MASK for value in values) == MASK
+                      for values in stamps.values())
+        if covered and t - case.now < (1 << 32) - (1 << 28):
+            break
+    hits, used = [], set()
+    for t, delay, (number, bank) in plan:
+        while True:
+            pixel = bank_pixel(rng, number, bank, 1)
+            if pixel not in used and not case.chip.records[pixel[0]][pixel[1]].valid:
+                break
+        used.add(pixel)
+        target = rng.choice([pixel] + list(neighbors(*pixel)))
+        hits += [dcc.implant(*pixel, energy(rng), t), dcc.decay(*target, energy(rng), t + delay & MASK)]
+    words = case.send(hits)
+    assert len(words) == len(plan)
+
 
 def wrap(case):
     rng = case.random
@@ -441,6 +666,51 @@ def sweep(case):
     case.send(hits)
     case.counters()
 
+    case.core_reset()
+    sweep_pass(case)
+
+
+def young_pixel(row, column):
+    """Pixels kept young in the sweep pass: 16 addresses of every bank, one on each address row."""
+    return (row & 31) >> 1 == (column & 31) >> 1
+
+
+def sweep_pass(case):
+    """Expired records at 240 addresses of every bank of every quadrant, counted exactly after one
+    pass bound. Meanwhile quadrants 0, 2 and 3 decay at bank-0 pixels, so that their bank 3 is
+    read in nearly every cycle and only forced sweeps reach them, and quadrant 1 rewrites its
+    young records, which drops some of its sweep writes."""
+    rng = case.random
+    expiry = 20_000
+    case.configure(dcc.EXPIRY, expiry)
+    pixels = [(row, column) for row in range(64) for column in range(64)]
+    old = [pixel for pixel in pixels if not young_pixel(*pixel)]
+    young = [pixel for pixel in pixels if young_pixel(*pixel)]
+    t = 50_000
+    case.send(preload(case, old, t, 20))
+    t += expiry + 5_000
+    case.send(preload(case, young, t, 20))
+    case.expired()
+
+    # one pass bound of load, at half the real-time rate of the timestamps
+    t += 2_000
+    count = 4 * ((FULL_SWEEP_CYCLES + 3) // 4)
+    case.load(count, 0b1101, t, 8)
+    case.chip.full_sweep()
+    assert all(case.chip.record_age(case.chip.records[r][c]) < expiry - 5_000 for r, c in young)
+    case.expired(exact=True)
+    case.counters()
+
+    # young records are still found, expired ones no longer by late decays
+    case.configure(dcc.WINDOW, expiry)
+    t = case.now + 1
+    hits = [dcc.decay(*pixel, energy(rng), t) for pixel in rng.sample(young, 64)]
+    hits += [dcc.decay(*pixel, energy(rng), 50_010) for pixel in rng.sample(old, 64)]
+    words = case.send(hits)
+    assert len(words) == 64
+    case.configure(dcc.WINDOW, 1000)
+    case.counters()
+
 
 def stall(case):
     rng = case.random
@@ -458,9 +728,70 @@ def stall(case):
     case.mode()
     case.counters()
 
+    seams_behind_events(case)
+    case.core_reset()
+    held_decays(case)
+
+
+def seams_behind_events(case):
+    """Groups B1 B2 S1 S2 A under a stall: B in quadrant 1, A in quadrant 0 and the seam decays S on
+    both, so that at the release stream 0 holds S1 S2 A and stream 1 holds B1 B2 S1 S2."""
+    rng = case.random
+    t = case.now + 100
+    seam = [(row, column) for row in range(1, 31) for column in range(29, 35)]
+    case.send([dcc.implant(*pixel, energy(rng), t + rng.randrange(40)) for pixel in rng.sample(seam, 60)])
+    t += 40
+    for ready, percent in ((READY_ALWAYS, 100), (READY_RANDOM, 25)):
+        case.mode(ready=ready, ready_percent=percent)
+        hits = []
+        for index in range(150):
+            at = t + index // 30
+            hits += [dcc.decay(*in_quadrant(rng, 1, 1), energy(rng), at), dcc.decay(*in_quadrant(rng, 1, 1), energy(rng), at),
+                     dcc.decay(rng.randrange(1, 31), rng.choice((31, 32)), energy(rng), at),
+                     dcc.decay(rng.randrange(1, 31), rng.choice((31, 32)), energy(rng), at),
+                     dcc.decay(*in_quadrant(rng, 0, 1), energy(rng), at)]
+        case.send(hits, stall=True)
+        t += 10
+    case.mode()
+    case.counters()
+
+
+def held_decays(case):
+    """Decays that wait for credit in every quadrant, one at P in quadrant 0, while implants to the
+    other quadrants move `now` 1450 us on, with WINDOW = EXPIRY = 100 and a full forced-sweep pass.
+
+    A first stall counts the decays that the stalled chip takes before hit_ready falls. The same
+    pattern is then sent 16 decays short of that, so that a few wait in every hit queue with room
+    behind them, and the implants still reach the quadrants.
+    """
+    rng = case.random
+    case.configure(dcc.WINDOW, 100)
+    case.configure(dcc.EXPIRY, 100)
+    homes = [(10, 12), (12, 44), (44, 12), (44, 44)]
+    case.send([dcc.implant(*pixel, energy(rng), 1000) for pixel in homes])
+
+    def pattern(count):
+        return [dcc.decay(*homes[index % 4], energy(rng), 1050) for index in range(count)]
+
+    case.send(pattern(800), stall=True)
+    case.mode(ready=READY_LOW)
+    case.fill(pattern(800), 16)
+    case.send([dcc.implant(*pixel, energy(rng), 2500) for pixel in ((20, 52), (52, 20), (52, 52))])
+    case.read(dcc.NOW)
+    case.wait(FULL_SWEEP_CYCLES)
+    case.mode()
+    case.counters()
+
 
 def random_case(case):
+    """Two rounds of the same mix, the second with the bench's port timing from another seed."""
     start(case)
+    random_round(case)
+    case.seed(2)
+    random_round(case)
+
+
+def random_round(case):
     case.mode(gap=30, ready=READY_RANDOM, ready_percent=60)
     case.send(random_traffic(case, 1000))
     case.configure(dcc.WINDOW, 300)
@@ -607,6 +938,40 @@ def reset_both(case):
     case.counters()
 
 
+def capture(case):
+    """Capture mode (test_mode = 1, scan_en = 0): every register runs on scan_clk, and test_mode
+    holds both resets released."""
+    rng = case.random
+    start(case)
+    case.mode(gap=20, ready=READY_RANDOM, ready_percent=70)
+    case.send(random_traffic(case, 300))
+    case.configure(dcc.WINDOW, 700)
+    case.configure(dcc.EXPIRY, 50_000)
+    case.counters()
+
+    case.test_mode(1)
+    case.send(random_traffic(case, 400))
+    case.counters()
+
+    # records written before the pulses are found after them
+    t = case.now + 1000
+    kept = [in_quadrant(rng, number, 1) for number in range(4) for _ in range(6)]
+    case.send([dcc.implant(*pixel, energy(rng), t) for pixel in kept])
+    case.pulse(APB | APB_READ_DURING)
+    case.pulse(CORE)
+    case.pulse(CORE | APB, random_traffic(case, 300), after=100)
+    case.pulse(CORE | APB | APB_READ_AFTER)
+    case.counters()
+    for offset in (dcc.CONTROL, dcc.WINDOW, dcc.EXPIRY):
+        case.read(offset)
+    words = case.send([dcc.decay(*pixel, energy(rng), t + 5) for pixel in kept])
+    assert len(words) == len(kept)
+
+    case.mode(gap=10, ready=READY_RANDOM, ready_percent=50)
+    case.send(random_traffic(case, 300))
+    case.counters()
+
+
 def full_rate(case):
     rng = case.random
     start(case)
@@ -622,31 +987,36 @@ def workload(case):
     rng = case.random
     start(case)
 
-    # implants to random pixels of quadrant 0
-    case.implants(8000, 0, 1_000, shift=1, measure=True)
+    # implants to random pixels of each quadrant in turn
+    for number in range(4):
+        case.implants(8000, number, case.now + 10, shift=1, measure=True)
     case.counters()
 
-    # decays into quadrant 0, implants to the other three in between
-    t = case.now + 2000
-    case.send(preload(case, grid(0, 3), t))
-    hits = []
-    for index in range(300):
-        hits.append(dcc.decay(*in_quadrant(rng, 0, 1), energy(rng), t + 1 + index // 2))
-        for q in (1, 2, 3):
-            hits.append(dcc.implant(*in_quadrant(rng, q), energy(rng), t + 1 + index // 2))
-    case.send(hits, MEASURE_DECAY)
+    # decays into each quadrant in turn, implants to the other three in between
+    for number in range(4):
+        t = case.now + 2000
+        case.send(preload(case, grid(number, 3), t))
+        hits = []
+        for index in range(300):
+            hits.append(dcc.decay(*in_quadrant(rng, number, 1), energy(rng), t + 1 + index // 2))
+            for other in range(4):
+                if other != number:
+                    hits.append(dcc.implant(*in_quadrant(rng, other), energy(rng), t + 1 + index // 2))
+        case.send(hits, MEASURE_DECAY | number << 8)
     case.counters()
 
-    # uncontended decays, inside quadrants, over seams and at the center
-    places = [in_quadrant(rng, q, 2) for q in range(4)]
+    # uncontended decays, inside quadrants, at the detector's corners, over both seams and at the center
+    places = [in_quadrant(rng, q, 2) for q in range(4) for _ in range(5)]
+    places += [(0, 0), (0, 63), (63, 0), (63, 63)]
     places += [(10, 31), (10, 32), (31, 10), (32, 10), (50, 31), (50, 32), (31, 50), (32, 50),
-               (31, 31), (31, 32), (32, 31), (32, 32)]
+               (31, rng.randrange(1, 31)), (32, rng.randrange(33, 63)), (rng.randrange(33, 63), 31),
+               (rng.randrange(1, 31), 32), (31, 31), (31, 32), (32, 31), (32, 32)]
     for row, column in places:
         t = case.now + 1500
         area = list(neighbors(row, column))
         chosen = area if rng.random() < 0.5 else rng.sample(area, 3)
         case.send([dcc.implant(r, c, energy(rng), t - rng.randrange(3)) for r, c in chosen])
-        case.drain()
+        case.drain(rng.randrange(32, 200))
         case.latency(dcc.decay(row, column, energy(rng), t))
     case.op(FIGURES, FIGURE_INSERT | FIGURE_DECAY | FIGURE_LATENCY)
     case.counters()
@@ -654,7 +1024,7 @@ def workload(case):
 
 CASES = {"directed": directed, "wrap": wrap, "sweep": sweep, "stall": stall, "random": random_case,
          "apb": apb, "reset_core": reset_core, "reset_apb": reset_apb, "reset_both": reset_both,
-         "full_rate": full_rate, "workload": workload}
+         "full_rate": full_rate, "workload": workload, "capture": capture}
 
 
 def main():

@@ -21,6 +21,10 @@ module dcc_tb;
   localparam logic [7:0] OP_FIGURES = 8'h0E;
   localparam logic [7:0] OP_WAIT_READY = 8'h0F;
   localparam logic [7:0] OP_IMPLANTS = 8'h10;
+  localparam logic [7:0] OP_FILL = 8'h11;
+  localparam logic [7:0] OP_LOAD = 8'h12;
+  localparam logic [7:0] OP_SEED = 8'h13;
+  localparam logic [7:0] OP_TEST_MODE = 8'h14;
 
   localparam int PROGRAM_SIZE = 4096;
   localparam int HIT_SIZE = 16384;
@@ -34,15 +38,19 @@ module dcc_tb;
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_WINDOW = 12'h008;
   localparam logic [11:0] REG_EXPIRY = 12'h00C;
+  localparam logic [11:0] REG_HITS = 12'h020;
+  localparam logic [11:0] REG_EVENTS = 12'h030;
   localparam logic [31:0] ID_VALUE = 32'h4443_4301;
   localparam real PCLK_NS = 25.0;
   localparam real SCAN_CLK_NS = 40.0;
   localparam real INSERT_RATE_MIN = 0.99;
   localparam real DECAY_INTERVAL_MAX = 4.04;
   localparam int LATENCY_MAX = 16;
+  localparam int LATENCY_CYCLES = 15;       // uncontended decay
   localparam int ROUND_WORDS_MAX = 16;
   localparam int BUFFER_WORDS = 256;
   localparam int ERRORS_SHOWN = 20;
+  localparam logic [31:0] LOAD_LATE = 32'd16384;   // us, the late implants of a load
 
   // CLOCKS
   real period_ns = 7.299;
@@ -50,6 +58,10 @@ module dcc_tb;
   logic clk_core = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  wire core_clock = test_mode ? scan_clk : clk_core;
+  wire apb_clock = test_mode ? scan_clk : pclk;
 
   initial begin
     real high_ns;
@@ -91,7 +103,7 @@ module dcc_tb;
   dcc_top dut (
     .clk_core(clk_core), .pclk(pclk), .scan_clk(scan_clk),
     .rst_core_n(rst_core_n), .presetn(presetn),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(10'b0), .scan_out(scan_out),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(10'b0), .scan_out(scan_out),
     .hit_valid(hit_valid), .hit_data(hit_data), .hit_ready(hit_ready),
     .event_valid(event_valid), .event_data(event_data), .event_ready(event_ready),
     .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
@@ -104,7 +116,7 @@ module dcc_tb;
   string case_folder = "tests/cases";
   logic [127:0] program_memory [PROGRAM_SIZE];
   logic [67:0] hit_memory [HIT_SIZE];
-  logic [67:0] port_hits [PORT_SIZE];   // hits in port order, from the case file or made here
+  logic [67:0] port_hits [PORT_SIZE];   // hits in port order, from the case file or made here; bit 65 asks for an idle cycle before
   logic [63:0] result_memory [WORD_SIZE];   // late, pile-up and winner of each decay that gives a word
   logic [127:0] word_memory [WORD_SIZE];    // expected data words, in port order of their decays
 
@@ -141,6 +153,9 @@ module dcc_tb;
   int hits_taken_total = 0;
 
   int gap_percent = 0;
+  int idle_for = -1;                    // hit that has had its idle cycle
+  int hits_skipped = 0;                 // hits of a fill left out since the last core reset, and their words
+  int words_skipped = 0;
   int ready_mode = 0;                   // 0 always, 1 random, 2 held low
   int ready_percent = 100;
 
@@ -191,6 +206,10 @@ module dcc_tb;
   int insert_count = 0;
   int decay_count = 0;
   int event_count = 0;
+  real insert_rate_of [4];
+  real decay_interval_of [4];
+  bit insert_measured [4] = '{0, 0, 0, 0};
+  bit decay_measured [4] = '{0, 0, 0, 0};
   bit latency_armed = 1'b0;
   bit latency_taken = 1'b0;
   int unsigned latency_start = 0;
@@ -200,6 +219,7 @@ module dcc_tb;
   int latency_runs = 0;
 
   bit stall_counting = 1'b0;
+  int stall_taken = 0;                  // hits taken by the last stall before hit_ready stayed low
   int stall_target = 0;
   int stall_words = 0;
 
@@ -290,6 +310,8 @@ module dcc_tb;
 
   function automatic void core_reset_asserted();
     hit_valid = 1'b0;
+    hits_skipped = 0;
+    words_skipped = 0;
     hit_next = hits_released;
     for (int quadrant = 0; quadrant < 4; quadrant++) queue_head[quadrant] = queue_tail[quadrant];
     words_due = data_received;
@@ -301,7 +323,7 @@ module dcc_tb;
   endfunction
 
   // CORE CYCLE: sample at the edge, drive a quarter period later
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     bit taken;
     bit accepted;
     logic [63:0] word;
@@ -312,7 +334,7 @@ module dcc_tb;
     if (checking) begin
       if ($isunknown(hit_ready) || $isunknown(event_valid))
         error($sformatf("hit_ready = %b, event_valid = %b", hit_ready, event_valid));
-      if (!rst_core_n && (hit_ready !== 1'b0 || event_valid !== 1'b0))
+      if (!rst_core_n && !test_mode && (hit_ready !== 1'b0 || event_valid !== 1'b0))
         error("hit_ready or event_valid is 1 while rst_core_n is low");
       if (awaiting_clear && event_valid !== 1'b0)
         error("event_valid is 1 before the power-up clear has finished");
@@ -330,7 +352,7 @@ module dcc_tb;
 
     if (taken) begin
       word = port_hits[hit_next % PORT_SIZE][63:0];
-      if (!rst_core_n) error("a hit was taken while rst_core_n is low");
+      if (!rst_core_n && !test_mode) error("a hit was taken while rst_core_n is low");
       if (trace) $display("cycle %0d: hit %0d taken, %016h", cycle, hit_next, word);
       if (port_hits[hit_next % PORT_SIZE][64]) words_due++;
       if (measure_insert && !word[62] && !word[63] && insert_count < SAMPLE_SIZE) insert_cycles[insert_count++] = cycle;
@@ -364,8 +386,11 @@ module dcc_tb;
     last_core_resets = core_resets;
 
     #(drive_ns);
-    if ((taken || !hit_valid) && rst_core_n) begin
-      if (hit_next < hits_released && !chance(gap_percent)) begin
+    if ((taken || !hit_valid) && (rst_core_n || test_mode)) begin
+      bit idle;
+      idle = hit_next < hits_released && port_hits[hit_next % PORT_SIZE][65] && idle_for != hit_next;
+      if (idle) idle_for = hit_next;
+      if (!idle && hit_next < hits_released && !chance(gap_percent)) begin
         hit_valid = 1'b1;
         hit_data = port_hits[hit_next % PORT_SIZE][63:0];
       end else begin
@@ -383,7 +408,7 @@ module dcc_tb;
   // WATCHDOG
   int unsigned patience = 0;            // cycles without progress before a step fails
 
-  always @(posedge clk_core)
+  always @(posedge core_clock)
     if (patience != 0 && cycle - progress_cycle > patience) begin
       for (int quadrant = 0; quadrant < 4; quadrant++)
         if (queue_head[quadrant] != queue_tail[quadrant])
@@ -404,12 +429,12 @@ module dcc_tb;
   int apb_transfers = 0;
   real apb_drive_ns = PCLK_NS / 5.0;
 
-  always @(posedge pclk)
-    if (checking && !presetn && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+  always @(posedge apb_clock)
+    if (checking && !presetn && !test_mode && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       error("apb_pready or apb_pslverr is 1 while presetn is low");
 
   task automatic apb_claim();
-    while (apb_busy) @(posedge pclk);
+    while (apb_busy) @(posedge apb_clock);
     apb_busy = 1'b1;
   endtask
 
@@ -423,8 +448,8 @@ module dcc_tb;
     slave_error = 1'b0;
     abandoned = 1'b0;
     done_time = 1.0e12;
-    @(posedge pclk);
-    while (!presetn) @(posedge pclk);
+    @(posedge apb_clock);
+    while (!presetn && !test_mode) @(posedge apb_clock);
     #(apb_drive_ns);
     setup_time = $realtime;
     access_time = setup_time + PCLK_NS;
@@ -433,7 +458,7 @@ module dcc_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
-    @(posedge pclk);
+    @(posedge apb_clock);
     if (apb_fall_time >= setup_time) begin
       abandoned = 1'b1;
     end else begin
@@ -441,7 +466,7 @@ module dcc_tb;
       access_time = $realtime;
       apb_penable = 1'b1;
       forever begin
-        @(posedge pclk);
+        @(posedge apb_clock);
         if (apb_fall_time >= setup_time) begin
           abandoned = 1'b1;
           break;
@@ -545,7 +570,7 @@ module dcc_tb;
         if (!(slave_error === 1'b0 && read_data === ID_VALUE) && !(standing != 0 && slave_error === 1'b1))
           error($sformatf("read of ID: pslverr %b, prdata %08h (core reset class %0d)", slave_error, read_data, standing));
       end
-      if (!abandoned) repeat (next_random() % 6) @(posedge pclk);
+      if (!abandoned) repeat (next_random() % 6) @(posedge apb_clock);
     end
     background_running = 1'b0;
   endtask
@@ -559,34 +584,52 @@ module dcc_tb;
   int reset_core_ps = 0;
   int reset_apb_ps = 0;
 
+  // In test mode the resets are held released, so the bench expects nothing of them to act.
   task automatic apply_reset(logic [23:0] which, int core_ps, int apb_ps);
+    bit held = test_mode;
     resetting = 1'b1;
     if (which[0]) begin
       rst_core_n = 1'b0;
-      core_fall_time = $realtime;
-      core_reset_asserted();
+      if (!held) begin
+        core_fall_time = $realtime;
+        core_reset_asserted();
+      end
     end
     if (which[1]) begin
       presetn = 1'b0;
-      apb_fall_time = $realtime;
+      if (!held) apb_fall_time = $realtime;
     end
+    if (held) $display("resets pulsed in test mode: rst_core_n %0d ns, presetn %0d ns", core_ps / 1000, apb_ps / 1000);
     fork
       begin
         #0.2;
-        if (which[0] && (hit_ready !== 1'b0 || event_valid !== 1'b0))
+        if (which[0] && !held && (hit_ready !== 1'b0 || event_valid !== 1'b0))
           error("hit_ready or event_valid stays 1 after rst_core_n falls");
-        if (which[1] && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+        if (which[1] && !held && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
           error("apb_pready or apb_pslverr stays 1 after presetn falls");
+      end
+      if (which[3]) begin
+        logic [31:0] read_data;
+        bit slave_error, abandoned;
+        realtime access_time, done_time;
+        apb_claim();
+        apb_transfer(1'b0, REG_ID, 32'h0, read_data, slave_error, abandoned, access_time, done_time);
+        apb_busy = 1'b0;
+        if (abandoned || slave_error !== 1'b0 || read_data !== ID_VALUE)
+          error($sformatf("read of ID started while the resets were low in test mode: pslverr %b, prdata %08h",
+                          slave_error, read_data));
+        else if ((which[0] && rst_core_n) || (which[1] && presetn))
+          error("the read of ID during the reset pulses ended after them; make the pulses longer");
       end
       if (which[0]) begin
         #(core_ps * 1.0e-3);
         rst_core_n = 1'b1;
-        core_rise_time = $realtime;
+        if (!held) core_rise_time = $realtime;
       end
       if (which[1]) begin
         #(apb_ps * 1.0e-3);
         presetn = 1'b1;
-        apb_rise_time = $realtime;
+        if (!held) apb_rise_time = $realtime;
         if (which[2] && !background_on) begin
           logic [31:0] read_data;
           bit slave_error, abandoned;
@@ -605,11 +648,11 @@ module dcc_tb;
 
   // Fires an armed reset a few cycles after the trigger, at a point inside a clk_core period.
   initial forever begin
-    @(posedge clk_core);
+    @(posedge core_clock);
     if (reset_armed && hit_next - reset_base >= reset_trigger) begin
       reset_armed = 1'b0;
       reset_pending = 1'b1;
-      repeat (next_random() % 16) @(posedge clk_core);
+      repeat (next_random() % 16) @(posedge core_clock);
       #(period_ns * (0.2 + 0.6 * real'(next_random() % 1000) / 1000.0));
       apply_reset(reset_which, reset_core_ps, reset_apb_ps);
       reset_pending = 1'b0;
@@ -634,7 +677,7 @@ module dcc_tb;
       if (address != REG_ID) apb_write_check(address, write ? default_value : value, 1'b0);
       previous = write ? default_value : value;
       apb_claim();
-      @(posedge pclk);
+      @(posedge apb_clock);
       start_time = $realtime + 6.0 * PCLK_NS + apb_drive_ns;
       fork
         begin
@@ -642,7 +685,7 @@ module dcc_tb;
           apply_reset({22'b0, apb, core}, core ? 75_000 : 0, apb ? 50_000 : 0);
         end
         begin
-          repeat (5) @(posedge pclk);
+          repeat (5) @(posedge apb_clock);
           apb_transfer(write, address, value, read_data, slave_error, abandoned, access_time, done_time);
         end
       join
@@ -665,7 +708,7 @@ module dcc_tb;
         error($sformatf("reset at %0.1f ns into a write of %03h, clear of it: pslverr 1", offset, address));
 
       // the register afterwards
-      repeat (6) @(posedge pclk);
+      repeat (6) @(posedge apb_clock);
       if (write) begin
         logic [31:0] after;
         bit after_error, after_abandoned;
@@ -685,7 +728,7 @@ module dcc_tb;
       end
       if (core) begin
         progress_cycle = cycle;
-        while (awaiting_clear) @(posedge clk_core);
+        while (awaiting_clear) @(posedge core_clock);
       end
     end
     if (address != REG_ID) apb_write_check(address, default_value, 1'b0);
@@ -694,8 +737,22 @@ module dcc_tb;
   endtask
 
   // PROGRAM STEPS
+  // test_mode changes with the chip idle and while all three clocks are low, so that neither
+  // clock mux gives a short pulse.
+  task automatic set_test_mode(bit value);
+    drain(32);
+    apb_claim();
+    while (clk_core || pclk || scan_clk) #0.1;
+    test_mode = value;
+    drive_ns = (value ? SCAN_CLK_NS : period_ns) / 4.0;
+    apb_drive_ns = (value ? SCAN_CLK_NS : PCLK_NS) / 5.0;
+    apb_busy = 1'b0;
+    $display("test_mode = %0d, scan_en = %0d", test_mode, scan_en);
+    repeat (4) @(posedge core_clock);
+  endtask
+
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) @(posedge core_clock);
   endtask
 
   task automatic release_hits(int count, int words);
@@ -727,17 +784,80 @@ module dcc_tb;
     hits_released += count;
   endtask
 
+  // The first (hits the last stall took - margin) of the next count decays; the rest are left out.
+  task automatic fill(int count, int words, int margin);
+    int sent = stall_taken - margin;
+    int sent_words = 0;
+    int left_words = 0;
+    if (sent < 1 || sent > count)
+      fail($sformatf("a fill of %0d of %0d hits: the last stall took %0d hits", sent, count, stall_taken));
+    for (int index = 0; index < count; index++)
+      if (hit_memory[file_next + index][64]) begin
+        if (index < sent) sent_words++;
+        else left_words++;
+      end
+    if (sent_words + left_words != words) fail("the words file is out of step with the hits file");
+    release_hits(sent, sent_words);
+    file_next += count - sent;
+    result_next += left_words;
+    hits_skipped += count - sent;
+    words_skipped += left_words;
+    $display("fill: %0d of %0d decays sent, %0d fewer than the stall took", sent, count, margin);
+    wait_taken();
+  endtask
+
+  // Made here from the generator's sequence: hit i goes to quadrant i % 4. A quadrant in the mask
+  // decaying gets decays at bank-0 pixels inside it, the others implants to pixels with row[4:1] =
+  // column[4:1]. One implant in 32 goes instead, late, to the decaying quadrant (i / 32) % 4.
+  task automatic release_load(int count, logic [31:0] seed, logic [3:0] decaying, logic [31:0] base, int shift);
+    logic [31:0] state = seed;
+    int index = 0;
+    progress_cycle = cycle;
+    while (index < count) begin
+      while (index < count && hits_released - hit_next < PORT_SIZE / 2) begin
+        logic [4:0] row, column;
+        logic [13:0] value;
+        logic [31:0] timestamp;
+        logic [1:0] quadrant;
+        bit decay, late;
+        quadrant = 2'(index % 4);
+        late = !decaying[quadrant] && index / 4 % 8 == 1 && decaying[index / 32 % 4];
+        if (late) quadrant = 2'(index / 32 % 4);
+        decay = decaying[quadrant] && !late;
+        timestamp = late ? base - LOAD_LATE : base + 32'(index >> shift);
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        if (decay) begin
+          row = 5'(2 + 2 * (int'(state[3:0]) % 15));
+          column = 5'(2 + 2 * (int'(state[7:4]) % 15));
+          value = state[21:8];
+        end else begin
+          row = state[4:0];
+          column = {state[4:1], state[5]};
+          value = state[19:6];
+        end
+        port_hits[hits_released % PORT_SIZE] = {4'b0, decay, 1'b0, 4'b0, quadrant[1], row, quadrant[0], column,
+                                                value, timestamp};
+        hits_released++;
+        index++;
+      end
+      @(posedge core_clock);
+    end
+    wait_taken();
+  endtask
+
   task automatic wait_taken();
     progress_cycle = cycle;
-    while (hit_next < hits_released) @(posedge clk_core);
-    while (reset_pending || resetting) @(posedge clk_core);
+    while (hit_next < hits_released) @(posedge core_clock);
+    while (reset_pending || resetting) @(posedge core_clock);
   endtask
 
   task automatic drain(int idle);
     int quiet = 0;
     progress_cycle = cycle;
     while (quiet < idle) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
       if (hit_next < hits_released || !queues_empty() || in_round || event_valid === 1'b1) quiet = 0;
       else quiet++;
     end
@@ -751,12 +871,13 @@ module dcc_tb;
     release_hits(count, words);
     progress_cycle = cycle;
     while (stuck < 512 && hit_next < hits_released) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
       progress_cycle = cycle;
       if (hit_valid && hit_ready === 1'b0) stuck++;
       else stuck = 0;
     end
     pending = words_due - data_received;
+    stall_taken = hit_next - (hits_released - count);
     if (hit_next >= hits_released)
       error($sformatf("hit_ready never fell with the event port stalled: all %0d hits taken, %0d words pending", count, pending));
     $display("stall: hit_ready low after %0d of %0d hits, %0d data words pending", hit_next - (hits_released - count), count, pending);
@@ -784,6 +905,9 @@ module dcc_tb;
     else begin
       $display("latency: decay at (%0d, %0d), winner at (%0d, %0d): %0d cycles", latency_word[115:110], latency_word[109:104],
                latency_word[57:52], latency_word[51:46], latency_measured);
+      if (latency_measured != LATENCY_CYCLES)
+        error($sformatf("uncontended decay at (%0d, %0d), timestamp %0d: %0d cycles from hit to event, expected %0d",
+                        latency_word[115:110], latency_word[109:104], latency_word[89:58], latency_measured, LATENCY_CYCLES));
       latency_runs++;
       if (latency_measured > latency_max) latency_max = latency_measured;
     end
@@ -794,7 +918,7 @@ module dcc_tb;
     int previous = hit_next;
     release_hits(1, 0);
     repeat (count) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
       progress_cycle = cycle;
     end
     if (hit_next != previous) error("a hit was taken while CONTROL.ACCEPT = 0");
@@ -802,18 +926,30 @@ module dcc_tb;
 
   task automatic figures(logic [23:0] which);
     if (which[0]) begin
-      real rate = steady_rate(insert_count, insert_cycles);
-      $display("FIGURE insert_rate %0.4f", rate);
-      $display("insert rate: %0d implants measured, limit %0.2f", insert_count, INSERT_RATE_MIN);
-      if (rate < INSERT_RATE_MIN) error($sformatf("insert_rate %0.4f is below the limit of %0.2f", rate, INSERT_RATE_MIN));
+      real lowest = 1.0e9;
+      for (int quadrant = 0; quadrant < 4; quadrant++)
+        if (!insert_measured[quadrant]) error($sformatf("insert_rate of quadrant %0d was not measured", quadrant));
+        else begin
+          if (insert_rate_of[quadrant] < lowest) lowest = insert_rate_of[quadrant];
+          if (insert_rate_of[quadrant] < INSERT_RATE_MIN)
+            error($sformatf("insert_rate of quadrant %0d is %0.4f, below the limit of %0.2f", quadrant,
+                            insert_rate_of[quadrant], INSERT_RATE_MIN));
+        end
+      if (lowest < 1.0e9) $display("FIGURE insert_rate %0.4f", lowest);
+      $display("insert rate: the lowest of the quadrants, limit %0.2f", INSERT_RATE_MIN);
     end
     if (which[1]) begin
-      real rate = steady_rate(decay_count, decay_cycles);
-      real interval = rate > 0.0 ? 1.0 / rate : 1.0e9;
-      $display("FIGURE decay_interval %0.4f", interval);
-      $display("decay interval: %0d decays measured, limit %0.2f", decay_count, DECAY_INTERVAL_MAX);
-      if (interval > DECAY_INTERVAL_MAX)
-        error($sformatf("decay_interval %0.4f is above the limit of %0.2f", interval, DECAY_INTERVAL_MAX));
+      real highest = -1.0;
+      for (int quadrant = 0; quadrant < 4; quadrant++)
+        if (!decay_measured[quadrant]) error($sformatf("decay_interval of quadrant %0d was not measured", quadrant));
+        else begin
+          if (decay_interval_of[quadrant] > highest) highest = decay_interval_of[quadrant];
+          if (decay_interval_of[quadrant] > DECAY_INTERVAL_MAX)
+            error($sformatf("decay_interval of quadrant %0d is %0.4f, above the limit of %0.2f", quadrant,
+                            decay_interval_of[quadrant], DECAY_INTERVAL_MAX));
+        end
+      if (highest >= 0.0) $display("FIGURE decay_interval %0.4f", highest);
+      $display("decay interval: the highest of the quadrants, limit %0.2f", DECAY_INTERVAL_MAX);
     end
     if (which[2]) begin
       $display("FIGURE hit_to_event_cycles %0d", latency_max);
@@ -862,7 +998,7 @@ module dcc_tb;
     core_rise_time = $realtime;
     core_fall_time = 1.0;
     awaiting_clear = 1'b1;
-    @(posedge clk_core);
+    @(posedge core_clock);
     checking = 1'b1;
 
     for (step = 0; step < PROGRAM_SIZE; step++) begin
@@ -879,6 +1015,13 @@ module dcc_tb;
           release_hits(int'(a), int'(b));
           wait_taken();
           if (c[2]) drain(16);
+          if (c[1]) begin
+            real rate;
+            rate = steady_rate(decay_count, decay_cycles);
+            decay_interval_of[c[9:8]] = rate > 0.0 ? 1.0 / rate : 1.0e9;
+            decay_measured[c[9:8]] = 1'b1;
+            $display("decay interval of quadrant %0d: %0.4f cycles over %0d decays", c[9:8], decay_interval_of[c[9:8]], decay_count);
+          end
           measure_decay = 1'b0;
           measure_events = 1'b0;
         end
@@ -887,7 +1030,29 @@ module dcc_tb;
           if (c[16]) begin insert_count = 0; measure_insert = 1'b1; end
           release_implants(int'(a), b, int'(c[1:0]), d, int'(c[15:8]));
           wait_taken();
+          if (c[16]) begin
+            insert_rate_of[c[1:0]] = steady_rate(insert_count, insert_cycles);
+            insert_measured[c[1:0]] = 1'b1;
+            $display("insert rate of quadrant %0d: %0.4f over %0d implants", c[1:0], insert_rate_of[c[1:0]], insert_count);
+          end
           measure_insert = 1'b0;
+        end
+        OP_FILL: begin
+          step_name = "fill";
+          fill(int'(a), int'(b), int'(c));
+        end
+        OP_LOAD: begin
+          step_name = "load";
+          release_load(int'(a), b, c[3:0], d, int'(c[15:8]));
+        end
+        OP_SEED: begin
+          random_state = 32'h9E37_79B9 ^ (a * 32'h0101_0101);
+          if (random_state == 0) random_state = 32'h1;
+          $display("bench seed %0d", a);
+        end
+        OP_TEST_MODE: begin
+          step_name = "test mode";
+          set_test_mode(a[0]);
         end
         OP_DRAIN: begin
           step_name = "drain";
@@ -903,8 +1068,12 @@ module dcc_tb;
           apb_write_check(a[11:0], b, c[0]);
         end
         OP_READ: begin
+          logic [31:0] value;
+          value = b;
           step_name = $sformatf("read %03h", a[11:0]);
-          apb_read_check(a[11:0], b, c[0], c[1], d, b);
+          if (a[11:0] == REG_HITS) value -= hits_skipped;
+          if (a[11:0] == REG_EVENTS) value -= words_skipped;
+          apb_read_check(a[11:0], value, c[0], c[1], d, value);
         end
         OP_READ_RANGE: begin
           logic [31:0] read_data;
@@ -929,7 +1098,7 @@ module dcc_tb;
           reset_core_ps = int'(b);
           reset_apb_ps = int'(c);
           if (d == 0) begin
-            @(posedge clk_core);
+            @(posedge core_clock);
             #(period_ns * (0.2 + 0.6 * real'(next_random() % 1000) / 1000.0));
             apply_reset(a, int'(b), int'(c));
           end else begin
@@ -961,7 +1130,7 @@ module dcc_tb;
             fork background_reader(); join_none
           end else begin
             background_on = 1'b0;
-            while (background_running) @(posedge pclk);
+            while (background_running) @(posedge apb_clock);
             $display("background: %0d reads of ID", background_reads);
           end
         end
@@ -969,7 +1138,7 @@ module dcc_tb;
         OP_WAIT_READY: begin
           step_name = "power-up clear";
           patience = 5_000;
-          while (awaiting_clear || hit_ready !== 1'b1) @(posedge clk_core);
+          while (awaiting_clear || hit_ready !== 1'b1) @(posedge core_clock);
         end
         default: fail($sformatf("unknown step %02h in the case file", code));
       endcase

@@ -149,7 +149,7 @@ def test_pileup_counts_of_a_repeated_late_implant():
     model.take(implant(8, 8, 1, 500))
     model.take(implant(8, 8, 2, 490))
     model.take(implant(8, 8, 3, 495))
-    assert model.pileup_values() == (2, 1)
+    assert model.read(dcc.PILEUPS) == (2, False)
 
 
 def test_registers():
@@ -180,3 +180,16 @@ def test_on_time_implant_into_an_expired_record():
     model.take(implant(10, 10, 2, 1000 + 100_500))
     assert model.expired_range() == (0, 1)
     assert model.records[10][10].pileup is False
+
+
+def test_case_files_are_current(tmp_path):
+    import gen_cases
+    folder = pathlib.Path(__file__).resolve().parent / "cases"
+    for name, build in gen_cases.CASES.items():
+        case = gen_cases.Case(name, 1)
+        build(case)
+        case.save(tmp_path)
+    written = sorted(path.name for path in tmp_path.iterdir())
+    assert written == sorted(path.name for path in folder.glob("*.hex"))
+    for file_name in written:
+        assert (tmp_path / file_name).read_bytes() == (folder / file_name).read_bytes(), f"{file_name} is stale"
