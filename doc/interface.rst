@@ -489,4 +489,5 @@ In the shift mode (test_mode = 1, scan_en = 1) every flip-flop is on one of ten 
 and shifts on the rising edge of scan_clk, from scan_in[i] to scan_out[i]. Chains 0 to
 7 lie in the quadrants, two each (quadrant q holds chains 2q and 2q+1), chain 8 holds
 the top's clk_core registers and chain 9 its pclk registers. Both resets are held
-released by test_mode. Chain lengths are given in the integration notes.
+released by test_mode, also as the APB side sees them, so no transfer ends with
+apb_pslverr for a core reset while test_mode = 1. Chain lengths are given in the integration notes.

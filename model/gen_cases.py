@@ -959,6 +959,7 @@ def capture(case):
     case.send([dcc.implant(*pixel, energy(rng), t) for pixel in kept])
     case.pulse(APB | APB_READ_DURING)
     case.pulse(CORE)
+    case.pulse(CORE | APB_READ_DURING)
     case.pulse(CORE | APB, random_traffic(case, 300), after=100)
     case.pulse(CORE | APB | APB_READ_AFTER)
     case.counters()

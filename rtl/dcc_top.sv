@@ -93,6 +93,11 @@ module dcc_top (
     .clk            (apb_clk)
   );
 
+  // The APB side sees the raw core reset, held released in test mode like the core itself.
+  logic apb_core_rst_n;
+
+  assign apb_core_rst_n = rst_core_n | test_mode;
+
   reset_sync u_reset_sync_core (
     .clk          (core_clk),
     .rst_n        (rst_core_n),
@@ -315,7 +320,7 @@ module dcc_top (
     .prdata          (apb_prdata),
     .pready          (apb_pready),
     .pslverr         (apb_pslverr),
-    .core_rst_n      (rst_core_n),
+    .core_rst_n      (apb_core_rst_n),
     .request         (request),
     .address_held    (address_held),
     .write_held      (write_held),
