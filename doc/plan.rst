@@ -148,7 +148,11 @@ Expiry sweep
 
 Each bank has a sweep pointer. A sweep reads the record at the pointer and clears it
 when it is valid and (ref - ts) mod 2^32 > EXPIRY. The pointer advances once the record
-is known to need no write, or after its write.
+is known to need no write, or after its write. The sweep control stands south of the
+banks, so the sweep's results (pointer advance, end of the sweep, record cleared) reach
+it through registers in the RMW pipeline, one cycle after W. The bank's sweep stays busy
+until then, so no sweep of that bank is granted on the old pointer. The pile-up pulse
+to stat_pileup takes the same register.
 
 - Opportunistic sweeps take a bank that no entry of the issue window needs, at most
   once every 16 cycles per bank. Their write is dropped when a hit takes that SRAM

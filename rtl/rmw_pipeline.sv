@@ -234,10 +234,22 @@ module rmw_pipeline
   assign sram_write_data[REC_ENERGY_HI:0] = keep ? read_record[REC_ENERGY_HI:0] : {write_energy, write_timestamp};
 
   // RESULTS
-  assign pileup = write_implant & close;
-  assign sweep_done = write_sweep;
-  assign sweep_advance = write_sweep & (write_enable | ~(old_valid & ~below_threshold));
-  assign sweep_cleared = write_sweep & write_enable & old_valid & ~below_threshold;
+  // The sweep control and the pile-up count stand south of the banks, so their results leave
+  // through registers and arrive one cycle after the write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pileup <= 1'b0;
+      sweep_done <= 1'b0;
+      sweep_advance <= 1'b0;
+      sweep_cleared <= 1'b0;
+    end else begin
+      pileup <= write_implant & close;
+      sweep_done <= write_sweep;
+      sweep_advance <= write_sweep & (write_enable | ~(old_valid & ~below_threshold));
+      sweep_cleared <= write_sweep & write_enable & old_valid & ~below_threshold;
+    end
+  end
+
   assign read_decay = write_decay;
   assign read_index = write_index;
 
