@@ -147,7 +147,8 @@ Expiry sweep
 ~~~~~~~~~~~~
 
 Each bank has a sweep pointer. A sweep reads the record at the pointer and clears it
-when it is valid and (ref - ts) mod 2^32 > EXPIRY. The pointer advances once the record
+when it is valid and EXPIRY < (ref - ts) mod 2^32 < 2^31. A record later than ref was
+written by a hit that passed an older one, and is kept. The pointer advances once the record
 is known to need no write, or after its write. The sweep control stands south of the
 banks, so the sweep's results (pointer advance, end of the sweep, record cleared) reach
 it through registers in the RMW pipeline, one cycle after W. The bank's sweep stays busy
@@ -168,8 +169,11 @@ to stat_pileup takes the same register.
   The bench checks EXPIRED after such a pass.
 - Sweep reference. ref is the quadrant's own time, not the top's `now`: it follows
   `now` while the hit queue is empty, and otherwise advances to the timestamp of each
-  granted hit that is later in serial order. A decay that waits in the queue therefore
-  holds back the sweep of its quadrant. Every record that an on-time waiting decay can
+  hit granted from the head of the queue that is later in serial order. A hit that
+  passes an older one leaves ref alone, because the older hit may still need a record
+  that the later time would expire (an implant's pile-up flag, found by the record
+  model of the protocol models note). A decay or implant that waits in the queue
+  therefore holds back the sweep of its quadrant. Every record that an on-time waiting decay can
   find has an age of at most WINDOW against that decay, and so at most EXPIRY against
   ref, so the sweep cannot clear it while other quadrants move `now` on.
 - Power-up clear. After a core reset every bank writes all 256 addresses to zero, one
@@ -412,7 +416,7 @@ Power
 
 - Quadrant. Metal1 followpins, Metal5 horizontal straps that also cross the SRAMs'
   Metal4 supply pins, TopMetal1 vertical straps as the block's power pins. Signals
-  route on Metal1 to Metal5.
+  route on Metal1 to TopMetal1, which adds vertical tracks over the banks.
 - Top. Metal1 followpins in the strip, TopMetal1 straps, and TopMetal2 straps over the
   whole die that join the quadrants' TopMetal1 pins. A Metal5 macro grid crosses the
   event-buffer SRAMs' Metal4 supply pins and joins TopMetal1. Signals route up to

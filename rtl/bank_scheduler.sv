@@ -27,6 +27,7 @@ module bank_scheduler
   output logic [3:0][7:0]               issue_address,
   output logic [3:0][3:0]               issue_index,
   output logic                          request_valid,
+  output logic                          request_oldest,
   output logic [13:0]                   request_energy,
   output logic [31:0]                   request_timestamp
 );
@@ -289,6 +290,7 @@ module bank_scheduler
       reserved <= 12'd0;
       decay_spacing <= 2'd0;
       request_valid <= 1'b0;
+      request_oldest <= 1'b0;
     end else begin
       reserved <= reserved_next;
       if (decay_grant) begin
@@ -297,6 +299,7 @@ module bank_scheduler
         decay_spacing <= decay_spacing - 2'd1;
       end
       request_valid <= taken;
+      request_oldest <= grant[0];
     end
   end
 

@@ -81,6 +81,7 @@ module dcc_quadrant
   logic [3:0][7:0] issue_address;
   logic [3:0][3:0] issue_index;
   logic            request_valid;
+  logic            request_oldest;
   logic [13:0]     request_energy;
   logic [31:0]     request_timestamp;
 
@@ -110,6 +111,7 @@ module dcc_quadrant
     .issue_address(issue_address),
     .issue_index(issue_index),
     .request_valid(request_valid),
+    .request_oldest(request_oldest),
     .request_energy(request_energy),
     .request_timestamp(request_timestamp)
   );
@@ -129,6 +131,7 @@ module dcc_quadrant
     .now(now),
     .queue_empty(queue_empty),
     .request_valid(request_valid),
+    .request_oldest(request_oldest),
     .request_timestamp(request_timestamp),
     .reference(reference),
     .clear_active(clear_active),

@@ -216,6 +216,7 @@ module rmw_pipeline
   logic        behind_close;
   logic        close;
   logic        keep;
+  logic        expired;
 
   assign old_valid = read_record[REC_VALID];
   assign old_pileup = read_record[REC_PILEUP];
@@ -229,7 +230,10 @@ module rmw_pipeline
   assign close = old_valid & (below_threshold | behind_close);
   assign keep = write_keep | (old_valid & difference[31]);
 
-  assign sram_write_data[REC_VALID] = write_keep ? old_valid & below_threshold : 1'b1;
+  // A record later than the reference was written by a hit that passed an older one.
+  assign expired = old_valid & ~below_threshold & ~difference[31];
+
+  assign sram_write_data[REC_VALID] = write_keep ? old_valid & ~expired : 1'b1;
   assign sram_write_data[REC_PILEUP] = keep ? old_pileup | (close & ~write_keep) : close;
   assign sram_write_data[REC_ENERGY_HI:0] = keep ? read_record[REC_ENERGY_HI:0] : {write_energy, write_timestamp};
 
@@ -245,8 +249,8 @@ module rmw_pipeline
     end else begin
       pileup <= write_implant & close;
       sweep_done <= write_sweep;
-      sweep_advance <= write_sweep & (write_enable | ~(old_valid & ~below_threshold));
-      sweep_cleared <= write_sweep & write_enable & old_valid & ~below_threshold;
+      sweep_advance <= write_sweep & (write_enable | ~expired);
+      sweep_cleared <= write_sweep & write_enable & expired;
     end
   end
 

@@ -8,6 +8,7 @@ module sweep_control
   input  logic [31:0]     now,
   input  logic            queue_empty,
   input  logic            request_valid,
+  input  logic            request_oldest,
   input  logic [31:0]     request_timestamp,
   output logic [31:0]     reference,
   output logic            clear_active,
@@ -105,13 +106,15 @@ module sweep_control
   end
 
   // REFERENCE TIME
-  // Follows now while no hit waits, else the latest granted timestamp in serial order.
+  // Follows now while no hit waits, else the latest timestamp in serial order of a hit granted
+  // from the head of the queue. A hit that passes an older one leaves the reference alone, since
+  // the older hit may still need a record that the newer time would expire.
   // now is taken straight from the port. It moves in step with the word on hit_data, so the
   // first hit after reset loads the reference before the queue fills.
   logic reference_load;
   logic reference_clk;
 
-  assign reference_load = queue_empty | (request_valid & serial_not_before(request_timestamp, reference));
+  assign reference_load = queue_empty | (request_valid & request_oldest & serial_not_before(request_timestamp, reference));
 
   clock_gate u_reference_gate (
     .clk(clk),
