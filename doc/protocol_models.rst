@@ -432,27 +432,32 @@ The second rule uses bit 31 of the difference that the write stage already forms
 the first rule alone the model clears a record younger than ref (variant SERIAL_CLEAR).
 Both rules are in the Expiry sweep section of the plan.
 
-Directed bench case, at the quadrant level with WINDOW = EXPIRY = 100. The bench needs
-the cycle in which the next forced sweep becomes pending (64 cycles after it falls due,
-every 1,024 cycles from the end of the power-up clear) and the address that the bank-0
-sweep pointer holds then. Both are easiest to read through hierarchical references.
+The sweep run of the chip bench holds a directed case, with WINDOW = EXPIRY = 100 in
+quadrant 0. It is timed from the end of a power-up clear, so the bench needs no view
+inside the chip. The forced sweep falls pending 1,088 cycles after the clear (1,024
+cycles to fall due, then 64), and every bank sweeps once in the first cycle after the
+clear, which leaves each pointer at address 1. The bench checks that the first hit of
+the case is taken in the cycle in which hit_ready rises.
 
-#. Keep the hit queue non-empty and bank 0 needed by the issue window for the 80 cycles
-   before that point, so that neither kind of yielding sweep moves the bank-0 pointer.
-   Pick pixel P in bank 0 at the pointer's address, and pixel Q in bank 1 away from
-   bank 1's pointer.
-#. In three consecutive cycles send implant J to P at time T - 100, implant I2 to P at
-   time T and implant H to Q at time T + 1, so that J is granted three cycles before the
-   forced sweep becomes pending. I2 waits two cycles for J (stage R, then J's write
-   slot), and H is granted ahead of it.
-#. The forced sweep goes in the next cycle and reads P against ref = T + 1. As specified
-   today it clears J's record, and I2 reads an empty record after the sweep's write.
+#. Center decays at bank-0 pixels, sent from the first cycle of hit_ready, need every
+   bank and keep the hit queue non-empty, so no yielding sweep moves a pointer. They
+   are granted every 4 cycles, and three time markers ahead of them put the last grant
+   four cycles before the sweep falls pending. P is the bank-0 pixel at address 1,
+   (0, 2), and Q is a bank-1 pixel away from it, (10, 11).
+#. Right behind the decays, in three consecutive cycles, send implant J to P at time
+   T - 100, implant I2 to P at time T and implant H to Q at time T + 1. J is granted
+   three cycles before the forced sweep falls pending. I2 waits two cycles for J (stage
+   R, then J's write slot), and H is granted in the first of them.
+#. The forced sweep goes one cycle after it falls pending, once H's write slot in bank 1
+   has passed, and reads P. Under the old rule ref is T + 1 by then, so the sweep clears
+   J's record and I2 reads an empty record after the sweep's write.
 #. Send a decay at P at time T + 1 once the queue has drained.
 
 The interface note expects a data word with the pile-up flag (bit 116) set, PILEUPS
-raised by one for I2 and EXPIRED unchanged. The specified rule gives pile-up 0 and
-EXPIRED raised by one. With the two rules ref stays at T - 100 until I2 is granted,
-and the result is the expected one.
+raised by one for I2 and EXPIRED unchanged. The old rule gives pile-up 0, PILEUPS
+unchanged and EXPIRED raised by one, which is what the RTL before the fix shows in this
+case. With the two rules ref stays at T - 100 until I2 is granted, and the result is the
+expected one.
 
 Decisions
 ~~~~~~~~~

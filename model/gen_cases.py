@@ -10,7 +10,7 @@ from dcc_model import MASK  # noqa: E402
 
 # PROGRAM OPERATIONS (read by tb/dcc_tb.sv)
 END = 0x00
-HITS = 0x01          # a hits, b words, c measurement flags
+HITS = 0x01          # a hits, b words, c flags
 DRAIN = 0x02         # a idle cycles
 WAIT = 0x03          # a cycles
 WRITE = 0x04         # a offset, b data, c pslverr
@@ -32,7 +32,7 @@ SEED = 0x13          # a bench seed
 TEST_MODE = 0x14     # a test_mode
 
 # FLAGS
-MEASURE_DECAY, MEASURE_EVENTS = 2, 4
+MEASURE_DECAY, MEASURE_EVENTS, FROM_CLEAR = 2, 4, 8   # FROM_CLEAR: first hit taken with the first hit_ready
 READ_ERROR, READ_EITHER = 1, 2
 READY_ALWAYS, READY_RANDOM, READY_LOW = 0, 1, 2
 CORE, APB, APB_READ_AFTER, APB_READ_DURING = 1, 2, 4, 8
@@ -44,6 +44,8 @@ APB_LOW_PS = 50_000          # 2 pclk periods
 LOAD_LATE = 16_384           # us, the late implants of a load
 PULSE_PS = 600_000           # resets held released by test_mode, long enough to span a transfer
 FULL_SWEEP_CYCLES = (1 << 18) + 2048
+FORCED_PENDING = 1024 + 64   # cycles from the end of the power-up clear to the first pending forced sweep
+FIRST_GRANT = 5              # cycles from the end of the clear to the grant of a hit waiting at the port
 
 
 class Case:
@@ -668,6 +670,46 @@ def sweep(case):
 
     case.core_reset()
     sweep_pass(case)
+
+    case.core_reset()
+    waiting_implant(case)
+
+
+def waiting_implant(case):
+    """A forced sweep meets implant I2, which waits for implant J at the same pixel while the
+    younger H to another pixel passes it. ref must stay at J's timestamp, so that the sweep
+    keeps J's record and I2 finds it close.
+
+    The case is timed from the end of the power-up clear, with no view inside the chip. Every
+    bank sweeps in the first cycle after the clear, which leaves each pointer at address 1.
+    From then on, center decays at bank-0 pixels need every bank, so no yielding sweep goes
+    and the forced sweep falls pending in all four banks. Decays go every 4 cycles, and the
+    markers ahead of them set J's grant to 3 cycles before that point. I2 waits for J's
+    write slot, H is granted, and the sweep reads P before I2 does.
+    """
+    rng = case.random
+    case.write(dcc.WINDOW, 100)
+    case.write(dcc.EXPIRY, 100)
+    case.read(dcc.WINDOW)
+    case.read(dcc.EXPIRY)
+
+    last_decay = FORCED_PENDING - 4
+    markers = (last_decay - FIRST_GRANT) % 4
+    decays = (last_decay - FIRST_GRANT - markers) // 4 + 1
+    t = 5_000
+    pixel = (0, 2)
+    other = (10, 11)
+    hits = [dcc.marker(t - 100) for _ in range(markers)]
+    hits += [dcc.decay(*bank_pixel(rng, 0, 0), energy(rng), t - 100) for _ in range(decays)]
+    hits += [dcc.implant(*pixel, energy(rng), t - 100), dcc.implant(*pixel, energy(rng), t),
+             dcc.implant(*other, energy(rng), t + 1)]
+    case.send(hits, FROM_CLEAR)
+    case.drain()
+
+    [word] = case.send([dcc.decay(*pixel, energy(rng), t + 1)])
+    assert word >> 116 & 1 and case.chip.counters["pileups"] == 1
+    assert case.chip.expired_range() == (0, 0)
+    case.counters()
 
 
 def young_pixel(row, column):

@@ -184,6 +184,10 @@ module dcc_tb;
 
   bit trace = 1'b0;
 
+  int unsigned ready_cycle = 0;         // first cycle of hit_ready after the last power-up clear
+  int timed_hit = -1;                   // hit to be taken in that cycle
+  int unsigned timed_cycle = 0;
+
   function automatic void error(string message);
     errors++;
     if (errors <= ERRORS_SHOWN)
@@ -346,6 +350,7 @@ module dcc_tb;
     end
     if (hit_ready === 1'b1 && rst_core_n && awaiting_clear) begin
       awaiting_clear = 1'b0;
+      ready_cycle = cycle;
       if (core_resets <= 1)
         $display("power-up clear: hit_ready rose %0d cycles after rst_core_n", $rtoi(($realtime - core_rise_time) / period_ns));
     end
@@ -354,6 +359,7 @@ module dcc_tb;
       word = port_hits[hit_next % PORT_SIZE][63:0];
       if (!rst_core_n && !test_mode) error("a hit was taken while rst_core_n is low");
       if (trace) $display("cycle %0d: hit %0d taken, %016h", cycle, hit_next, word);
+      if (hit_next == timed_hit) timed_cycle = cycle;
       if (port_hits[hit_next % PORT_SIZE][64]) words_due++;
       if (measure_insert && !word[62] && !word[63] && insert_count < SAMPLE_SIZE) insert_cycles[insert_count++] = cycle;
       if (measure_decay && !word[62] && word[63] && decay_count < SAMPLE_SIZE) decay_cycles[decay_count++] = cycle;
@@ -1012,8 +1018,15 @@ module dcc_tb;
           step_name = "hits";
           if (c[1]) begin decay_count = 0; measure_decay = 1'b1; end
           if (c[2]) begin event_count = 0; measure_events = 1'b1; end
+          if (c[3]) timed_hit = hit_next;
           release_hits(int'(a), int'(b));
           wait_taken();
+          if (c[3]) begin
+            $display("hits timed from the power-up clear: the first taken %0d cycles after hit_ready rose", timed_cycle - ready_cycle);
+            if (timed_cycle != ready_cycle)
+              error("the first hit timed from the power-up clear was not taken in the cycle in which hit_ready rose");
+            timed_hit = -1;
+          end
           if (c[2]) drain(16);
           if (c[1]) begin
             real rate;

@@ -182,6 +182,18 @@ def test_on_time_implant_into_an_expired_record():
     assert model.records[10][10].pileup is False
 
 
+def test_waiting_implant_passed_by_a_younger_one():
+    model = chip(100)
+    model.write(dcc.EXPIRY, 100)
+    model.take(implant(0, 2, 1, 4900))
+    model.take(implant(0, 2, 2, 5000))
+    model.take(implant(10, 11, 3, 5001))
+    [word] = model.take(decay(0, 2, 4, 5001))
+    assert winner(word) == (0, 2, 5000, 1)
+    assert model.read(dcc.PILEUPS) == (1, False)
+    assert model.expired_range() == (0, 0)
+
+
 def test_case_files_are_current(tmp_path):
     import gen_cases
     folder = pathlib.Path(__file__).resolve().parent / "cases"
