@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part in it and
 worked only from the requirements and the plan. Each finding below was shown with a
 failing case. A row stays open until the test or run that covers it exists and passes.
-A second review of the plan added the cases R2-1 to R2-5.
+The bench figures are from the bench of commit 1e211b1, and the protocol models are
+those of the protocol models note. A second review of the plan added the cases R2-1 to R2-5.
 
 .. list-table::
    :header-rows: 1
@@ -23,32 +24,33 @@ A second review of the plan added the cases R2-1 to R2-5.
      - Hits always win a slot. Opportunistic sweeps only in banks that no window entry
        needs, at most one per 16 cycles, with the write dropped and the pointer kept
        when a hit takes the cycle.
-     - pipeline model; bench run with sweeps meeting hits; workload figures
-     - open
+     - pipeline model (yield and write drop); bench run sweep; workload FIGURE
+       insert_rate 0.9983
+     - closed
    * - DR-2
      - With the event queue nearly full, the evaluator holds one decay while the next
        decay's reads return into the same read registers.
      - high
      - Decay credit: a decay is granted only with a free queue entry after reserving
        one for every decay in flight. The evaluator never stalls.
-     - pipeline model; bench run with event_ready held low until all queues are full
-     - open
+     - pipeline model (decay credit, credit return); bench run stall
+     - closed
    * - DR-3
      - In-order issue gives about 0.8 implants per cycle on random pixels.
      - high
      - Issue window over the four oldest of an eight-entry hit queue, with the passing
        rules of the plan.
-     - workload FIGURE insert_rate; both models (per-pixel order, decay barrier)
-     - open
+     - workload FIGURE insert_rate 0.9983; pipeline model (issue window, decay barrier)
+     - closed
    * - DR-4
      - A numeric-maximum `now` sticks after the timestamp wrap; a last-hit `now` makes
        a late hit clear young records; a one-sided split compare misses pile-up.
      - high
      - Serial-number `now` with time markers; WINDOW <= EXPIRY < 2^31; the compare is
        exactly (new - old) mod 2^32 against WINDOW.
-     - bench run across the wrap with late hits; model tests at the wrap and window
-       edges
-     - open
+     - bench run wrap, first hit at 3,000,000,000 and late hits; model tests at the
+       wrap and window edges
+     - closed
    * - DR-5
      - Event-buffer slices spread along the strip need about 780 signals through one
        cut and a 3 mm read path.
@@ -56,86 +58,88 @@ A second review of the plan added the cases R2-1 to R2-5.
      - One cluster of two facing pairs next to the merger and the event pins; strip
        height from a corridor budget.
      - top global route without overflow; placed timing of the buffer read path
-     - open
+     - open: the top is not routed yet
    * - DR-6
      - A seam decay gives two events, and a quadrant without a candidate says nothing.
      - medium
      - Every target quadrant returns a seam result, found or empty; the top combiner
        emits the youngest, tie to the lower neighborhood index.
-     - bench runs on both seams and the center, with ties
-     - open
+     - bench run directed (ties at every neighborhood position, seams and center)
+     - closed
    * - DR-7
      - Four quadrants at one decay per four cycles exceed the event port's rate with
        framing.
      - medium
      - The chip-wide limit n / (n + 2) is specified; decay_interval is measured on one
        quadrant.
-     - workload FIGURE decay_interval; full-rate run, FIGURE event_rate
-     - open
+     - workload FIGURE decay_interval 4.0; full_rate run, FIGURE event_rate 0.8888
+     - closed
    * - DR-8
      - A registered event_ready sends a word twice.
      - medium
      - event_ready advances the output register from a prefetch register in the same
        cycle.
-     - bench run with random event_ready every cycle; port budgets at sign-off
-     - open
+     - bench run random; port budgets at sign-off
+     - open: bench part passes, sign-off timing not run at the top
    * - DR-9
      - The top grid does not reach the event-buffer SRAMs' Metal4 supply pins.
      - medium
      - Metal5 macro grid over the cluster, joined to TopMetal1.
      - CI check for unconnected supplies; sign-off grid and lvs at the top
-     - open
+     - open: top sign-off not run
    * - DR-10
      - A reset in mid-transfer clears held address and data under a live request, or
        ends a read with 0 and no error.
      - medium
      - Held values without reset; error flag sampled with the acknowledge; the core
        waits to see the request low after its reset.
-     - bench reset runs at minimum length in every cycle of a transfer
-     - open
+     - bench runs reset_core, reset_apb, reset_both at minimum length in every cycle of
+       a transfer
+     - closed
    * - DR-11
      - In the shift mode the handshake paths between the pclk and clk_core trees get
        hold checks across the tree skew.
      - medium
      - Their own shift-mode constraint with its written reason.
      - sign-off timing in the shift mode at the top
-     - open
+     - open: top sign-off not run
    * - R2-1
      - After a core reset `now` restarts at 0, so for a neighbor near 3.0e9 us every
        hit is late and the sweep clears fresh implants.
      - high
      - TIME_VALID: the first hit or marker after a core reset loads `now` and is not
        late.
-     - bench run with the first hit after reset at 3,000,000,000
-     - open
+     - bench run wrap, first hit after a core reset at 3,000,000,000
+     - closed
    * - R2-2
      - A decay waiting for credit loses its implant to the sweep while other quadrants
        move `now` on.
      - high
      - Each quadrant sweeps against its own time, which a waiting decay holds back.
-     - pipeline model (sweep against a waiting decay); bench run with the port
-       stalled and expiry equal to the window
-     - open
+     - record model (decays, and implants once only the head of the queue moves ref);
+       pipeline model; bench run stall with expiry equal to the window; bench run sweep,
+       an implant passed by a younger one
+     - closed
    * - R2-3
      - The merger waits for a word still behind a seam result in a queue, while the
        combiner waits for the merger.
      - high
      - A round takes only words already in the merger input queues; the merger never
        waits upstream.
-     - bench runs with seam decays under port stalls
-     - open
+     - bench run stall, seam decays under port stalls
+     - closed
    * - R2-4
      - A late implant replaces a younger record and loses the pile-up flag.
      - medium
      - The serially later record is kept, with pile-up set if the two are within the
        window.
-     - model test and bench run with late implants
-     - open
+     - model test and bench run directed with late implants
+     - closed
    * - R2-5
      - Under a decay load every forced sweep write is dropped, so a pass never ends.
      - medium
      - Forced sweeps run in all four banks together every 1,024 cycles, with their
        write slots reserved.
-     - pipeline model (bounded visit); bench run with expired records under a decay
-       load
-     - open
+     - pipeline model (forced sweep granted within a bounded wait); bench run sweep,
+       exact EXPIRED after a pass
+     - closed
