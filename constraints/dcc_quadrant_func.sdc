@@ -17,7 +17,11 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 }
 
 # PORT LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the driving cell, which
+# write_timing_model would count into every arc.
+if {![info exists ::flow_timing_view] || !$::flow_timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS

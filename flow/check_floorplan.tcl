@@ -3,7 +3,7 @@ set target_utilization 53.0
 set utilization_tolerance 2.0
 set bank_orients {R0 MX R0 MX}
 set scan_chains 2
-set routing_layers {Metal1 Metal5}
+set routing_layers {Metal1 TopMetal1}
 
 set failures 0
 proc verdict {name ok detail} {

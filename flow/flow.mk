@@ -8,23 +8,24 @@ SIGNOFF      ?= signoff
 # Each stage reads the database of the one before and writes its own. A stage
 # is redone when the stamp of its inputs changes: the variables listed here,
 # the files those variables name, its scripts and the previous database.
-FLOW_STAGES := 2_floorplan 3_scan_replace 4_power_grid 5_global_place 6_scan_stitch 7_repair_design 8_detail_place
+FLOW_STAGES := 2_floorplan 3_scan_replace 4_power_grid 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
+  9_clock_tree 10_repair_timing 11_global_route 12_detail_route 13_fill 14_final
 
-FLOW_SCRIPT_2_floorplan     := floorplan
-FLOW_SCRIPT_3_scan_replace  := scan_replace
-FLOW_SCRIPT_4_power_grid    := power_grid
-FLOW_SCRIPT_5_global_place  := global_place
-FLOW_SCRIPT_6_scan_stitch   := scan_stitch
-FLOW_SCRIPT_7_repair_design := repair_design
-FLOW_SCRIPT_8_detail_place  := detail_place
+# A stage runs the script of its name without the number, on the database of
+# the stage before.
+$(foreach stage,$(FLOW_STAGES),$(eval FLOW_SCRIPT_$(stage) := $(patsubst $(firstword $(subst _, ,$(stage)))_%,%,$(stage))))
+FLOW_INPUT_2_floorplan := 1_synth.v
+$(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$(addprefix :,$(FLOW_STAGES)))), \
+  $(eval FLOW_INPUT_$(firstword $(subst :, ,$(pair))) := $(lastword $(subst :, ,$(pair))).odb))
 
-FLOW_INPUT_2_floorplan     := 1_synth.v
-FLOW_INPUT_3_scan_replace  := 2_floorplan.odb
-FLOW_INPUT_4_power_grid    := 3_scan_replace.odb
-FLOW_INPUT_5_global_place  := 4_power_grid.odb
-FLOW_INPUT_6_scan_stitch   := 5_global_place.odb
-FLOW_INPUT_7_repair_design := 6_scan_stitch.odb
-FLOW_INPUT_8_detail_place  := 7_repair_design.odb
+# Helper scripts that a stage sources besides flow_util.tcl
+FLOW_FILES_5_global_place   := flow/scripts/band_regions.tcl
+FLOW_FILES_8_detail_place   := flow/scripts/band_regions.tcl
+FLOW_FILES_9_clock_tree     := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
+FLOW_FILES_10_repair_timing := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
+FLOW_FILES_11_global_route  := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
+FLOW_FILES_12_detail_route  := flow/scripts/timing_util.tcl
+FLOW_FILES_14_final         := flow/scripts/timing_util.tcl
 
 FLOW_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE PLATFORM_DIR
 
@@ -39,13 +40,29 @@ FLOW_VARS_2_floorplan := $(FLOW_SESSION_VARS) DESIGN_NAME TECH_LEF SC_LEF ADDITI
 FLOW_VARS_3_scan_replace  := $(FLOW_SESSION_VARS) SCAN_ENABLE
 FLOW_VARS_4_power_grid    := $(FLOW_SESSION_VARS) PDN_TCL SRAM_NAME
 FLOW_VARS_5_global_place  := $(FLOW_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  PLACE_DENSITY_LB_ADDON IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS
+  PLACE_DENSITY_LB_ADDON IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS BAND_FENCES MACRO_PLACEMENT_TCL MACRO_HALO \
+  RMW_INSTANCES
 FLOW_VARS_6_scan_stitch   := $(FLOW_SESSION_VARS) SCAN_CHAINS SCAN_CLOCK SCAN_IN SCAN_OUT SCAN_ROW_BAND
 FLOW_VARS_7_repair_design := $(FLOW_SESSION_VARS) SLEW_MARGIN CAP_MARGIN
-FLOW_VARS_8_detail_place  := $(FLOW_SESSION_VARS)
+FLOW_VARS_8_detail_place  := $(FLOW_SESSION_VARS) BAND_FENCES MACRO_PLACEMENT_TCL MACRO_HALO
+FLOW_VARS_9_clock_tree    := $(FLOW_SESSION_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+  CTS_BUF_LIST CTS_ROOT_BUF SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_PINS MACRO_HALO \
+  MACRO_PLACEMENT_TCL
+FLOW_VARS_10_repair_timing := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN \
+  HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+FLOW_VARS_11_global_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS \
+  SLEW_MARGIN CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
+  DIODE_CELL ANTENNA_RATIO_MARGIN
+FLOW_VARS_12_detail_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  DIODE_CELL ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS
+FLOW_VARS_13_fill          := FILL_CELLS
+FLOW_VARS_14_final         := $(FLOW_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
+FLOW_VARS_gds   := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \
+  GDS_ALLOW_EMPTY
+FLOW_VARS_views := DESIGN_NAME SDC_FILE SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES
 FLOW_VARS_reports := SLOW_LIB_FILES PLATFORM_DIR SDC_FILE SHIFT_SDC_FILE
 
-FLOW_ALL_VARS = $(sort $(foreach stage,1_synth $(FLOW_STAGES) reports,$(FLOW_VARS_$(stage))))
+FLOW_ALL_VARS = $(sort $(foreach stage,1_synth $(FLOW_STAGES) gds views reports,$(FLOW_VARS_$(stage))))
 
 .PHONY: flow flow-check flow_force
 flow: $(addsuffix -reports,$(FLOW_DESIGNS))
@@ -79,8 +96,41 @@ $(1)-synth: $$($(1)_DIR)/1_synth.v
 # PLACE AND ROUTE STAGES
 $$(foreach stage,$$(FLOW_STAGES),$$(eval $$(call flow_stage,$(1),$$(stage))))
 
-.PHONY: $(1)-place
+.PHONY: $(1)-place $(1)-route
 $(1)-place: $$($(1)_DIR)/8_detail_place.odb
+$(1)-route: $$($(1)_DIR)/12_detail_route.odb
+
+# GDS
+# ORFS streams the DEF that the final stage wrote into final/, with the kit's
+# GDS for the cells and the SRAM. Its layer file names the LEFs relative to
+# that folder.
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/14_final.odb $$($(1)_DIR)/variables.txt flow_force
+	@$$($(1)_STAGE) --names $$(FLOW_VARS_gds) --files $$<
+
+$$($(1)_DIR)/14_final.gds: $$($(1)_DIR)/gds.stamp
+	$$($(1)_ORFS) RESULTS_DIR=$$(abspath $$($(1)_DIR)/final) OBJECTS_DIR=$$(abspath $$($(1)_DIR)/final/objects) \
+	  do-klayout_tech do-klayout do-gds-merged
+	cp $$($(1)_DIR)/final/6_1_merged.gds $$@
+
+.PHONY: $(1)-gds
+$(1)-gds: $$($(1)_DIR)/14_final.gds
+
+# VIEWS FOR THE TOP
+# The abstract and one Liberty view a corner, each in a session of its own.
+$$($(1)_DIR)/views.stamp: $$($(1)_DIR)/14_final.odb $$($(1)_DIR)/14_final.gds $$($(1)_DIR)/variables.txt flow_force
+	@$$($(1)_STAGE) --names $$(FLOW_VARS_views) \
+	  --files flow/scripts/flow_util.tcl flow/scripts/views.tcl $$($(1)_DIR)/14_final.odb $$($(1)_DIR)/14_final.gds
+
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.stamp
+	@mkdir -p $$(@D)
+	for view in abstract slow typ fast; do \
+	  FLOW_INPUT=$$($(1)_DIR)/14_final.odb FLOW_VIEWS=$$($(1)_DIR)/views FLOW_FINAL_DIR=$$($(1)_DIR)/final \
+	  VIEW_CORNER=$$$$view $$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=15_views_$$$$view || exit 1; \
+	done
+	cp $$($(1)_DIR)/14_final.gds $$($(1)_DIR)/views/$(1).gds
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_DIR)/views/$(1).lef
 
 # REPORTS
 $$($(1)_DIR)/reports.stamp: $$($(1)_DIR)/8_detail_place.odb $$($(1)_DIR)/variables.txt flow_force
@@ -125,7 +175,7 @@ endef
 define flow_stage
 $$($(1)_DIR)/$(2).stamp: $$($(1)_DIR)/$$(FLOW_INPUT_$(2)) $$($(1)_DIR)/variables.txt flow_force
 	@$$($(1)_STAGE) --names $$(FLOW_VARS_$(2)) \
-	  --files flow/scripts/flow_util.tcl flow/scripts/$$(FLOW_SCRIPT_$(2)).tcl $$<
+	  --files flow/scripts/flow_util.tcl $$(FLOW_FILES_$(2)) flow/scripts/$$(FLOW_SCRIPT_$(2)).tcl $$<
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs

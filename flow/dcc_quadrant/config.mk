@@ -42,9 +42,12 @@ export MACRO_PLACEMENT_TCL = flow/scripts/quadrant_macros.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
-# Signals may use Metal1, where the platform starts at Metal2.
+# Signals may use Metal1, where the platform starts at Metal2. They also take
+# TopMetal1 over the banks, whose Metal3 is blocked and whose Metal4 is open only
+# between the supply pins: up to Metal5, the vertical nets between the bands
+# and the south logic overflowed global routing by 5,907.
 export MIN_ROUTING_LAYER = Metal1
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = TopMetal1
 
 # POWER GRID
 export PDN_TCL = flow/scripts/block_grid.tcl
@@ -59,3 +62,46 @@ export SCAN_ROW_BAND = 15.12
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.08
+# Each band fences the RMW pipelines of its pair, which otherwise spread over
+# the west channel, the only vertical route past the banks.
+export BAND_FENCES = 1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF         = sg13g2_buf_8
+# The bank clocks run ahead of the registers, which gives the SRAM read path
+# time from the write path and the SRAM inputs hold margin.
+export SRAM_CLOCK_ADVANCE     = 0.75
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_4
+export SRAM_CLOCK_BUFFER_PINS = A X
+
+# TIMING REPAIR
+# Setup reads worse at global route than on placement parasitics, so repair
+# after the tree keeps a margin. Hold buffers must stay under 10% of the cells.
+export SETUP_SLACK_MARGIN  = 0.15
+export HOLD_SLACK_MARGIN   = 0.08
+export HOLD_BUFFER_PERCENT = 10
+
+# GLOBAL ROUTE
+# Detailed routing slows down where Metal2 is crowded. Metal1 also carries
+# the cells' pins and rails. TopMetal1 keeps all of its tracks, and Metal4 most
+# of its own: with 0.15 on both, 81 gcells over bank 3 and beside banks 1 and 2
+# stayed one track over after 50 rounds.
+export GRT_LAYER_ADJUSTMENTS  = Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0
+export GRT_SETUP_SLACK_MARGIN = 0.05
+
+# ANTENNAS
+export DIODE_CELL           = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+export ANTENNA_ROUNDS       = 3
+
+# FILL AND FINAL
+# No decap cells among the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+# Extraction at nominal RC, scaled to the corners' maximum and minimum.
+export RC_CORNER_FACTORS = typ 1.0 slow 1.1 fast 0.9

@@ -1,5 +1,9 @@
 source flow/scripts/flow_util.tcl
 flow_open
+if {[flow_env BAND_FENCES 0]} {
+  source flow/scripts/band_regions.tcl
+  band_regions_join
+}
 
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,10 @@
 source flow/scripts/flow_util.tcl
 flow_open
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[flow_env BAND_FENCES 0]} {
+  source flow/scripts/band_regions.tcl
+  band_regions_create
+}
 
 # DENSITY
 set utilization [expr {[flow_cell_area] / [flow_row_area]}]

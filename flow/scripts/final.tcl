@@ -1,0 +1,39 @@
+source flow/scripts/flow_util.tcl
+source flow/scripts/timing_util.tcl
+set ::clock_tree_built 1
+flow_open
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# They are written before extraction, which drops the router's patches.
+flow_save
+set final_dir [file join [file dirname $::env(FLOW_OUTPUT)] final]
+file mkdir $final_dir
+write_def $final_dir/6_final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/$::env(DESIGN_NAME).v
+
+# EXTRACTION
+# One nominal extraction, scaled to maximum RC for the slow corner and to
+# minimum RC for the fast one.
+define_process_corner -ext_model_index 0 X
+foreach {corner factor} $::env(RC_CORNER_FACTORS) {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $final_dir/$::env(DESIGN_NAME)_$corner.spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $final_dir/$::env(DESIGN_NAME)_$corner.spef
+}
+stage_summary $::env(FLOW_REPORTS)/14_final_summary.txt "extracted, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
+
+# CLOCKS
+set arrivals [register_arrival [register_clock_pins]]
+set clocks [open $::env(FLOW_REPORTS)/14_final_clocks.txt w]
+foreach corner $::env(CORNERS) {
+  lassign [dict get $arrivals $corner] mean low high
+  puts $clocks [format "registers %s mean %.3f earliest %.3f latest %.3f spread %.3f" $corner $mean $low $high \
+    [expr {$high - $low}]]
+}
+close $clocks
+sram_offset_report $::env(FLOW_REPORTS)/14_final_sram_offsets.txt
+exec cat $::env(FLOW_REPORTS)/14_final_clocks.txt >@ stdout

@@ -1,0 +1,38 @@
+source flow/scripts/flow_util.tcl
+source flow/scripts/timing_util.tcl
+source flow/scripts/band_regions.tcl
+set ::clock_tree_built 1
+flow_open
+band_regions_remove
+
+# LAYERS
+# Detailed routing slows down where Metal2 and Metal3 are crowded, so global
+# routing leaves them more room than the layers above.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ROUTE
+set congestion $::env(FLOW_REPORTS)/11_global_route_congestion.rpt
+global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTED PARASITICS
+repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
+repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ANTENNAS
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(FLOW_REPORTS)/11_global_route_antennas.txt
+
+estimate_parasitics -global_routing
+stage_summary $::env(FLOW_REPORTS)/11_global_route_summary.txt "global route estimate"
+
+flow_save
