@@ -4,8 +4,9 @@ JOBS    ?= 4
 
 include flow/flow.mk
 include flow/top.mk
+include checks/checks.mk
 
-.PHONY: all ci test model cases bench quadrant top early check clean
+.PHONY: all ci test model cases bench quadrant top early check signoff signoff-quadrant signoff-top clean
 
 all: quadrant top
 
@@ -45,6 +46,28 @@ ci:
 	  else echo "FAILED: make $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# Outside CI: both levels to GDS with the quadrant's views, the sign-off command
+# at both levels, then the project's own checks. Every step runs even after a
+# failure, and the last line counts them.
+SIGNOFF_STEPS := signoff-quadrant signoff-top signoff-checks
+
+signoff-quadrant: dcc_quadrant-gds dcc_quadrant-views
+	$(SIGNOFF) run signoff/dcc_quadrant.toml -j $(JOBS) --out build/signoff/dcc_quadrant
+
+signoff-top: top-gds
+	$(SIGNOFF) run signoff/dcc_top.toml -j $(JOBS) --out build/signoff/dcc_top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "FAILED: make $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
