@@ -8,8 +8,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# The functional mode holds test_mode low, so both clock muxes pass their own clock.
-set_case_analysis 0 [get_ports test_mode]
+# The functional mode holds test_mode low, so both clock muxes pass their own
+# clock. The flow's constraints leave it free and add scan_clk.
+if {![info exists ::flow_test_free] || !$::flow_test_free} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
   # The functional mode holds the scan enable low. The flow reads this file
   # with flow_scan_free set, so that placement and repair see the shift paths.

@@ -174,8 +174,8 @@ R0 and in index order from west to east. The top's own logic, the event
 buffer and every top pin lie in the strip south of them. The die is the
 smallest 2:1 outline that holds the quadrant row, the event buffer, the
 cells and every cut of the corridor budget below. With the quadrant outline
-measured at its floorplan (839.52 x 1,062.18 um), the quadrant row sets the
-width and the strip comes out far taller than the corridor needs.
+measured at its timing repair stage (839.52 x 1,115.10 um), the quadrant
+row sets the width and the strip comes out taller than the corridor needs.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ width and the strip comes out far taller than the corridor needs.
    * - quantity
      - value
    * - quadrant outline
-     - 839.52 x 1,062.18 um
+     - 839.52 x 1,115.10 um
    * - channel between quadrants
      - 15.12 um, the two 7.56 um halos
    * - core margin
@@ -193,17 +193,17 @@ width and the strip comes out far taller than the corridor needs.
    * - width the row needs
      - 3,403.44 + 2 x 9.60 = 3,422.64 um
    * - lowest strip (event buffer and corridor)
-     - 355.32 um
+     - 483.84 um
    * - height the strip needs
-     - 355.32 + 1,062.18 + 2 x 7.56 = 1,432.62 um
+     - 483.84 + 1,115.10 + 2 x 7.56 = 1,614.06 um
    * - die
      - 3,447.36 x 1,723.68 um
    * - strip
-     - 646.38 um
+     - 593.46 um
 
 The die height moves in steps of 15.12 um (four rows), so that the height
 stays on the 3.78 um row grid and the width, twice the height, on the
-0.48 um site grid. Twice the height the strip needs is 2,865.24 um, below
+0.48 um site grid. Twice the height the strip needs is 3,228.12 um, below
 the 3,422.64 um that the row needs, so the row sets the die. The next step
 up from 3,422.64 / 2 = 1,711.32 um gives 1,723.68 um. The quadrants are
 centred in the core and stand flush with its north edge.
@@ -214,22 +214,34 @@ widen the die. Each channel holds one TopMetal1 supply pair (see Power).
 
 Event buffer and pins
 ~~~~~~~~~~~~~~~~~~~~~
-~
+
+The 196 hit and event pins lie on the south edge on Metal2, three tracks
+(1.44 um) apart, in the neighbor's order from the west corner: hit_data[0]
+to hit_data[63], hit_valid, hit_ready, event_data[127] down to
+event_data[0], event_valid, event_ready. The first stands on the first pin
+pitch inside the core (x = 10.08 um) and the last at x = 290.88 um. Clocks,
+resets, test_mode, scan_en, the scan ports and APB lie on the west edge on
+Metal3, three tracks (1.26 um) apart, centred on the strip's height.
 
 The four event buffer slices form two facing pairs, flush with the core's
-south edge, on either side of a 320.16 um gap at the die's centre. In each
-pair the lower slice is MX and the upper R0, so both pin rows face a
-63.37 um band that holds the write logic and the read registers. Slices 3
-(upper) and 2 (lower) stand west of the gap, under event_data[127:64], and
-slices 1 and 0 stand east of it.
+south edge, east of the pins. In each pair the lower slice is MX and the
+upper R0, so both pin rows face a 63.37 um band that holds the write logic
+and the read registers. Slices 3 (upper) and 2 (lower), which hold the high
+half of the word, form the west pair from x = 321.12 um, and slices 1 and 0
+the east pair from x = 1,084.80 um. The cluster thus ends at 1,787.63 um,
+just east of the die's centre.
 
-The 196 hit and event pins lie in the gap on Metal2, three tracks
-(1.44 um) apart, in this order from west to east: hit_data[0] to
-hit_data[63], hit_valid, hit_ready, event_data[127] down to event_data[0],
-event_valid, event_ready. They run from x = 1,582.56 um to 1,863.36 um,
-inside the gap (1,563.47 um to 1,883.52 um). Clocks, resets, test_mode,
-scan_en, the scan ports and APB lie on the west edge on Metal3, three tracks
-(1.26 um) apart, centred on the strip's height.
+- The west pair stands 30.24 um (two halos, and two more for the pins'
+  own cells) east of the last pin, so that the event output registers and
+  the hit input stage sit between the pins and the read side of the buffer.
+- The pairs are 60.48 um apart, the height of a band, so that the two bands
+  meet in a channel as wide as they are tall.
+
+An earlier floorplan put these pins in a 320.16 um gap between the two pairs
+at the die's centre, with the row running from x = 1,582.56 um. That broke
+the pin order of the integration notes, which starts the row at the west
+corner. We moved the row to the corner and the cluster next to it, and the
+gap became the channel above.
 
 Corridor budget
 ~~~~~~~~~~~~~~~
@@ -274,10 +286,12 @@ every 4 um across the die.
      - 1.699
 
 The event buffer needs 352.43 um of strip with its halo, which rounds to
-94 rows (355.32 um). At that height every cut passes. The binding cut is at
-the east end of the west pair (x = 1,552 um), where 646 nets meet 654
-tracks (98.8%), because only 81 um of the strip there is free of SRAMs.
-With the strip of 646.38 um that the die gives, the cuts read as follows.
+94 rows (355.32 um). With the pins at the west corner, the hit and event
+buses cross every cut between the corner and the centre, so the corridor
+now binds first: the lowest strip at which every cut passes is 483.84 um
+(128 rows). The binding cut lies over the east pair just west of the
+centre (x = 1,716 um), where 948 nets meet 951 tracks (99.7%). With the
+strip of 593.46 um that the die gives, the cuts read as follows.
 
 .. list-table:: Cuts of the built strip
    :header-rows: 1
@@ -288,71 +302,78 @@ With the strip of 646.38 um that the die gives, the cuts read as follows.
      - Metal3
      - Metal5
      - used
-   * - channel of quadrants 0 and 1
+   * - over the west pair, channel of quadrants 0 and 1
      - 868
-     - 387
-     - 319
-     - 1,008
-     - 29.2%
+     - 684
+     - 274
+     - 931
+     - 56.8%
    * - west pair, east end
-     - 1,556
-     - 646
-     - 319
-     - 1,008
-     - 48.7%
-   * - west of the centre (worst)
-     - 1,720
-     - 733
-     - 554
-     - 941
-     - 49.0%
+     - 1,016
+     - 720
+     - 274
+     - 931
+     - 59.8%
    * - east pair, west end
-     - 1,892
-     - 580
-     - 319
-     - 1,008
-     - 43.7%
+     - 1,092
+     - 730
+     - 274
+     - 931
+     - 60.6%
+   * - over the east pair, west of the centre (worst)
+     - 1,716
+     - 948
+     - 274
+     - 931
+     - 78.7%
    * - channel of quadrants 2 and 3
      - 2,580
-     - 302
-     - 319
-     - 1,008
-     - 22.8%
+     - 300
+     - 508
+     - 864
+     - 21.9%
 
 .. list-table:: Nets through the worst cut
    :header-rows: 1
 
    * - what they carry
      - nets
-   * - result streams of quadrants 0 and 1 (event_data, event_valid, event_ready)
+   * - result streams of the quadrants (event_data, event_valid, event_ready)
      - 252
-   * - event buffer slices 2 and 3
-     - 134
+   * - event buffer slices
+     - 246
+   * - event pins
+     - 124
    * - configuration and now (cfg_window, cfg_expiry, now)
      - 94
-   * - hit pins and the event pins west of the cut
-     - 86
    * - west units to the centre (APB handshake, clocks, resets)
-     - 77
+     - 78
    * - hit bus and handshakes of the quadrants
      - 65
+   * - hit pins
+     - 62
    * - scan, clock, reset and scan enable of the quadrants
      - 11
-   * - status pulses of quadrants 0 and 1
+   * - status pulses of the quadrants
      - 8
+   * - reset and test pins
+     - 2
    * - clock trunk and top chains
      - 6
    * - total
-     - 733
+     - 948
 
-The interim abstract of the quadrant gives its signal pins no shape yet, so
-the budget takes them at the quadrant's centre. The figures are recomputed
-at every floorplan run and must be read again once the quadrant's own
-abstract, with placed pins, replaces the interim one.
+The budget places every standard cell at the die's centre, so the event
+buffer's own nets are counted from the slices to the centre, although its
+write and read logic sits in the bands beside them. The figures therefore
+overstate the cuts over the cluster.
+
+The quadrant's abstract is cut from its placed database (see Top flow), so
+its signal pins have their placed shapes. The figures are recomputed at
+every floorplan run.
 
 Port and crossing budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
-~
 
 Port delays count from the mean clock arrival at the port registers. The
 inside figures below are what remains of the period after the outside
@@ -410,7 +431,6 @@ paths. Setup stays timed at the 40 ns period.
 
 Power
 ~~~~~
-~
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +483,6 @@ stage.
 
 Cell count
 ~~~~~~~~~~
-~~
 
 .. list-table:: The top's own cells after synthesis
    :header-rows: 1
@@ -480,3 +499,254 @@ Cell count
      - 13,963
    * - flip-flops
      - 4,142
+
+Top flow
+~~~~~~~~
+
+The top runs the same way as the quadrant: each stage of flow/top.mk reads
+the database of the one before, writes its own under build/flow/dcc_top,
+and is redone when the stamp of its inputs changes. The make targets are
+top-NAME for each stage below, and top-gds for the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - what it does
+   * - synth
+     - synth.v
+     - ORFS synthesis, quadrants as black boxes
+   * - floorplan
+     - floorplan.odb
+     - die, quadrants, slices, rows, tracks, pins
+   * - scan
+     - scan.odb
+     - the quadrant flow's scan_replace stage
+   * - power
+     - power.odb
+     - supply grid
+   * - place
+     - place.odb
+     - global placement, timing and routability driven
+   * - stitch
+     - stitch.odb
+     - chains 8 and 9, lockup latches
+   * - resize
+     - resize.odb
+     - port buffers, repair_design
+   * - detail_place
+     - detail_place.odb
+     - detailed placement
+   * - clock_tree
+     - clock_tree.odb
+     - trees of clk_core, pclk and scan_clk
+   * - repair_timing
+     - repair_timing.odb
+     - setup at the slow corner, hold at the fast one
+   * - global_route
+     - global_route.odb
+     - quadrant antenna diodes, global route, repair, antennas
+   * - detail_route
+     - detail_route.odb
+     - detailed route and antenna rounds
+   * - fill
+     - fill.odb
+     - filler cells, no decap
+   * - final
+     - final.odb
+     - DEF, netlist, extraction, final timing
+   * - gds
+     - final.gds
+     - stream with the SRAM and quadrant GDS
+
+The flow reads constraints/dcc_top_flow.sdc, which holds both modes at once.
+It sources the functional constraints with test_mode and scan_en free, adds
+scan_clk through both clock muxes, and keeps scan_clk physically exclusive
+with clk_core and pclk. The shift mode's hold exceptions between the two
+trees are repeated there. scan_en gets five core periods of setup, because
+the tester changes it only between shift and capture, and neither sign-off
+mode times it. The flow creates no generated clock on the muxes: each
+master clock reaches the registers through its mux, and the tree builder
+builds one tree below each mux.
+
+The quadrant's views come from four settings, QUADRANT_LEF,
+QUADRANT_LIB_SLOW, QUADRANT_LIB_FAST and QUADRANT_GDS. Setting
+QUADRANT_VIEWS=build/flow/dcc_quadrant/views takes all four from the
+quadrant's own views. Without it, the flow copies the quadrant's latest
+stage database once (QUADRANT_ODB, by default 10_repair_timing.odb), cuts
+the abstract from it and writes one Liberty view a corner, each in a session
+of its own, from the quadrant's constraints without the driving cell and
+with placement parasitics. That run has no quadrant GDS, so the stream
+leaves the quadrant cell empty. Every figure below rests on these interim
+views and is an estimate until the quadrant's own views replace them.
+
+Scan chains of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Chain 8 holds the 4,059 clk_core scan cells and chain 9 the 83 pclk scan
+cells. A chain takes its cells by clock net, so that each group of cells
+behind one clock gate, and the cells on the tree itself, stay together.
+From the scan input on the west edge, the chain goes on to the group with
+the cell nearest its last cell and walks that group by nearest neighbour.
+A synchronizer's first stage never ends a chain.
+
+Where a chain steps from one clock net to another, a lockup latch
+(sg13g2_dllrq_1, RESET_B tied high) takes the bit. It is open while the
+launching group's clock is low, so it holds the bit for half a shift cycle
+against the skew between the two nets. The latch stands by the capturing
+cell, because its output has only half a cycle. Chain 8 has 43 latches
+and chain 9 has 2, named scan_lockup_CHAIN_N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - cells
+     - clock nets
+     - lockup latches
+     - length (Manhattan)
+   * - scan_in[8] to scan_out[8]
+     - clk_core
+     - 4,059
+     - 44
+     - 43
+     - 139.9 mm
+   * - scan_in[9] to scan_out[9]
+     - pclk
+     - 83
+     - 3
+     - 2
+     - 1.4 mm
+
+With both clocks through the muxes in one session, OpenSTA starts a lockup
+latch's output path at its largest time borrow (3.2 ns at the slow
+corner), which the functional constraints alone do not do. The flow's
+constraints therefore allow the latches no borrow. Their D pins are reached
+well before they open.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder reads each quadrant's own latency from the maximum clock
+tree path of its view (1.926 ns at the slow corner, 0.995 ns at the fast
+one), and places the quadrants' clock pins that much ahead of the top's
+registers. Liberty's fanout limit of 8 holds on clock nets too, so leaves
+take at most 8 sinks. The builder leaves the root of four gated branches
+driving 16 buffers, and the flow splits those loads among two new buffers
+each.
+
+.. list-table:: Clock arrival after the tree, placement parasitics (estimate)
+   :header-rows: 1
+
+   * - sinks
+     - slow (ns)
+     - fast (ns)
+   * - top's clk_core registers, mean
+     - 4.361
+     - 2.040
+   * - top's clk_core registers, earliest to latest
+     - 4.058 to 4.559
+     - 1.759 to 2.155
+   * - quadrant clock pins
+     - 2.247 to 2.417
+     - 1.146 to 1.320
+   * - quadrants' registers (pin and own tree)
+     - 4.173 to 4.343
+     - 2.141 to 2.316
+   * - spread across the hierarchy
+     - 0.501
+     - 0.557
+   * - event buffer clock pins
+     - 4.419 to 4.843
+     - 2.044 to 2.238
+   * - top's pclk registers
+     - 1.071 to 1.140
+     - 0.454 to 0.482
+
+The insertion delay stays below the 5.1 ns of the design plan, and the
+spread across the hierarchy below its 0.8 ns.
+
+Results with interim views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage reports setup at the slow corner and hold at the fast one, with
+the parasitics that it has, in reports/STAGE_summary.txt. Standard cells
+count without the macros and fill. Every figure rests on the interim
+quadrant views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - setup WNS, TNS (ns)
+     - hold WNS, TNS (ns)
+     - cells
+     - cell area (um2)
+   * - detailed placement (ideal clocks)
+     - placement
+     - -0.334, -1.666
+     - -0.271, -29.308
+     - 22,175
+     - 434,745
+   * - clock trees
+     - placement
+     - -0.547, -9.613
+     - -0.592, -72.744
+     - 24,122
+     - 480,669
+   * - timing repair
+     - placement
+     - -0.008, -0.014
+     - 0.080, 0
+     - 24,885
+     - 493,326
+   * - global route, before repair
+     - global route
+     - -0.951, -22.186
+     - -0.253, -9.710
+     - 26,544
+     - 502,357
+   * - global route, after repair
+     - global route
+     - 0.051, 0
+     - -0.007, -0.007
+     - 26,748
+     - 505,448
+   * - routed, filled (final)
+     - extracted
+     - -0.632, -174.837
+     - -0.052, -0.422
+     - 26,751
+     - 505,465
+
+- The quadrant antenna diodes are 1,659 of the cells from global routing
+  on. Hold buffers are 894 cells, 2.9% of the cell area.
+- Global routing has no overflow. Metal3 is the fullest layer at 38%, then
+  Metal2 at 34%. The router's antenna repair left no violation.
+- At placement the worst path runs from the event merger at the centre to
+  the event output registers by the pins, through the event buffer's
+  bypass. After the trees the worst paths end at the clock gates of the
+  merger queues, whose enables must arrive before the gates' early clock.
+- Detailed routing took 44 minutes on 4 threads and ends with no
+  violation: 2.48 m of wire and 171,720 vias. One antenna round added 3
+  diodes, and check_antennas then finds none.
+- After extraction, 834 endpoints miss setup at the slow corner. Nearly all
+  start at two flops of the result stream skids (g_stream[1] out_data[19]
+  and g_stream[0] out_data[28]), whose sg13g2_sdfrbpq_1 outputs drive about
+  500 um of routed wire into the seam combiner (0.23 pF, 1.46 ns of slew).
+  The global router's estimate gave those nets far less load. Hold misses
+  by up to 52 ps at the fast corner on the event buffer's write data.
+- At the slow corner the clk_core registers arrive from 3.822 to 4.442 ns
+  and the quadrants' registers from 3.756 to 3.945 ns (spread 0.686 ns),
+  at the fast corner within 0.267 ns.
+- The slew limit of the slow library (2.51 ns) is broken on some long
+  quadrant nets, at the pins of their antenna diodes.
+
+A repair on the extracted parasitics of the routed database brought setup
+to +0.039 ns and hold to +0.081 ns, but the detailed router then refused to
+read back the steps from the off-grid macro pins that it had written itself
+(DRT-1010), on the quadrants' and then the SRAMs' nets. That repair is
+therefore not part of the flow yet.

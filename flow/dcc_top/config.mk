@@ -2,18 +2,23 @@ export DESIGN_NAME = dcc_top
 export PLATFORM    = ihp-sg13g2
 
 # SOURCES
-export VERILOG_FILES = $(shell $(PYTHON_EXE) flow/design_files.py design.json)
+export VERILOG_FILES := $(shell $(PYTHON_EXE) flow/design_files.py design.json)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE       = constraints/dcc_top_func.sdc
 export SHIFT_SDC_FILE = constraints/dcc_top_shift.sdc
+export FLOW_SDC_FILE  = constraints/dcc_top_flow.sdc
 
 # QUADRANTS
 # The four quadrants are hardened: synthesis keeps them as black boxes, and
-# placement sees them through the quadrant's abstract.
+# the later stages see them through the views that flow/top.mk passes in
+# QUADRANT_LEF, QUADRANT_LIB_SLOW, QUADRANT_LIB_FAST and QUADRANT_GDS.
 export QUADRANT_NAME    = dcc_quadrant
 export SYNTH_BLACKBOXES = $(QUADRANT_NAME)
 export SYNTH_CANONICALIZE_TCL = flow/top/synth_blackboxes.tcl
-export QUADRANT_LEF    ?= build/flow/dcc_top/abstract/$(QUADRANT_NAME).lef
+
+# The interim timing views are written from a quadrant stage database with
+# the quadrant's own constraints and libraries.
+export QUADRANT_SDC = constraints/dcc_quadrant_func.sdc
 
 # EVENT BUFFER
 # The quadrant's bank SRAM is read too, since its RTL stands among the top's
@@ -24,14 +29,20 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SRAM_LEF             = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_LEFS      = $(SRAM_LEF) $(QUADRANT_LEF)
 export ADDITIONAL_LIBS      = $(foreach name,$(SRAM_NAME) $(BANK_SRAM_NAME),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
-export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAME) $(BANK_SRAM_NAME),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS) $(QUADRANT_LIB_SLOW)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAME) $(BANK_SRAM_NAME),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) \
+  $(QUADRANT_LIB_FAST)
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(QUADRANT_GDS)
+export QUADRANT_LIBS_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(BANK_SRAM_NAME)_slow_1p08V_125C.lib
+export QUADRANT_LIBS_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(BANK_SRAM_NAME)_fast_1p32V_m55C.lib
 
 # CORNERS
-# Synthesis maps against the slow corner, where setup binds.
+# Synthesis maps against the slow corner, where setup binds, without the
+# quadrant's view.
 export CORNERS   = slow fast
-export LIB_FILES = $(SLOW_LIB_FILES)
+export LIB_FILES = $(filter-out $(QUADRANT_LIB_SLOW),$(SLOW_LIB_FILES))
 
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1
@@ -40,14 +51,16 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # Die, strip and channels follow from the quadrant's outline and the corridor
-# budget, in flow/top/corridor.tcl. BUFFER_GAP holds the 196 hit and event
-# pins, three tracks apart, between the two pairs of the event buffer.
+# budget, in flow/top/corridor.tcl. The 196 hit and event pins, three tracks
+# apart, start at the west corner of the south edge. The event buffer stands
+# BUFFER_OFFSET east of the last of them, its two pairs BUFFER_GAP apart.
 export CORE_MARGIN_X    = 9.60
 export CORE_MARGIN_Y    = 7.56
 export QUADRANT_CHANNEL = 15.12
 export MACRO_HALO       = 7.56
 export BAND_HEIGHT      = 60.48
-export BUFFER_GAP       = 320.16
+export BUFFER_OFFSET    = 30.24
+export BUFFER_GAP       = 60.48
 export PIN_TRACKS       = 3
 export TOP_UTILIZATION  = 60
 export WEST_UNITS       = u_apb_slave/* u_clock_mux_* u_reset_sync_*
@@ -75,3 +88,53 @@ export FOLLOWPIN_WIDTH = 0.44
 export GRID_TOPMETAL1  = 2.2 4.0 75.6
 export GRID_TOPMETAL2  = 8.0 5.0 50.4 20.0
 export GRID_METAL5     = 1.2 22.68 4.0
+
+# PLACEMENT
+# The strip has room for far more cells than the top holds.
+export PLACE_DENSITY = 0.55
+
+# SCAN CHAINS
+# Chain 8 takes the clk_core registers and chain 9 the pclk registers. A
+# lockup latch, tied out of reset, goes where a chain steps from one clock
+# net to another: cell, then its D, GATE_N, RESET_B and Q pins.
+export TOP_CHAINS    = 8 clk_core 9 pclk
+export LOCKUP_CELL   = sg13g2_dllrq_1 D GATE_N RESET_B Q
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+export PORT_BUFFER = sg13g2_buf_4
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree as well. The quadrants' clock
+# pins carry their own tree's latency, which the top's registers must match.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF         = sg13g2_buf_8
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN  = 0.15
+export HOLD_SLACK_MARGIN   = 0.08
+export HOLD_BUFFER_PERCENT = 10
+
+# GLOBAL ROUTE
+export GRT_LAYER_ADJUSTMENTS  = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export GRT_SETUP_SLACK_MARGIN = 0.05
+
+# ANTENNAS
+# The quadrant's abstract has no antenna values, so every net across its
+# edge gets a diode beside each quadrant input and each gate that a quadrant
+# drives, ahead of the router's own repair.
+export DIODE_CELL           = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+export ANTENNA_ROUNDS       = 3
+
+# FILL AND FINAL
+# No decap cells among the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export RC_CORNER_FACTORS = typ 1.0 slow 1.1 fast 0.9
+
+# GDS
+# The platform lets the SRAM's bit cells stream empty. Without the quadrant's
+# own GDS, an interim run lets the quadrant stream empty too.
+override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_.*$(if $(QUADRANT_GDS),,|$(QUADRANT_NAME))

@@ -97,7 +97,7 @@ proc corridor_is_west {name} {
 # LAYOUT
 # The die is 2:1 and grows in steps that keep both sides on the site and row
 # grids. Step N gives the outline, the quadrant row along the north edge, the
-# event buffer cluster at the centre of the south edge and the pin plan.
+# pin plan and the event buffer cluster on the south edge east of its pins.
 proc corridor_step {} {
   set site [flow_site]
   set row [flow_um [$site getHeight]]
@@ -140,14 +140,29 @@ proc corridor_layout {step_count} {
   dict set layout row_width $row_width
   dict set layout strip [list $core_y0 $quadrant_y]
 
-  # Event buffer: two facing pairs on either side of the gap that holds the
-  # hit and event pins. The high slices stand west, under event_data[127:64].
+  # Pins. The south row starts at the core's west corner, in the neighbor's
+  # order.
+  set tech [ord::get_db_tech]
+  set south_pitch [expr {$::env(PIN_TRACKS) * [flow_um [[$tech findLayer Metal2] getPitchX]]}]
+  set west_pitch [expr {$::env(PIN_TRACKS) * [flow_um [[$tech findLayer Metal3] getPitchY]]}]
+  set south [corridor_south_pins]
+  set x [corridor_snap_up $core_x0 $south_pitch]
+  foreach name $south {
+    dict set layout port $name [list $x 0.0 Metal2]
+    set x [expr {$x + $south_pitch}]
+  }
+  set south_low [lindex [dict get $layout port [lindex $south 0]] 0]
+  set south_high [expr {$x - $south_pitch}]
+  dict set layout south_span [list $south_low $south_high]
+
+  # Event buffer: two facing pairs east of the south pins, BUFFER_OFFSET
+  # from the last pin, with a channel of BUFFER_GAP between the pairs. The
+  # high slices stand west, nearer the event pins.
   set centre [corridor_snap [expr {$width / 2}] $site_width]
-  set gap $::env(BUFFER_GAP)
   set lower_y $core_y0
   set upper_y [expr {$core_y0 + [corridor_snap_up [expr {$sram_height + $::env(BAND_HEIGHT)}] $row]}]
-  set west_x [corridor_snap [expr {$centre - $gap / 2 - $sram_width}] $site_width]
-  set east_x [corridor_snap [expr {$centre + $gap / 2}] $site_width]
+  set west_x [corridor_snap_up [expr {$south_high + $::env(BUFFER_OFFSET)}] $site_width]
+  set east_x [corridor_snap_up [expr {$west_x + $sram_width + $::env(BUFFER_GAP)}] $site_width]
   dict set layout slice 3 [list $west_x $upper_y R0]
   dict set layout slice 2 [list $west_x $lower_y MX]
   dict set layout slice 1 [list $east_x $upper_y R0]
@@ -157,17 +172,6 @@ proc corridor_layout {step_count} {
   dict set layout sram_size [list $sram_width $sram_height]
   dict set layout quadrant_size [list $quadrant_width $quadrant_height]
 
-  # Pins
-  set tech [ord::get_db_tech]
-  set south_pitch [expr {$::env(PIN_TRACKS) * [flow_um [[$tech findLayer Metal2] getPitchX]]}]
-  set west_pitch [expr {$::env(PIN_TRACKS) * [flow_um [[$tech findLayer Metal3] getPitchY]]}]
-  set south [corridor_south_pins]
-  set x [corridor_snap [expr {$centre - ([llength $south] - 1) * $south_pitch / 2}] $south_pitch]
-  foreach name $south {
-    dict set layout port $name [list $x 0.0 Metal2]
-    set x [expr {$x + $south_pitch}]
-  }
-  dict set layout south_span [list [lindex [dict get $layout port [lindex $south 0]] 0] [expr {$x - $south_pitch}]]
   set west [corridor_west_pins]
   set y [corridor_snap [expr {($core_y0 + $quadrant_y + ([llength $west] - 1) * $west_pitch) / 2}] $west_pitch]
   foreach name $west {
@@ -404,20 +408,17 @@ proc corridor_first_step {} {
 # every cut fit. Returns the layout with its budget.
 proc corridor_plan {nets cell_area} {
   set bin $::env(CORRIDOR_BIN)
-  set sram [top_master $::env(SRAM_NAME)]
   set first [corridor_first_step]
   set tried {}
   for {set count $first} {$count < $first + 400} {incr count} {
     set layout [corridor_layout $count]
     lassign [dict get $layout strip] bottom top
-    lassign [dict get $layout south_span] south_low south_high
+    lassign [dict get $layout south_span] - south_high
     set reasons {}
     if {$top - [dict get $layout cluster_top] < 2 * $::env(MACRO_HALO)} {
       lappend reasons cluster
     }
-    set gap_low [expr {[lindex [dict get $layout slice 3] 0] + [flow_um [$sram getWidth]]}]
-    set gap_high [lindex [dict get $layout slice 1] 0]
-    if {$south_low < $gap_low || $south_high > $gap_high} {
+    if {$south_high + 2 * $::env(MACRO_HALO) > [lindex [dict get $layout slice 3] 0]} {
       lappend reasons pins
     }
     set utilization [expr {100.0 * $cell_area / [corridor_free_area $layout]}]

@@ -59,6 +59,14 @@ foreach {kind instances} [list quadrant $quadrants slice $slices] {
   }
 }
 
+# The tie cells still stand where the trial outline put them, which may now
+# lie under a macro, so global placement places them afresh.
+foreach inst [$block getInsts] {
+  if {[top_is_tie $inst]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # ROWS
 # Row pieces shorter than the TopMetal1 strap pitch could miss every strap,
 # so they are dropped with the rows under the macros and their halos.
@@ -80,8 +88,8 @@ $block setMaxRoutingLayer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutin
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PINS
-# Hit and event pins sit in the gap of the event buffer, in port order from
-# west to east. Clocks, resets, scan and APB take the west edge of the strip.
+# Hit and event pins run east from the core's west corner in the neighbor's
+# order. Clocks, resets, scan and APB take the west edge of the strip.
 dict for {name place} [dict get $plan port] {
   lassign $place x y layer
   set routing [$tech findLayer $layer]

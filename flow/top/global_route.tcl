@@ -1,0 +1,84 @@
+source flow/scripts/flow_util.tcl
+source flow/scripts/timing_util.tcl
+source flow/top/top_timing.tcl
+source flow/top/top_objects.tcl
+set ::clock_tree_built 1
+top_open
+set block [ord::get_db_block]
+
+# QUADRANT ANTENNAS
+# The quadrant's abstract has no antenna values, so check_antennas cannot
+# see a net that breaks the rule inside it. Every quadrant input and every
+# gate that a quadrant drives gets a diode beside it.
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+foreach term [$diode_master getMTerms] {
+  if {[$term getSigType] ni {POWER GROUND}} {
+    set diode_pin [$term getName]
+  }
+}
+set diodes 0
+proc place_diode {net x y} {
+  global block diode_master diode_pin diodes
+  set diode [odb::dbInst_create $block $diode_master "quadrant_antenna_$diodes"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm $diode_pin] connect $net
+  incr diodes
+}
+dict for {index quadrant} [top_quadrants] {
+  foreach iterm [$quadrant getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      place_diode $net $x [expr {$y - [[flow_site] getHeight]}]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          place_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "Quadrant antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# LAYERS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ROUTE
+set congestion $::env(FLOW_REPORTS)/global_route_congestion.rpt
+global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+top_reports global_route_before_repair "global route estimate"
+
+# REPAIR ON ROUTED PARASITICS
+repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
+repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ANTENNAS
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(FLOW_REPORTS)/global_route_antennas.txt
+
+estimate_parasitics -global_routing
+top_reports global_route "global route estimate"
+
+flow_save

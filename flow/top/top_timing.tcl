@@ -1,0 +1,135 @@
+# The flow's constraints time both modes at once, with the scan enable and
+# test_mode free.
+proc top_read_constraints {} {
+  set_dont_use [flow_env DONT_USE_CELLS]
+  read_sdc $::env(FLOW_SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc top_open {} {
+  set_thread_count $::env(NUM_CORES)
+  read_db $::env(FLOW_INPUT)
+  flow_read_liberty
+  top_read_constraints
+}
+
+# Stage summary, and the worst setup paths at the slow corner and hold paths
+# at the fast one.
+proc top_reports {stage parasitics} {
+  set stem $::env(FLOW_REPORTS)/$stage
+  stage_summary ${stem}_summary.txt $parasitics
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  report_checks -path_delay max -scenes $slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > ${stem}_setup.rpt
+  report_checks -path_delay min -scenes $fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > ${stem}_hold.rpt
+}
+
+# Clock arrival of one clock at a pin, as {corner ns}: midway between the
+# earliest and the latest rising arrival at each corner.
+proc top_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] && $name eq $clock} {
+        dict lappend times $corner [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $times {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+  }]
+}
+
+# The quadrant's own tree, from its view: the maximum clock tree path of its
+# clock pin, rising, which lies within a few tens of ps of its registers'
+# mean. The minimum path ends at its SRAM taps and clock gates.
+proc top_quadrant_latency {corner} {
+  set lib $::env(QUADRANT_LIB_[string toupper $corner])
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} \
+      $text -> value]} {
+    error "no max_clock_tree_path in $lib"
+  }
+  return $value
+}
+
+# Sinks of each tree at each corner: the top's registers by clock, the
+# registers inside each quadrant (its pin plus its own tree) and the SRAM
+# clock pins. Returns {corner {spread latest}} over the top's clk_core
+# registers and the quadrants, and writes the table to PATH.
+proc top_clock_report {path} {
+  set report [open $path w]
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend registers [get_full_name $pin]
+    }
+  }
+  set arrivals {}
+  foreach pin $registers {
+    foreach clock {clk_core pclk scan_clk} {
+      dict set arrivals $pin $clock [top_arrival $pin $clock]
+    }
+  }
+  set result {}
+  foreach corner $::env(CORNERS) {
+    set internal [top_quadrant_latency $corner]
+    puts $report "corner $corner, quadrant tree from its view [format %.3f $internal] ns"
+    # scan_clk runs through both trees, so it is reported by the tree that
+    # the functional clock defines.
+    foreach {tree clock} {clk_core clk_core clk_core scan_clk pclk pclk pclk scan_clk} {
+      set times {}
+      dict for {pin clocks} $arrivals {
+        if {[dict exists $clocks $tree $corner] && [dict exists $clocks $clock $corner]} {
+          lappend times [dict get $clocks $clock $corner]
+        }
+      }
+      if {![llength $times]} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $report [format "  %-8s on the %-8s tree: registers %5d mean %.3f earliest %.3f latest %.3f spread %.3f" \
+        $clock $tree [llength $times] $mean $low $high [expr {$high - $low}]]
+      dict set means $corner $tree $clock [list $mean $low $high]
+    }
+    lassign [dict get $means $corner clk_core clk_core] - low high
+    foreach inst [lsort [lmap inst [flow_macros] {$inst getName}]] {
+      set master [[$block findInst $inst] getMaster]
+      set pins [expr {[$master getName] eq $::env(QUADRANT_NAME) ? {clk_core} : {A_CLK B_CLK}}]
+      foreach name $pins {
+        set arrival [top_arrival $inst/$name clk_core]
+        if {![dict exists $arrival $corner]} {
+          continue
+        }
+        set time [dict get $arrival $corner]
+        if {[$master getName] eq $::env(QUADRANT_NAME)} {
+          set inside [expr {$time + $internal}]
+          set low [expr {min($low, $inside)}]
+          set high [expr {max($high, $inside)}]
+          puts $report [format "  %-16s pin %.3f registers inside %.3f" $inst/$name $time $inside]
+        } else {
+          puts $report [format "  %-40s %.3f" $inst/$name $time]
+        }
+      }
+    }
+    puts $report [format "  clk_core across the hierarchy: earliest %.3f latest %.3f spread %.3f" $low $high \
+      [expr {$high - $low}]]
+    dict set result $corner [list [expr {$high - $low}] $high]
+  }
+  close $report
+  exec cat $path >@ stdout
+  return $result
+}
