@@ -9,7 +9,7 @@ SIGNOFF      ?= signoff
 # is redone when the stamp of its inputs changes: the variables listed here,
 # the files those variables name, its scripts and the previous database.
 FLOW_STAGES := 2_floorplan 3_scan_replace 4_power_grid 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
-  9_clock_tree 10_repair_timing 11_global_route 12_detail_route 13_fill 14_final
+  9_clock_tree 10_repair_timing 11_global_route 12_detail_route 13_eco 14_fill 15_final
 
 # A stage runs the script of its name without the number, on the database of
 # the stage before.
@@ -25,7 +25,8 @@ FLOW_FILES_9_clock_tree     := flow/scripts/timing_util.tcl flow/scripts/band_re
 FLOW_FILES_10_repair_timing := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
 FLOW_FILES_11_global_route  := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
 FLOW_FILES_12_detail_route  := flow/scripts/timing_util.tcl
-FLOW_FILES_14_final         := flow/scripts/timing_util.tcl
+FLOW_FILES_13_eco           := flow/scripts/timing_util.tcl
+FLOW_FILES_15_final         := flow/scripts/timing_util.tcl
 
 FLOW_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE PLATFORM_DIR
 
@@ -51,12 +52,15 @@ FLOW_VARS_9_clock_tree    := $(FLOW_SESSION_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_D
 FLOW_VARS_10_repair_timing := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 FLOW_VARS_11_global_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS \
+  GRT_BANK_ADJUSTMENTS \
   SLEW_MARGIN CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
   DIODE_CELL ANTENNA_RATIO_MARGIN
-FLOW_VARS_12_detail_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+FLOW_VARS_12_detail_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_END_ITER \
   DIODE_CELL ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS
-FLOW_VARS_13_fill          := FILL_CELLS
-FLOW_VARS_14_final         := $(FLOW_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
+FLOW_VARS_13_eco           := $(FLOW_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RC_CORNER_FACTORS \
+  SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT DIODE_CELL ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS
+FLOW_VARS_14_fill          := FILL_CELLS
+FLOW_VARS_15_final         := $(FLOW_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
 FLOW_VARS_gds   := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \
   GDS_ALLOW_EMPTY
 FLOW_VARS_views := DESIGN_NAME SDC_FILE SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES
@@ -104,30 +108,30 @@ $(1)-route: $$($(1)_DIR)/12_detail_route.odb
 # ORFS streams the DEF that the final stage wrote into final/, with the kit's
 # GDS for the cells and the SRAM. Its layer file names the LEFs relative to
 # that folder.
-$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/14_final.odb $$($(1)_DIR)/variables.txt flow_force
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/15_final.odb $$($(1)_DIR)/variables.txt flow_force
 	@$$($(1)_STAGE) --names $$(FLOW_VARS_gds) --files $$<
 
-$$($(1)_DIR)/14_final.gds: $$($(1)_DIR)/gds.stamp
+$$($(1)_DIR)/15_final.gds: $$($(1)_DIR)/gds.stamp
 	$$($(1)_ORFS) RESULTS_DIR=$$(abspath $$($(1)_DIR)/final) OBJECTS_DIR=$$(abspath $$($(1)_DIR)/final/objects) \
 	  do-klayout_tech do-klayout do-gds-merged
 	cp $$($(1)_DIR)/final/6_1_merged.gds $$@
 
 .PHONY: $(1)-gds
-$(1)-gds: $$($(1)_DIR)/14_final.gds
+$(1)-gds: $$($(1)_DIR)/15_final.gds
 
 # VIEWS FOR THE TOP
 # The abstract and one Liberty view a corner, each in a session of its own.
-$$($(1)_DIR)/views.stamp: $$($(1)_DIR)/14_final.odb $$($(1)_DIR)/14_final.gds $$($(1)_DIR)/variables.txt flow_force
+$$($(1)_DIR)/views.stamp: $$($(1)_DIR)/15_final.odb $$($(1)_DIR)/15_final.gds $$($(1)_DIR)/variables.txt flow_force
 	@$$($(1)_STAGE) --names $$(FLOW_VARS_views) \
-	  --files flow/scripts/flow_util.tcl flow/scripts/views.tcl $$($(1)_DIR)/14_final.odb $$($(1)_DIR)/14_final.gds
+	  --files flow/scripts/flow_util.tcl flow/scripts/views.tcl $$($(1)_DIR)/15_final.odb $$($(1)_DIR)/15_final.gds
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.stamp
 	@mkdir -p $$(@D)
 	for view in abstract slow typ fast; do \
-	  FLOW_INPUT=$$($(1)_DIR)/14_final.odb FLOW_VIEWS=$$($(1)_DIR)/views FLOW_FINAL_DIR=$$($(1)_DIR)/final \
+	  FLOW_INPUT=$$($(1)_DIR)/15_final.odb FLOW_VIEWS=$$($(1)_DIR)/views FLOW_FINAL_DIR=$$($(1)_DIR)/final \
 	  VIEW_CORNER=$$$$view $$($(1)_ORFS) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=15_views_$$$$view || exit 1; \
 	done
-	cp $$($(1)_DIR)/14_final.gds $$($(1)_DIR)/views/$(1).gds
+	cp $$($(1)_DIR)/15_final.gds $$($(1)_DIR)/views/$(1).gds
 
 .PHONY: $(1)-views
 $(1)-views: $$($(1)_DIR)/views/$(1).lef

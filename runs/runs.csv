@@ -3,3 +3,11 @@ q-place-1,dcc_quadrant,detail_place,-2.373,-171.8,-0.609,,,283828,2026-12-25,b07
 q-place-2,dcc_quadrant,detail_place,-1.283,-65.019,-0.592,,,285309,2026-12-25,c8e6df3,"window of six; ranking by timestamp beside the age subtracts"
 q-place-3,dcc_quadrant,detail_place,-0.148,-0.557,-0.599,,,285309,2026-12-25,8f3cc03,"window test by two bound compares"
 top-floorplan-1,dcc_top,power_grid,,,,,,,2026-12-25,16bd198,"die 3447.36 x 1723.68 um; corridor worst cut 733 of 1495 tracks"
+q-place-4,dcc_quadrant,repair_timing,-1.339,-20.367,0.081,,,421071,2026-12-25,5255181,"band fences (flow of 808689f); W-stage compare into the sweep pointer across the die (placed -5.238)"
+q-place-5,dcc_quadrant,repair_timing,0.151,0.000,0.077,,,416029,2026-12-25,36836b9,"sweep results registered in the RMW pipeline; global route up to Metal5 did not converge (6,889 after five rounds)"
+q-route-1,dcc_quadrant,global_route,,,,81,,,2026-12-25,36836b9,"signals up to TopMetal1, adjustment 0.15 on it: GRT-0116 after 50 rounds"
+q-route-2,dcc_quadrant,global_route,,,,0,,,2026-12-25,36836b9,"TopMetal1 unreserved, Metal4 0.1: converged; 21 antenna diodes not legalized in the fences (DPL-0036)"
+q-route-3,dcc_quadrant,global_route,-1.379,-3.011,0.081,90,,414462,2026-12-25,1e211b1,"fences dropped before routing; overflow where the bands pass the banks' west edge; timing after the tree"
+q-route-4,dcc_quadrant,global_route,,,,41,,,2026-12-25,1e211b1,"Metal3 0.4, Metal5 0.1"
+q-route-5,dcc_quadrant,global_route,-1.018,-4.975,0.019,0,5298,421944,2026-12-25,1e211b1,"Metal3 0.25, Metal5 0: converged in 22 rounds; detailed routing stopped by hand in round 9, round 8 left 5,298 faults, mostly Metal4 and Metal5"
+top-route-1,dcc_top,final,-0.632,-174.8,-0.052,0,0,505465,2026-12-25,c1a48d7,"interim quadrant views; two stream-skid drivers on 500 um of wire"

@@ -3,8 +3,8 @@ design = "designs/dcc_quadrant.json"
 
 [files]
 synth = "build/flow/dcc_quadrant/1_synth.v"
-odb = "build/flow/dcc_quadrant/14_final.odb"
-gds = "build/flow/dcc_quadrant/14_final.gds"
+odb = "build/flow/dcc_quadrant/15_final.odb"
+gds = "build/flow/dcc_quadrant/15_final.gds"
 
 [[mode]]
 name = "func"

@@ -90,14 +90,32 @@ export HOLD_BUFFER_PERCENT = 10
 # Detailed routing slows down where Metal2 is crowded. Metal1 also carries
 # the cells' pins and rails. TopMetal1 keeps all of its tracks, and Metal4 most
 # of its own: with 0.15 on both, 81 gcells over bank 3 and beside banks 1 and 2
-# stayed one track over after 50 rounds.
-export GRT_LAYER_ADJUSTMENTS  = Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0
+# stayed one track over after 50 rounds. Metal3 and Metal5 carry the nets that
+# enter the bands from the west channel: where the bands pass the banks' west
+# edge, global routing stayed 90 over with 0.5 and 0.15 on them and 41 over
+# with 0.4 and 0.1.
+export GRT_LAYER_ADJUSTMENTS  = Metal1 0.65 Metal2 0.65 Metal3 0.25 Metal4 0.1 Metal5 0 TopMetal1 0
+# Over the banks. Detailed routing of a run without it stood at 5,298 shorts
+# and spacing faults after eight rounds, most of them on Metal4 and Metal5.
+export GRT_BANK_ADJUSTMENTS   = Metal4 0.5 Metal5 0.3
 export GRT_SETUP_SLACK_MARGIN = 0.05
+
+# DETAILED ROUTE
+# Without the bank adjustments of global routing, detailed routing fell only
+# from 6,062 to 5,298 faults over rounds 5 to 8, about five minutes a round, so
+# the first pass stops after round 8 and keeps what is left as open faults.
+export DETAIL_ROUTE_END_ITER ?= 8
 
 # ANTENNAS
 export DIODE_CELL           = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 export ANTENNA_ROUNDS       = 3
+
+# ECO
+# The last violations are repaired on the routed database with extracted
+# parasitics, and only the nets that changed are routed again.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
 
 # FILL AND FINAL
 # No decap cells among the fill.

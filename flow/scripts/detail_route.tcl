@@ -4,9 +4,12 @@ set ::clock_tree_built 1
 flow_open
 
 # ROUTE
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(FLOW_REPORTS)/12_detail_route_drc.rpt -output_maze $::env(FLOW_REPORTS)/12_detail_route_maze.log \
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(FLOW_REPORTS)/12_detail_route_drc.rpt -output_maze $::env(FLOW_REPORTS)/12_detail_route_maze.log \
   -drc_report_iter_step 10 -verbose 1]
+if {[flow_env DETAIL_ROUTE_END_ITER] ne ""} {
+  lappend route_args -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+}
 detailed_route {*}$route_args
 
 # ANTENNAS

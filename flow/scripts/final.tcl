@@ -24,16 +24,16 @@ foreach {corner factor} $::env(RC_CORNER_FACTORS) {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $final_dir/$::env(DESIGN_NAME)_$corner.spef
 }
-stage_summary $::env(FLOW_REPORTS)/14_final_summary.txt "extracted, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
+stage_summary $::env(FLOW_REPORTS)/15_final_summary.txt "extracted, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
 
 # CLOCKS
 set arrivals [register_arrival [register_clock_pins]]
-set clocks [open $::env(FLOW_REPORTS)/14_final_clocks.txt w]
+set clocks [open $::env(FLOW_REPORTS)/15_final_clocks.txt w]
 foreach corner $::env(CORNERS) {
   lassign [dict get $arrivals $corner] mean low high
   puts $clocks [format "registers %s mean %.3f earliest %.3f latest %.3f spread %.3f" $corner $mean $low $high \
     [expr {$high - $low}]]
 }
 close $clocks
-sram_offset_report $::env(FLOW_REPORTS)/14_final_sram_offsets.txt
-exec cat $::env(FLOW_REPORTS)/14_final_clocks.txt >@ stdout
+sram_offset_report $::env(FLOW_REPORTS)/15_final_sram_offsets.txt
+exec cat $::env(FLOW_REPORTS)/15_final_clocks.txt >@ stdout

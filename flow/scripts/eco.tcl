@@ -1,0 +1,81 @@
+source flow/scripts/flow_util.tcl
+source flow/scripts/timing_util.tcl
+set ::clock_tree_built 1
+flow_open
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The same extraction and corner scaling as the final stage, so that repair
+# sees the slack that sign-off will.
+set spef_dir [file join [file dirname $::env(FLOW_OUTPUT)] eco]
+file mkdir $spef_dir
+define_process_corner -ext_model_index 0 X
+foreach {corner factor} $::env(RC_CORNER_FACTORS) {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $spef_dir/$corner.spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
+stage_summary $::env(FLOW_REPORTS)/13_eco_before_summary.txt "extracted, before the ECO"
+
+# Pins of each signal net, to find the nets that the repair touches.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend terms "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# REPAIR
+set before [net_pins]
+# Timing repair after the global route left fanout, slew and capacitance
+# misses, so the electrical repair runs again after it.
+global_route -start_incremental
+repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
+detailed_placement
+check_placement -verbose
+
+# The router keeps the old wires of a net whose pins changed or moved, so
+# those wires go and the net is routed again.
+set after [net_pins]
+set rerouted 0
+dict for {name terms} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/13_eco_congestion.rpt
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(FLOW_REPORTS)/13_eco_drc.rpt -verbose 1
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route -output_drc $::env(FLOW_REPORTS)/13_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(FLOW_REPORTS)/13_eco_antennas.txt
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+
+stage_summary $::env(FLOW_REPORTS)/13_eco_summary.txt "extracted before the ECO, repaired nets estimated"
+
+flow_save

@@ -1,0 +1,129 @@
+Quadrant clock tree and routing, first pass
+===========================================
+
+These runs took dcc_quadrant from the fenced placement through the clock tree, timing
+repair and global routing to detailed routing. Timing is read at the slow corner
+(slow_1p08V_125C) for setup and at both corners for hold, with 5% derates and the
+specification's uncertainty. Up to global routing the parasitics are the flow's
+estimates. Each run restarted from the stage whose inputs changed.
+
+Fences and the sweep path (q-place-4, q-place-5)
+------------------------------------------------
+
+The bands between the bank pairs became placement fences for the RMW pipelines of their
+pair, since the unfenced placer spread each pipeline over the other band and the west
+channel. That moved the W-stage compare about 900 um away from the sweep control in the
+south logic, and the compare's result went straight into the sweep pointer increment::
+
+    Startpoint: gen_rmw[0].u_rmw/write_timestamp[15]$_DFF_P_
+    Endpoint: u_sweep/sweep_pointer[7]$_DFFE_PN0P_
+    -5.238   slack (VIOLATED)
+
+Repair after the tree brought it to -1.339 ns, on the same paths. Commit 36836b9
+registers the sweep results and the pile-up pulse in the RMW pipeline, one cycle after
+W. Placed, only the reset recovery paths from rst_core_n into the bands were left
+(-1.269 ns), and repair after the tree met setup with +0.151 ns and hold with
++0.077 ns at the fast corner (182 hold buffers, 0.71% of the cell area).
+
+Vertical routing past the banks (q-route-1 to q-route-2)
+--------------------------------------------------------
+
+With signals on Metal1 to Metal5, global routing did not converge. A five-round probe
+of the same database gave 6,889 overflow, 5,907 of it vertical, in the rows of bank 3
+and of banks 1 and 2. Metal3 is blocked over the banks and Metal4 is open only between
+their supply pins, so every net between a band and the south logic shares the west
+channel and those gaps. Two probes of five rounds each decided the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - layers and adjustments
+     - overflow after five rounds
+   * - a
+     - Metal1 to Metal5; 0.65, 0.65, 0.5, 0.15, 0.15
+     - 6,889
+   * - b
+     - Metal1 to TopMetal1; as a, TopMetal1 0.15
+     - 725
+   * - c
+     - Metal1 to Metal5; 0.65, 0.4, 0.4, 0, 0
+     - 2,843
+
+Signals now route up to TopMetal1. With its adjustment at 0.15, 81 gcells stayed one
+track over after 50 rounds (GRT-0116), where the router saw two or three TopMetal1
+tracks a gcell over bank 3. With TopMetal1 unreserved and Metal4 at 0.1 (q-route-2),
+global routing converged, but antenna repair then failed: 21 diodes could not be
+legalized into the fenced bands, which exclude every cell outside their group
+(DPL-0036). The fences now go before global routing, since they serve placement only.
+
+The record model's finding (q-route-3 to q-route-5)
+---------------------------------------------------
+
+Commit 1e211b1 changed the sweep reference and the expiry test after the record model
+of the protocol models note showed an implant losing its pile-up flag. The new netlist
+placed and repaired to -1.379 ns (TNS -3.011 ns) after the tree. The paths run from
+the write stage's compare to the registered sweep results, which the placer puts at
+the band's west end, next to the channel that leads to the sweep control::
+
+    gen_rmw[1].u_rmw/_1926_        643.7  914.8
+    gen_rmw[1].u_rmw/_2140_        341.3  933.7
+    gen_rmw[1].u_rmw/_2141_        153.1  933.7
+
+The repaired path also carried a chain of 18 rebuffer cells. Taking the 39 chained
+rebuffer cells out made WNS worse (-1.432 ns), and a second repair inserted 49 new
+chained cells for -1.202 ns, so chain removal was not adopted.
+
+Global routing of this netlist stayed 90 over, and then 41 over with Metal3 at 0.4
+and Metal5 at 0.1, all where the bands pass the banks' west edge (x 237 to 320 um):
+the nets that enter a band from the west channel cross there horizontally. With
+Metal3 at 0.25 and Metal5 at 0 (q-route-5), global routing converged after 22 rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of q-route-5
+     - setup WNS, slow (ns)
+     - setup TNS (ns)
+     - hold WNS, fast (ns)
+     - hold buffers
+   * - clock tree, before repair
+     - -4.947
+     - -226.463
+     - -0.039
+     - 0
+   * - repair after the tree
+     - -1.379
+     - -3.011
+     - +0.081
+     - 43 (0.17%)
+   * - global route, repaired
+     - -1.018
+     - -4.975
+     - +0.019
+     - 260 (1.01%)
+
+Detailed routing of q-route-5 did not converge. The faults fell from 16,868 after the
+first round to 9,291, then only slowly, at about five minutes a round on ten threads::
+
+    [INFO DRT-0199]   Number of violations = 6062.
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5 To..a1 To..l1
+    Metal Spacing       50      2    597   1264      0    206
+    Short                3      1   2346   1470      8    115
+
+Round 8 left 5,298, and the run was stopped in round 9. Nearly all faults are on
+Metal4 and Metal5. Over the banks, Metal4 is open only in the gaps between the SRAMs'
+supply straps, and every other gap is closed by a bridge (y 39.085 to 45.205 um in the
+SRAM) that lies inside a 7.2 um gcell, where the global router counts no blockage. The
+global router therefore offered about twice the Metal4 tracks over the banks that the
+detailed router finds. The next run (q-route-6) cuts Metal4 to half and Metal5 to 0.7
+of their tracks over the banks with region adjustments, and stops detailed routing
+after round 8 so that the first pass ends with whatever faults remain.
+
+After global routing, four max-slew misses (2.59 ns against 2.51 ns at the
+access_energy[4] registers), 14 max-fanout misses (up to 15 against the Liberty's 8)
+and three max-capacitance misses remained. The ECO stage repeats the electrical repair
+after timing repair on extracted parasitics.
+
+Not yet checked here: the detailed routing of q-route-6, the ECO, the extracted
+timing and every sign-off check.
