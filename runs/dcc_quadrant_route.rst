@@ -115,15 +115,23 @@ Round 8 left 5,298, and the run was stopped in round 9. Nearly all faults are on
 Metal4 and Metal5. Over the banks, Metal4 is open only in the gaps between the SRAMs'
 supply straps, and every other gap is closed by a bridge (y 39.085 to 45.205 um in the
 SRAM) that lies inside a 7.2 um gcell, where the global router counts no blockage. The
-global router therefore offered about twice the Metal4 tracks over the banks that the
-detailed router finds. The next run (q-route-6) cuts Metal4 to half and Metal5 to 0.7
-of their tracks over the banks with region adjustments, and stops detailed routing
-after round 8 so that the first pass ends with whatever faults remain.
+global router therefore offers about twice the Metal4 tracks over the banks that the
+detailed router finds. Run q-route-6 tried to cut Metal4 to half and Metal5 to 0.7 of
+their tracks over the banks with set_global_routing_region_adjustment. The tool then
+reported Metal4 resources of 25,705,883 against 151,767 without it::
+
+    Metal4        25705883         59417            0.23%             0 /  0 /  0
+
+so the region adjustment did not do what it states, and the run was stopped. The
+first pass instead takes the global route of q-route-5 and stops detailed routing
+after round 8 (q-route-7), so that it ends with whatever faults remain. Cutting the
+Metal4 capacity over the banks, by a routing blockage in the closed gaps or a wider
+west channel, is left for the next pass.
 
 After global routing, four max-slew misses (2.59 ns against 2.51 ns at the
 access_energy[4] registers), 14 max-fanout misses (up to 15 against the Liberty's 8)
 and three max-capacitance misses remained. The ECO stage repeats the electrical repair
 after timing repair on extracted parasitics.
 
-Not yet checked here: the detailed routing of q-route-6, the ECO, the extracted
+Not yet checked here: the detailed routing of q-route-7, the ECO, the extracted
 timing and every sign-off check.

@@ -95,15 +95,12 @@ export HOLD_BUFFER_PERCENT = 10
 # edge, global routing stayed 90 over with 0.5 and 0.15 on them and 41 over
 # with 0.4 and 0.1.
 export GRT_LAYER_ADJUSTMENTS  = Metal1 0.65 Metal2 0.65 Metal3 0.25 Metal4 0.1 Metal5 0 TopMetal1 0
-# Over the banks. Detailed routing of a run without it stood at 5,298 shorts
-# and spacing faults after eight rounds, most of them on Metal4 and Metal5.
-export GRT_BANK_ADJUSTMENTS   = Metal4 0.5 Metal5 0.3
 export GRT_SETUP_SLACK_MARGIN = 0.05
 
 # DETAILED ROUTE
-# Without the bank adjustments of global routing, detailed routing fell only
-# from 6,062 to 5,298 faults over rounds 5 to 8, about five minutes a round, so
-# the first pass stops after round 8 and keeps what is left as open faults.
+# Detailed routing fell only from 6,062 to 5,298 faults over rounds 5 to 8,
+# about five minutes a round, so the first pass stops after round 8 and keeps
+# what is left as open faults.
 export DETAIL_ROUTE_END_ITER ?= 8
 
 # ANTENNAS

@@ -13,17 +13,6 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Over the banks, Metal4 runs only in the gaps between the SRAMs' supply
-# straps, and every other gap is closed by a bridge inside a gcell, which the
-# global router does not see. Its capacity there is cut to match.
-foreach bank [flow_macros] {
-  set box [$bank getBBox]
-  set area [list [flow_um [$box xMin]] [flow_um [$box yMin]] [flow_um [$box xMax]] [flow_um [$box yMax]]]
-  foreach {layer adjustment} [flow_env GRT_BANK_ADJUSTMENTS] {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
-  }
-}
-
 # ROUTE
 set congestion $::env(FLOW_REPORTS)/11_global_route_congestion.rpt
 global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
