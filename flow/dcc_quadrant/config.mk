@@ -106,13 +106,18 @@ export DETAIL_ROUTE_END_ITER ?= 8
 # ANTENNAS
 export DIODE_CELL           = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
-export ANTENNA_ROUNDS       = 3
+# Each round after detailed routing reroutes with the round limit above, so the
+# first pass leaves antenna faults to the router's own repair and to sign-off.
+export ANTENNA_ROUNDS       = 0
 
 # ECO
 # The last violations are repaired on the routed database with extracted
 # parasitics, and only the nets that changed are routed again.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
+# Every round of the router works on all faults left in the design, so while
+# detailed routing ends with faults the ECO's reroute stops after round 3.
+export ECO_ROUTE_END_ITER ?= 3
 
 # FILL AND FINAL
 # No decap cells among the fill.

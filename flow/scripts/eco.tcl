@@ -66,10 +66,14 @@ puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/13_eco_congestion.rpt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(FLOW_REPORTS)/13_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(FLOW_REPORTS)/13_eco_drc.rpt -verbose 1]
+if {[flow_env ECO_ROUTE_END_ITER] ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+}
+detailed_route {*}$route_args
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_route -output_drc $::env(FLOW_REPORTS)/13_eco_drc.rpt -verbose 1
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(FLOW_REPORTS)/13_eco_antennas.txt
 if {![design_is_routed]} {
