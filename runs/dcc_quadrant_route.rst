@@ -133,5 +133,22 @@ access_energy[4] registers), 14 max-fanout misses (up to 15 against the Liberty'
 and three max-capacitance misses remained. The ECO stage repeats the electrical repair
 after timing repair on extracted parasitics.
 
-Not yet checked here: the detailed routing of q-route-7, the ECO, the extracted
-timing and every sign-off check.
+Run q-route-7 (commit 2f873f9) repeated the detailed routing of q-route-5 with the
+round limit and ended exactly as that run had after round 8, which shows the router
+repeats on eight threads and more::
+
+    [INFO DRT-0199]   Number of violations = 5298.
+    Viol/Layer      Metal2 Metal4   Via4 Metal5 To..a1 To..l1
+    Cut Spacing          0      0      4      0      0      0
+    Metal Spacing       15    535      0   1236      0    159
+    Short                0   2041      0   1210      7     91
+    [INFO ANT-0002] Found 20 net violations.
+    [INFO ANT-0001] Found 28 pin violations.
+
+.. image:: dcc_quadrant_routed.png
+
+The picture shows the vertical wiring packed into the west channel beside the banks,
+and the bands between the pairs.
+
+Not yet checked here: the ECO on q-route-7, the extracted timing and every sign-off
+check.

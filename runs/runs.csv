@@ -12,3 +12,4 @@ q-route-4,dcc_quadrant,global_route,,,,41,,,2026-12-25,1e211b1,"Metal3 0.4, Meta
 q-route-5,dcc_quadrant,global_route,-1.018,-4.975,0.019,0,5298,421944,2026-12-25,1e211b1,"Metal3 0.25, Metal5 0: converged in 22 rounds; detailed routing stopped by hand in round 9, round 8 left 5,298 faults, mostly Metal4 and Metal5"
 top-route-1,dcc_top,final,-0.632,-174.8,-0.052,0,0,505465,2026-12-25,c1a48d7,"interim quadrant views; two stream-skid drivers on 500 um of wire"
 q-route-6,dcc_quadrant,global_route,-1.445,-26.655,0.025,0,,425907,2026-12-25,e12f75c,"region adjustments over the banks: the tool reported 25,705,883 Metal4 resources; stopped, not used"
+q-route-7,dcc_quadrant,detail_route,,,,0,5298,,2026-12-25,2f873f9,"global route of q-route-5; detailed routing stopped after round 8; 20 antenna nets"

@@ -9,20 +9,23 @@ implant in the window. The top merges the results into framed rounds and returns
 correlated pairs on a 128-bit valid/ready port through a 256-word event buffer. APB3
 reaches the configuration and counters.
 
-![placed quadrant](runs/dcc_quadrant_placed.png)
+![routed quadrant](runs/dcc_quadrant_routed.png)
 
-The picture is the placed quadrant of run q-place-3 (commit 8f3cc03): four bank SRAMs
-in two facing pairs along the east edge, ports on the south edge. The top, routed on
+The picture is the quadrant of run q-route-7 (commit 2f873f9) after detailed routing:
+four bank SRAMs in two facing pairs along the east edge, the RMW pipelines in the bands
+between the pairs, the vertical wiring in the west channel and ports on the south edge. The top, routed on
 interim quadrant views, is in runs/dcc_top_route.rst.
 
 ## Status
 
 The design is **not signed off**. RTL, testbench, reference model and both Murphi
 protocol models are complete at full size and pass. The quadrant has been through the
-clock tree, repair and global routing, but its detailed routing has not yet converged;
-the top is routed on interim quadrant views. No `signoff run` of a routed level has
-been made yet, so signoff/pending holds no rows. RTL freeze is not declared: the first
-routed pass still shows a W-stage timing miss that may call for an RTL change.
+clock tree, repair and global routing, and its detailed routing stops after round 8
+with 5,298 faults (q-route-7). The top is routed on interim quadrant views. No
+`signoff run` of a routed level has been made yet, so signoff/pending holds no rows.
+RTL freeze is not declared, because the first routed pass still shows a W-stage timing
+miss that may call for an RTL change. The figures below come from the commits and runs
+named in the last column; the run table is runs/runs.csv.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -36,7 +39,7 @@ routed pass still shows a W-stage timing miss that may call for an RTL change.
 | quadrant setup, slow, after the tree and repair | WNS >= 0 | -1.379 ns (TNS -3.011) | q-route-3, commit 1e211b1 |
 | quadrant setup and hold, global route, repaired | WNS >= 0 | setup -1.018 ns, hold +0.019 ns (fast) | q-route-5, commit 1e211b1 |
 | quadrant global-route overflow | 0 | 0 | q-route-5 |
-| quadrant detailed routing | 0 faults | 5,298 after round 8 (stopped) | q-route-5 |
+| quadrant detailed routing | 0 faults | 5,298 after round 8, 20 antenna nets | q-route-7, commit 2f873f9 |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
 | partition starting utilization | 53% | 52.91% | area check, 2_floorplan of q-route-5 |
