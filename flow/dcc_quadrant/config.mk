@@ -118,6 +118,9 @@ export ECO_HOLD_MARGIN  = 0.05
 # Every round of the router works on all faults left in the design, so while
 # detailed routing ends with faults the ECO's reroute stops after round 3.
 export ECO_ROUTE_END_ITER ?= 3
+# Off in the first pass: after nets on ports and bank pins lost their wires,
+# the reroute still stopped on u_scheduler/net8017 (DRT-1010).
+export ECO ?= 0
 
 # FILL AND FINAL
 # No decap cells among the fill.

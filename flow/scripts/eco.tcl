@@ -4,6 +4,14 @@ set ::clock_tree_built 1
 flow_open
 set block [ord::get_db_block]
 
+# The first pass passes the routed database through unchanged: its reroute
+# stopped on a net whose stored wire the router cannot read (DRT-1010).
+if {![flow_env ECO 1]} {
+  puts "ECO switched off, the routed database passes through"
+  flow_save
+  exit
+}
+
 # EXTRACTED PARASITICS
 # The same extraction and corner scaling as the final stage, so that repair
 # sees the slack that sign-off will.
@@ -50,12 +58,26 @@ detailed_placement
 check_placement -verbose
 
 # The router keeps the old wires of a net whose pins changed or moved, so
-# those wires go and the net is routed again.
+# those wires go and the net is routed again. So do the wires of every net on
+# a port or a bank pin: read back from the database, their off-grid pin
+# patches stop the router (DRT-1010, non-orthogonal wire).
+proc on_fixed_pin {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set after [net_pins]
 set rerouted 0
 dict for {name terms} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-    set net [$block findNet $name]
+  set net [$block findNet $name]
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms || [on_fixed_pin $net]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
