@@ -39,49 +39,40 @@ TOP_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUA
 # writes its own, and is redone when the stamp of its inputs changes: the
 # variables listed here, the files they name, its scripts and the previous
 # database.
+# TOP_ECO = 1 puts the ECO stage (repair on extracted parasitics, then an
+# incremental route) between detailed routing and fill. It stays off until its
+# route converges: on the interim top, the first pass of its detailed route
+# left 342,243 markers, most of them shorts on Metal3 to Metal5.
+TOP_ECO ?= 0
 TOP_STAGES := floorplan scan power place stitch resize detail_place clock_tree repair_timing \
-  global_route detail_route fill final
+  global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco) fill final
 
-TOP_INPUT_floorplan     := synth.v
-TOP_INPUT_scan          := floorplan.odb
-TOP_INPUT_power         := scan.odb
-TOP_INPUT_place         := power.odb
-TOP_INPUT_stitch        := place.odb
-TOP_INPUT_resize        := stitch.odb
-TOP_INPUT_detail_place  := resize.odb
-TOP_INPUT_clock_tree    := detail_place.odb
-TOP_INPUT_repair_timing := clock_tree.odb
-TOP_INPUT_global_route  := repair_timing.odb
-TOP_INPUT_detail_route  := global_route.odb
-TOP_INPUT_fill          := detail_route.odb
-TOP_INPUT_final         := fill.odb
+# Each stage reads the output of the one before it. A stage runs
+# flow/top/STAGE.tcl unless it is named here.
+TOP_INPUTS := $(wordlist 1,$(words $(TOP_STAGES)),synth.v $(addsuffix .odb,$(TOP_STAGES)))
+$(foreach pair,$(join $(TOP_STAGES),$(addprefix =,$(TOP_INPUTS))),$(eval TOP_INPUT_$(pair)))
 
-TOP_SCRIPT_floorplan     := flow/top/floorplan.tcl
-TOP_SCRIPT_scan          := flow/scripts/scan_replace.tcl
-TOP_SCRIPT_power         := flow/top/power.tcl
-TOP_SCRIPT_place         := flow/top/global_place.tcl
-TOP_SCRIPT_stitch        := flow/top/scan_stitch.tcl
-TOP_SCRIPT_resize        := flow/top/repair_design.tcl
-TOP_SCRIPT_detail_place  := flow/top/detail_place.tcl
-TOP_SCRIPT_clock_tree    := flow/top/clock_tree.tcl
-TOP_SCRIPT_repair_timing := flow/top/repair_timing.tcl
-TOP_SCRIPT_global_route  := flow/top/global_route.tcl
-TOP_SCRIPT_detail_route  := flow/top/detail_route.tcl
-TOP_SCRIPT_fill          := flow/scripts/fill.tcl
-TOP_SCRIPT_final         := flow/top/final.tcl
+TOP_SCRIPT_scan   := flow/scripts/scan_replace.tcl
+TOP_SCRIPT_power  := flow/scripts/power_grid.tcl
+TOP_SCRIPT_place  := flow/top/global_place.tcl
+TOP_SCRIPT_stitch := flow/top/scan_stitch.tcl
+TOP_SCRIPT_resize := flow/top/repair_design.tcl
+TOP_SCRIPT_fill   := flow/scripts/fill.tcl
+$(foreach stage,$(TOP_STAGES),$(eval TOP_SCRIPT_$(stage) ?= flow/top/$(stage).tcl))
 
 # Scripts that a stage sources besides its own and flow_util.tcl
 TOP_TIMING := flow/top/top_timing.tcl flow/scripts/timing_util.tcl
 TOP_FILES_floorplan     := flow/top/corridor.tcl flow/top/top_objects.tcl
 TOP_FILES_power         := flow/top/top_objects.tcl
-TOP_FILES_place         := flow/top/top_objects.tcl flow/top/save_image.tcl
-TOP_FILES_stitch        := flow/top/top_objects.tcl
+TOP_FILES_place         := $(TOP_TIMING) flow/top/top_objects.tcl flow/top/save_image.tcl
+TOP_FILES_stitch        := $(TOP_TIMING) flow/top/top_objects.tcl
 TOP_FILES_resize        := $(TOP_TIMING)
 TOP_FILES_detail_place  := $(TOP_TIMING) flow/top/save_image.tcl
 TOP_FILES_clock_tree    := $(TOP_TIMING)
 TOP_FILES_repair_timing := $(TOP_TIMING)
 TOP_FILES_global_route  := $(TOP_TIMING) flow/top/top_objects.tcl
 TOP_FILES_detail_route  := $(TOP_TIMING)
+TOP_FILES_eco           := $(TOP_TIMING)
 TOP_FILES_final         := $(TOP_TIMING) flow/top/save_image.tcl
 
 TOP_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE FLOW_SDC_FILE PLATFORM_DIR \
@@ -100,23 +91,26 @@ TOP_VARS_power         := $(TOP_SESSION_VARS) PDN_TCL QUADRANT_NAME SRAM_NAME FO
 TOP_VARS_place         := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY_LB_ADDON \
   TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT
 TOP_VARS_stitch        := $(TOP_SESSION_VARS) TOP_CHAINS LOCKUP_CELL TIEHI_CELL_AND_PORT
-TOP_VARS_resize        := $(TOP_SESSION_VARS) PORT_BUFFER SLEW_MARGIN CAP_MARGIN
+TOP_VARS_resize        := $(TOP_SESSION_VARS) PORT_BUFFER MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN
 TOP_VARS_detail_place  := $(TOP_SESSION_VARS)
 TOP_VARS_clock_tree    := $(TOP_SESSION_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST \
   CTS_ROOT_BUF CLOCK_INSERTION_LIMIT CLOCK_BALANCE_BUFFER
-TOP_VARS_repair_timing := $(TOP_SESSION_VARS) SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+TOP_VARS_repair_timing := $(TOP_SESSION_VARS) MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT
 TOP_VARS_global_route  := $(TOP_SESSION_VARS) QUADRANT_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
+  GRT_LAYER_ADJUSTMENTS MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
   DIODE_CELL ANTENNA_RATIO_MARGIN
 TOP_VARS_detail_route  := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL \
   ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS
+TOP_VARS_eco           := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_WIRE_LENGTH SLEW_MARGIN \
+  CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ROUNDS HOLD_BUFFER_PERCENT DIODE_CELL ANTENNA_RATIO_MARGIN \
+  ANTENNA_ROUNDS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_fill          := FILL_CELLS
 TOP_VARS_final         := $(TOP_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_gds           := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \
   GDS_ALLOW_EMPTY
 TOP_VARS_interim       := QUADRANT_NAME PLATFORM_DIR QUADRANT_SDC \
-  QUADRANT_LIBS_SLOW QUADRANT_LIBS_FAST
+  QUADRANT_LIBS_SLOW QUADRANT_LIBS_TYP QUADRANT_LIBS_FAST
 
 TOP_ALL_VARS = $(sort $(foreach stage,synth $(TOP_STAGES) gds interim,$(TOP_VARS_$(stage))))
 TOP_STAMP = $(TOP_PYTHON) flow/stamp.py stage $@ --variables $(TOP_DIR)/variables.txt
@@ -167,12 +161,12 @@ $(TOP_INTERIM)/views.stamp: $(TOP_INTERIM)/dcc_quadrant.odb $(TOP_DIR)/variables
 $(TOP_INTERIM)/dcc_quadrant.lef: $(TOP_INTERIM)/views.stamp
 	FLOW_INPUT=$(TOP_INTERIM)/dcc_quadrant.odb FLOW_OUTPUT=$@ $(TOP_RUN) RUN_SCRIPT=flow/top/quadrant_abstract.tcl \
 	  RUN_LOG_NAME_STEM=interim_abstract
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  FLOW_INPUT=$(TOP_INTERIM)/dcc_quadrant.odb FLOW_OUTPUT=$(TOP_INTERIM)/dcc_quadrant_$$corner.lib VIEW_CORNER=$$corner \
 	  $(TOP_RUN) RUN_SCRIPT=flow/top/quadrant_timing.tcl RUN_LOG_NAME_STEM=interim_$$corner || exit 1; \
 	done
 
-$(TOP_INTERIM)/dcc_quadrant_slow.lib $(TOP_INTERIM)/dcc_quadrant_fast.lib: $(TOP_INTERIM)/dcc_quadrant.lef
+$(addprefix $(TOP_INTERIM)/dcc_quadrant_,slow.lib typ.lib fast.lib): $(TOP_INTERIM)/dcc_quadrant.lef
 
 top-interim top-abstract: $(TOP_INTERIM)/dcc_quadrant.lef
 

@@ -35,6 +35,8 @@ export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAME) $(BANK_SRAM_NAME),$(SR
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(QUADRANT_GDS)
 export QUADRANT_LIBS_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(BANK_SRAM_NAME)_slow_1p08V_125C.lib
+export QUADRANT_LIBS_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(BANK_SRAM_NAME)_typ_1p20V_25C.lib
 export QUADRANT_LIBS_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(BANK_SRAM_NAME)_fast_1p32V_m55C.lib
 
@@ -101,7 +103,16 @@ export TOP_CHAINS    = 8 clk_core 9 pclk
 export LOCKUP_CELL   = sg13g2_dllrq_1 D GATE_N RESET_B Q
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-export PORT_BUFFER = sg13g2_buf_4
+# The placement and global-route estimates underrate long strip wires. A
+# stream-skid flop (sdfrbpq_1) on 500 um of wire met setup there and drove
+# 0.23 pF at a 1.46 ns slew once extracted, and unbuffered 2.6 mm quadrant nets
+# broke the slew limit at their far diodes. Every wire is therefore buffered
+# at MAX_WIRE_LENGTH (um), and electrical repair keeps 50% of the slew limit
+# and 20% of the capacitance limit in hand for the routed nets.
+export PORT_BUFFER     = sg13g2_buf_4
+export MAX_WIRE_LENGTH = 400
+export SLEW_MARGIN     = 50
+export CAP_MARGIN      = 20
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well. The quadrants' clock
@@ -128,6 +139,13 @@ export GRT_SETUP_SLACK_MARGIN = 0.05
 export DIODE_CELL           = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 export ANTENNA_ROUNDS       = 3
+
+# ECO
+# Repair on the routed top with extracted parasitics. The hold margin is
+# smaller than before routing, since the slack it guards is now extracted.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.03
+export ECO_ROUTE_ROUNDS = 3
 
 # FILL AND FINAL
 # No decap cells among the fill.

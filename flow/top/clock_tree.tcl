@@ -1,5 +1,3 @@
-source flow/scripts/flow_util.tcl
-source flow/scripts/timing_util.tcl
 source flow/top/top_timing.tcl
 top_open
 estimate_parasitics -placement
@@ -8,12 +6,10 @@ estimate_parasitics -placement
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take
 # at most 8 sinks and the trunk is buffered every CTS_BUF_DISTANCE. The
 # tree builder reads the quadrants' latency from their clock tree paths.
-clock_tree_synthesis -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -dont_use_dummy_load -repair_clock_nets
+set cluster [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+clock_tree_synthesis {*}$cluster -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf $::env(CTS_ROOT_BUF) -dont_use_dummy_load -repair_clock_nets
 
 # CLOCK FANOUT
 # The tree builder leaves the root of some gated branches driving 16
@@ -76,7 +72,7 @@ detailed_placement
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
-top_read_constraints
+flow_read_constraints
 estimate_parasitics -placement
 
 # REPORT

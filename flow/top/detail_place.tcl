@@ -1,5 +1,3 @@
-source flow/scripts/flow_util.tcl
-source flow/scripts/timing_util.tcl
 source flow/top/top_timing.tcl
 source flow/top/save_image.tcl
 top_open

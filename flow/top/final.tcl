@@ -1,7 +1,7 @@
-source flow/scripts/flow_util.tcl
-source flow/scripts/timing_util.tcl
 source flow/top/top_timing.tcl
 source flow/top/save_image.tcl
+set final_dir [file join [file dirname $::env(FLOW_OUTPUT)] final]
+file mkdir $final_dir
 set ::clock_tree_built 1
 top_open
 global_connect
@@ -9,23 +9,11 @@ global_connect
 # DATABASE, DEF AND NETLIST
 # They are written before extraction, which drops the router's patches.
 flow_save
-set final_dir [file join [file dirname $::env(FLOW_OUTPUT)] final]
-file mkdir $final_dir
 write_def $final_dir/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/$::env(DESIGN_NAME).v
 top_picture $::env(FLOW_REPORTS)/routed.png {TopMetal2}
 
 # EXTRACTION
-# One nominal extraction, scaled to maximum RC for the slow corner and to
-# minimum RC for the fast one.
-define_process_corner -ext_model_index 0 X
-foreach {corner factor} $::env(RC_CORNER_FACTORS) {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef $final_dir/$::env(DESIGN_NAME)_$corner.spef
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $final_dir/$::env(DESIGN_NAME)_$corner.spef
-}
+top_extract $final_dir
 top_reports final "extracted, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
 top_clock_report $::env(FLOW_REPORTS)/final_clocks.txt

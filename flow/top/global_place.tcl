@@ -1,4 +1,3 @@
-source flow/scripts/flow_util.tcl
 source flow/top/top_timing.tcl
 top_open
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,5 +1,3 @@
-source flow/scripts/flow_util.tcl
-source flow/scripts/timing_util.tcl
 source flow/top/top_timing.tcl
 source flow/top/top_objects.tcl
 set ::clock_tree_built 1
@@ -65,10 +63,8 @@ estimate_parasitics -global_routing
 top_reports global_route_before_repair "global route estimate"
 
 # REPAIR ON ROUTED PARASITICS
-repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
-repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-  -match_cell_footprint -verbose
+top_repair_design
+top_repair_timing $::env(GRT_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -1,5 +1,3 @@
-source flow/scripts/flow_util.tcl
-source flow/scripts/timing_util.tcl
 source flow/top/top_timing.tcl
 top_open
 estimate_parasitics -placement
@@ -19,7 +17,7 @@ foreach name {clk_core pclk scan_clk} {
 }
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
+top_repair_design
 report_design_area
 
 estimate_parasitics -placement

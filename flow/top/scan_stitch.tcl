@@ -1,4 +1,3 @@
-source flow/scripts/flow_util.tcl
 source flow/top/top_timing.tcl
 top_open
 set block [ord::get_db_block]
@@ -7,22 +6,18 @@ lassign [lrange $::env(LOCKUP_CELL) 1 end] lockup_data lockup_gate lockup_reset 
 lassign $::env(TIEHI_CELL_AND_PORT) tie_cell tie_port
 set tie_master [[ord::get_db] findMaster $tie_cell]
 
-# A synchronizer's first stage must not end a chain, since the scan output
-# would then read it straight from its asynchronous input.
+# A synchronizer's first stage must load nothing but its second stage in
+# functional mode. Instance names may escape their brackets.
 proc first_stage {name} {
-  return [regexp {(^|/)(stages|asserted)\[0\]} $name]
+  return [regexp {(^|/)(stages|asserted)\\?\[0\\?\]} $name]
 }
 
 proc port_location {name} {
   set port [[ord::get_db_block] findBTerm $name]
-  if {$port eq "NULL"} {
-    error "no port $name"
+  if {$port eq "NULL" || ![lindex [$port getFirstPinLocation] 0]} {
+    error "port $name is missing or not placed"
   }
-  lassign [$port getFirstPinLocation] found x y
-  if {!$found} {
-    error "port $name is not placed"
-  }
-  return [list $x $y]
+  return [lrange [$port getFirstPinLocation] 1 2]
 }
 
 # Nearest neighbour through a group's cells from the entry point. Returns
@@ -55,14 +50,34 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc q_net {inst} {
-  set output [$inst findITerm Q]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
-    $output connect $net
+# The net on a pin or port, made under NAME when there is none.
+proc own_net {term name} {
+  if {[$term getNet] eq "NULL"} {
+    $term connect [odb::dbNet_create [ord::get_db_block] $name]
   }
-  return $net
+  return [$term getNet]
+}
+
+# The RTL ties each scan output low until stitching. The port leaves its tie
+# net, and the tie cell goes with the net once nothing else reads it.
+proc free_port {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $port disconnect
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      return
+    }
+  }
+  foreach pin [$net getITerms] {
+    odb::dbInst_destroy [$pin getInst]
+  }
+  odb::dbNet_destroy $net
 }
 
 set report [open $::env(FLOW_REPORTS)/scan_chains.txt w]
@@ -116,30 +131,28 @@ foreach {chain clock} $::env(TOP_CHAINS) {
     set left [lsearch -all -inline -not -exact $left $name]
   }
 
-  # The last group must not end on a synchronizer's first stage: such a cell
-  # moves to the front of its group.
-  set last [lindex $order end 1]
-  set tail {}
-  set head {}
-  foreach cell $last {
-    if {[first_stage [[lindex $cell 0] getName]]} {
-      lappend head $cell
-    } else {
-      lappend tail $cell
+  # No group may end on a synchronizer's first stage, since the lockup latch
+  # after it, or the scan output after the last group, would then load that
+  # stage. Such cells move to the front of their group.
+  set order [lmap entry $order {
+    lassign $entry group cells
+    set head {}
+    set tail {}
+    foreach cell $cells {
+      if {[first_stage [[lindex $cell 0] getName]]} {
+        lappend head $cell
+      } else {
+        lappend tail $cell
+      }
     }
-  }
-  if {![llength $tail]} {
-    error "chain $chain would end on a synchronizer's first stage"
-  }
-  lset order end 1 [concat $head $tail]
+    if {![llength $tail]} {
+      error "group $group of chain $chain holds only synchronizer first stages"
+    }
+    list $group [concat $head $tail]
+  }]
 
   # STITCH
-  set in_port [$block findBTerm $scan_in]
-  set net [$in_port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $scan_in]
-    $in_port connect $net
-  }
+  set net [own_net [$block findBTerm $scan_in] $scan_in]
   set count 0
   set length 0
   set previous [port_location $scan_in]
@@ -180,32 +193,13 @@ foreach {chain clock} $::env(TOP_CHAINS) {
       set length [expr {$length + [distance $previous $here]}]
       set previous $here
       set previous_cell $cell
-      set net [q_net $inst]
+      set net [own_net [$inst findITerm Q] "[$inst getName]_scan_q"]
       incr count
     }
   }
 
-  # The RTL ties the scan output low until now. Free the port from its tie
-  # and drop the tie once nothing else uses it.
   set out_port [$block findBTerm $scan_out]
-  set old_net [$out_port getNet]
-  if {$old_net ne "NULL"} {
-    $out_port disconnect
-    if {[llength [$old_net getBTerms]] == 0} {
-      set loads 0
-      foreach pin [$old_net getITerms] {
-        if {[$pin isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach pin [$old_net getITerms] {
-          odb::dbInst_destroy [$pin getInst]
-        }
-        odb::dbNet_destroy $old_net
-      }
-    }
-  }
+  free_port $out_port
   $out_port connect $net
   set length [expr {$length + [distance $previous [port_location $scan_out]]}]
 

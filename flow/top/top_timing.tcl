@@ -1,16 +1,56 @@
-# The flow's constraints time both modes at once, with the scan enable and
-# test_mode free.
-proc top_read_constraints {} {
-  set_dont_use [flow_env DONT_USE_CELLS]
-  read_sdc $::env(FLOW_SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/flow_util.tcl
+source flow/scripts/timing_util.tcl
+
+# Electrical repair. Wires are cut at MAX_WIRE_LENGTH, and slew and
+# capacitance keep the configured margins.
+proc top_repair_design {} {
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin [flow_env SLEW_MARGIN 0] \
+    -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
 }
 
+# Setup at the slow corner and hold at the fast one, in one pass with both
+# corners loaded.
+proc top_repair_timing {setup_margin hold_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -match_cell_footprint -verbose
+}
+
+# One nominal extraction, scaled to maximum RC for the slow corner and to
+# minimum RC for the fast one. Each corner's SPEF goes to DIR and is read back.
+proc top_extract {dir} {
+  file mkdir $dir
+  define_process_corner -ext_model_index 0 X
+  foreach {corner factor} $::env(RC_CORNER_FACTORS) {
+    set spef $dir/$::env(DESIGN_NAME)_$corner.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $spef
+    if {$corner in $::env(CORNERS)} {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
+# Antenna repair adds diodes and reroutes their nets, so each round ends
+# with another detailed route. The design must then be fully routed.
+proc top_antennas {route_args report} {
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $report
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+}
+
+# The quadrant's session, with the top's flow constraints in place of the
+# functional ones: they time both modes at once, with the scan enable and
+# test_mode free.
 proc top_open {} {
-  set_thread_count $::env(NUM_CORES)
-  read_db $::env(FLOW_INPUT)
-  flow_read_liberty
-  top_read_constraints
+  set ::env(SDC_FILE) $::env(FLOW_SDC_FILE)
+  flow_open
 }
 
 # Stage summary, and the worst setup paths at the slow corner and hold paths
