@@ -13,3 +13,5 @@ q-route-5,dcc_quadrant,global_route,-1.018,-4.975,0.019,0,5298,421944,2026-12-25
 top-route-1,dcc_top,final,-0.632,-174.8,-0.052,0,0,505465,2026-12-25,c1a48d7,"interim quadrant views; two stream-skid drivers on 500 um of wire"
 q-route-6,dcc_quadrant,global_route,-1.445,-26.655,0.025,0,,425907,2026-12-25,e12f75c,"region adjustments over the banks: the tool reported 25,705,883 Metal4 resources; stopped, not used"
 q-route-7,dcc_quadrant,detail_route,,,,0,5298,,2026-12-25,2f873f9,"global route of q-route-5; detailed routing stopped after round 8; 20 antenna nets"
+q-signoff-1,dcc_quadrant,signoff,-4.365,-106.7,0.017,0,1008,421944,2026-12-25,2f873f9,"SIGNOFF FAIL: 19 passed; slack, routing, drc, lvs, antenna, electrical, clocks, mutants (quadrant draw 23 of 30), structure (since listed), record"
+top-route-2,dcc_top,signoff,-0.780,-75.1,-0.016,0,0,,2026-12-25,6b89178,"interim quadrant views; SIGNOFF FAIL: setup, fast hold, shift output hold and port skew (pclk tree 3 ns ahead under scan_clk), clock slew at typical, lockups after two first stages"

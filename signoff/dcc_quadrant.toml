@@ -34,3 +34,13 @@ input_pct = [1.37, 40]
 output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["event_data[126]", "event_data[127]"]
+reason = "the quadrant result word always carries the data type 10 in bits 127:126 (the plan, Quadrant result word)"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[58]", "hit_data[59]", "hit_data[62]"]
+reason = "the top sends bits 59:58 of the quadrant hit word as 0 and never sends a marker (bit 62) to a quadrant (the plan, Quadrant hit word)"

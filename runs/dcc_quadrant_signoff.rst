@@ -1,0 +1,78 @@
+Quadrant sign-off, first routed pass
+====================================
+
+`signoff run signoff/dcc_quadrant.toml -j 8` judged the routed database of q-route-7
+(commit 2f873f9, ECO switched off, so 13_eco passes the routed database through) in
+both modes and at the slow, typical and fast corners. The verdict is SIGNOFF FAIL::
+
+    SIGNOFF FAIL dcc_quadrant (not signed off): 19 passed; failed: mutants, structure,
+    routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable:
+    frozen, rebuilt, levels, goals, faults
+
+Passed: lock, design, size, placement, crossings, grid, coverage, equiv, bench,
+macros, parasitics, corners, exceptions, constrained, sdc, rtl, power, ir (static,
+with ideal supplies on the TopMetal1 pins) and gatesim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -4.365 ns func slow, 203 endpoints; recovery -1.534 ns, 91 endpoints;
+       hold +0.017 ns
+     - W-stage compare into the registered sweep results at the band's west end,
+       detours of the unfinished routing; rst_core_n across the die
+   * - routing, drc, lvs
+     - 5,298 router faults, 1,008 deck faults (M5.b 628, M4.b 216), 2 shorts
+     - Metal4 over the banks is overrated by global routing, and detailed routing
+       stops after round 8
+   * - antenna
+     - 20 nets, ratio up to 237 (limit 200)
+     - no antenna rounds after detailed routing in this pass
+   * - electrical
+     - slew up to 3.805 ns (limit 2.507), capacitance up to 572.7 fF (limit 300)
+     - long nets after global routing; the ECO's electrical repair is off
+   * - clocks
+     - slew 409 ps (limit 150) at 3 clock pins, typical corner
+     - a clock-gate net detoured by the routing faults
+   * - structure
+     - event_data[127:126] constant, hit_data[59:58] and [62] unread
+     - as the plan specifies; listed under [[allow]] since, and the check passes
+   * - mutants
+     - 23 of 30 in the quadrant's own draw (at least 26)
+     - survivors in the yield and forced-sweep terms, the pointer hold compare and the
+       issue window's passing rule
+   * - record
+     - no row in runs/signoff.csv
+     - recorded after this run
+
+Every miss stands in signoff/pending with its figure and cause. The project's own
+checks on the same database (make signoff-checks, quadrant level) gave, among others::
+
+    PASS dcc_quadrant chain 0 shift: 1100 pattern and its inverse arrive after 1653 and 1653 cycles
+    PASS dcc_quadrant clk_core insertion delay at slow: 2.698 ns, limit 2.7 ns
+    FAIL dcc_quadrant clk_core spread of unscheduled sinks at slow: 0.798 ns, limit 0.6 ns
+    PASS dcc_quadrant hold buffers: 260 cells, 1.01% of 421944 um2 of standard cells
+
+The tree's spread at the slow corner (1.900 ns at the hit queue to 2.698 ns in the
+RMW pipelines) misses its limit, and insertion lies 2 ps inside its own. The skew
+table check compares the table (clock-tree stage, placement estimate) with the routed
+layout and finds banks 0 and 1 at the slow corner 0.106 and 0.108 ns later than the
+table, just outside its 0.1 ns tolerance; banks 2 and 3 and the fast corner are inside.
+
+Flat timing ran across both levels, with the top of run top-route-2 (interim quadrant
+views, commit 6b89178) and this quadrant's final netlist and parasitics in each of the
+four instances::
+
+    FAIL dcc_top func slow setup: WNS -4.387 ns, TNS -853.237 ns, 2000 failing endpoints
+    FAIL dcc_top func slow hold: WNS -0.121 ns, TNS -0.334 ns, 3 failing endpoints
+    FAIL dcc_top func fast hold: WNS -0.144 ns, TNS -0.627 ns, 21 failing endpoints
+    FAIL dcc_top shift slow hold: WNS -2.249 ns, TNS -76.874 ns, 38 failing endpoints
+    FAIL dcc_top shift fast hold: WNS -0.882 ns, TNS -30.891 ns, 56 failing endpoints
+
+The setup figure is the quadrant's own W-stage miss seen from the top. The shift-mode
+hold misses come from the pclk tree running about 3 ns ahead of clk_core under
+scan_clk, which the top's sign-off also reports (port skew and output hold in the
+shift mode).
