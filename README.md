@@ -19,13 +19,15 @@ interim quadrant views, is in runs/dcc_top_route.rst.
 ## Status
 
 The design is **not signed off**. RTL, testbench, reference model and both Murphi
-protocol models are complete at full size and pass. The quadrant has been through the
-clock tree, repair and global routing, and its detailed routing stops after round 8
-with 5,298 faults (q-route-7). The top is routed on interim quadrant views. No
-`signoff run` of a routed level has been made yet, so signoff/pending holds no rows.
-RTL freeze is not declared, because the first routed pass still shows a W-stage timing
-miss that may call for an RTL change. The figures below come from the commits and runs
-named in the last column; the run table is runs/runs.csv.
+protocol models are complete at full size and pass. Both levels have been through the
+whole flow once. The quadrant's detailed routing stops after round 8 with 5,298 faults
+(q-route-7), and `signoff run` on it ends SIGNOFF FAIL with 19 checks passing
+(runs/dcc_quadrant_signoff.rst). The top is routed on interim quadrant views and its
+`signoff run` ends SIGNOFF FAIL (runs/dcc_top_route.rst). Every miss stands in
+signoff/pending with its figure and cause. RTL freeze is not declared, because the
+quadrant's W-stage paths into the registered sweep results miss setup by 4.365 ns on
+the routed database and call for an RTL change. The figures below come from the
+commits and runs named in the last column; the run table is runs/runs.csv.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -45,21 +47,26 @@ named in the last column; the run table is runs/runs.csv.
 | partition starting utilization | 53% | 52.91% | area check, 2_floorplan of q-route-5 |
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan of top-route-1 |
 | top setup and hold, extracted | no violation | setup -0.632 ns, hold -0.052 ns (estimates) | top-route-1 on interim views |
-| quadrant insertion delay and spread | <= 2.7 ns, <= 0.6 ns | 2.076 ns latest, 0.411 ns spread (slow, placement estimate) | 9_clock_tree of q-route-5 |
-| hold-buffer area | <= 10% per level | 1.01% quadrant (q-route-5), 2.89% top (top-route-1) | area check |
-| static IR drop | 1.5% per level | not measured | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass | `signoff run --only` |
+| quadrant insertion delay and spread | <= 2.7 ns, <= 0.6 ns | 2.698 ns, spread 0.798 ns (slow, routed) | own check, q-signoff-1 |
+| hold-buffer area | <= 10% per level | 1.01% quadrant (q-signoff-1), 2.89% top (top-route-1) | own area check |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; slack, routing, drc, lvs, antenna, electrical, clocks, mutants, record fail | q-signoff-1, commit 2f873f9 |
+| quadrant setup, slow, routed and extracted | WNS >= 0 | -4.365 ns, 203 endpoints; recovery -1.534 ns | q-signoff-1 |
+| quadrant hold, routed | WNS >= 0 | +0.017 ns | q-signoff-1 |
+| quadrant static IR drop | 1.5% | ir passes (ideal supplies on the TopMetal1 pins) | q-signoff-1 |
+| top sign-off on interim quadrant views | SIGNOFF PASS | SIGNOFF FAIL: setup -0.780 ns, hold -0.016 ns, shift-mode port skew 3.04 ns | top-route-2, commit 6b89178 |
+| flat timing across both levels | no violation | setup -4.387 ns, shift hold -2.249 ns (top on interim views) | own check, q-signoff-1 with top-route-2 |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
 16,337 at 9 and 17,216 at 10, and 10 lies nearest the estimate of 17,000. The top's own
 logic is 27% over its estimate, mostly in the seam combiner (4,172 cells) and the four
 merger queues (1,178 each).
 
-Open items: the quadrant's detailed routing (global-route adjustments over the banks,
-run q-route-6), the quadrant's W-stage paths into the registered sweep results (about
--1.0 ns after global routing), its views for the top, the top's setup and hold on
-extracted parasitics, every `signoff run` of a routed level, the own checks on final
-databases, and the RTL freeze.
+Open items: the quadrant's detailed routing (global routing overrates Metal4 over the
+banks), the W-stage paths into the registered sweep results (a second register stage,
+or the registers beside the compare), the reset recovery paths, the quadrant's clock
+spread at the slow corner (0.798 ns against 0.6 ns), the ECO's reroute (DRT-1010 on
+stored wires), the top on the quadrant's final views, the pclk tree under scan_clk in
+the shift mode, the quadrant's own mutant draw (23 of 30), and the RTL freeze.
 
 ## Layout of the repository
 
