@@ -46,7 +46,8 @@ with ideal supplies on the TopMetal1 pins) and gatesim.
        issue window's passing rule
    * - record
      - no row in runs/signoff.csv
-     - recorded after this run
+     - recorded after this run by a run of bench, size, parasitics, power and slack
+       with --record, whose nine figures are in runs/signoff.csv
 
 Every miss stands in signoff/pending with its figure and cause. The project's own
 checks on the same database (make signoff-checks, quadrant level) gave, among others::
