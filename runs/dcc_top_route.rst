@@ -59,3 +59,21 @@ this run. Hold buffers take 2.89% of the cell area (area check on the final data
 
 Not run: the sign-off command, the strict antenna deck and the scan flush of the top's
 own chains on this database.
+
+On the quadrant's final views (top-route-3)
+-------------------------------------------
+
+Run top-route-3 (commit f84abac) started the top again on the views written from the
+routed quadrant of q-route-7. The view gives the quadrant's tree 2.327 ns at the slow
+corner, against 1.926 ns in the interim view, and the top's clk_core tree balanced its
+own registers to it::
+
+    corner slow, quadrant tree from its view 2.327 ns
+      clk_core on the clk_core tree: registers  4059 mean 4.995 earliest 4.658 latest 5.326 spread 0.668
+
+Insertion delay from the top clock port thus reaches 5.326 ns, over the 5.1 ns limit,
+because the quadrant's own tree sits at its limit of 2.7 ns. After repair, setup at the
+slow corner was -0.705 ns (TNS -9.597 ns, placement estimate) and hold +0.077 ns at the
+fast corner, with hold buffers at 3.65% of the cell area. The run had not finished
+global routing when the session ended, so its routing, extraction and sign-off are not
+reported here.
