@@ -75,5 +75,5 @@ Insertion delay from the top clock port thus reaches 5.326 ns, over the 5.1 ns l
 because the quadrant's own tree sits at its limit of 2.7 ns. After repair, setup at the
 slow corner was -0.705 ns (TNS -9.597 ns, placement estimate) and hold +0.077 ns at the
 fast corner, with hold buffers at 3.65% of the cell area. The run had not finished
-global routing when the session ended, so its routing, extraction and sign-off are not
-reported here.
+global routing when this record was written, so its routing, extraction and sign-off
+are not reported here.
