@@ -65,7 +65,8 @@ Open items: the quadrant's detailed routing (global routing overrates Metal4 ove
 banks), the W-stage paths into the registered sweep results (a second register stage,
 or the registers beside the compare), the reset recovery paths, the quadrant's clock
 spread at the slow corner (0.798 ns against 0.6 ns), the ECO's reroute (DRT-1010 on
-stored wires), the top on the quadrant's final views, the pclk tree under scan_clk in
+stored wires), the top on the quadrant's final views (its clk_core registers sit up to
+5.326 ns from the port, over the 5.1 ns limit, in top-route-3), the pclk tree under scan_clk in
 the shift mode, the quadrant's own mutant draw (23 of 30), and the RTL freeze.
 
 ## Layout of the repository
