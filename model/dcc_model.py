@@ -77,7 +77,7 @@ def footer_word(count):
 
 
 class Record:
-    __slots__ = ("valid", "pileup", "energy", "timestamp", "written", "offset", "swept")
+    __slots__ = ("valid", "pileup", "energy", "timestamp", "written", "offset", "swept", "unswept")
 
     def __init__(self):
         self.valid = False
@@ -87,6 +87,7 @@ class Record:
         self.written = 0        # total time advance when written
         self.offset = 0         # age against `now` when written
         self.swept = False      # may already have been cleared
+        self.unswept = False    # known not to have been cleared before the next hit to it
 
 
 class Chip:
@@ -122,7 +123,21 @@ class Chip:
         return self.advance - record.written + record.offset
 
     def maybe_swept(self, record):
-        return record.valid and (record.swept or self.record_age(record) > self.expiry)
+        return record.valid and not record.unswept and (record.swept or self.record_age(record) > self.expiry)
+
+    def sweep_known(self, row, column, cleared):
+        """The sweep's timing, which the port does not show, is known for one expired record
+        until the next hit to it, from a case timed against the plan. cleared: the sweep has
+        cleared it; else it has not (a yielding sweep in stage R gives its write up to an implant
+        granted to its address, the plan's Expiry sweep and the protocol models' YIELD)."""
+        record = self.records[row][column]
+        assert self.maybe_swept(record), f"the record at ({row}, {column}) cannot have expired"
+        if cleared:
+            record.valid = False
+            record.swept = False
+            self.expired_certain += 1
+        else:
+            record.unswept = True
 
     # REGISTERS
 
@@ -200,6 +215,7 @@ class Chip:
         record = self.records[row][column]
         result = self._implant_result(record, timestamp, record.valid)
         swept = self.maybe_swept(record)
+        record.unswept = False
         if swept and self._implant_result(record, timestamp, False) != result:
             raise Indeterminate(f"implant at ({row}, {column}) meets a record that the sweep may have cleared")
         action, close = result

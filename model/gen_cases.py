@@ -1,3 +1,7 @@
+"""Writes the bench's case files, tests/cases/NAME.{prog,hits,words}.hex, from the reference
+model in model/dcc_model.py: `make cases`, that is `python3 model/gen_cases.py --out tests/cases`.
+The files are generated and must not be edited; tests/test_model.py fails when they are stale.
+"""
 import argparse
 import pathlib
 import random
@@ -30,6 +34,7 @@ FILL = 0x11          # a hits, b words, c hits fewer than the last stall took
 LOAD = 0x12          # a hits, b seed, c decaying quadrants and shift << 8, d first timestamp
 SEED = 0x13          # a bench seed
 TEST_MODE = 0x14     # a test_mode
+TIMED = 0x15         # a hits, b words, c cycles from the first hit taken to the word of the last decay
 
 # FLAGS
 MEASURE_DECAY, MEASURE_EVENTS, FROM_CLEAR = 2, 4, 8   # FROM_CLEAR: first hit taken with the first hit_ready
@@ -46,6 +51,8 @@ PULSE_PS = 600_000           # resets held released by test_mode, long enough to
 FULL_SWEEP_CYCLES = (1 << 18) + 2048
 FORCED_PENDING = 1024 + 64   # cycles from the end of the power-up clear to the first pending forced sweep
 FIRST_GRANT = 5              # cycles from the end of the clear to the grant of a hit waiting at the port
+SWEEP_PERIOD = 16            # cycles between two sweeps of a bank that no window entry needs
+IDLE_PASS_CYCLES = 256 * SWEEP_PERIOD + 512   # an idle chip's pass over every record, with margin
 
 
 class Case:
@@ -133,6 +140,13 @@ class Case:
         self.words += words
         self.op(LATENCY)
 
+    def timed(self, hits, cycles):
+        """Hits sent back to back to an idle chip; the word of the last decay, which must be the
+        last word, reaches the event port `cycles` after the first hit is taken."""
+        words = self.take(hits)
+        assert words and hits[-1] >> 63 and words[-1] >> 58 & (1 << 58) - 1 == hits[-1] & (1 << 58) - 1
+        self.op(TIMED, len(hits), len(words), cycles)
+
     def hold(self, hit, cycles):
         assert not self.chip.take(hit)
         self.hits.append(hit)
@@ -180,6 +194,13 @@ class Case:
     def full_sweep(self):
         self.drain()
         self.wait(FULL_SWEEP_CYCLES)
+        self.chip.full_sweep()
+
+    def idle_pass(self):
+        """On an idle chip no window entry needs a bank, so every bank sweeps once every
+        SWEEP_PERIOD cycles (the plan, Expiry sweep) and visits its 256 records in 4,096 cycles."""
+        self.drain()
+        self.wait(IDLE_PASS_CYCLES)
         self.chip.full_sweep()
 
     # RESETS
@@ -438,6 +459,8 @@ def directed(case):
     case.counters()
     full_range(case)
     case.counters()
+    edge_slots(case)
+    case.counters()
 
 
 def every_bank(case):
@@ -473,6 +496,40 @@ def every_bank(case):
             hits += [dcc.decay(*second, energy(rng), t + 6), dcc.implant(*second, energy(rng), t + 6),
                      dcc.decay(*second, energy(rng), t + 6)]
             case.send(hits, idle=idle)
+
+
+def edge_slots(case):
+    """Bank slots of a seam decay on the edge rows of quadrant 0, timed at the event port.
+
+    Decay D1 on row 31 of quadrant 0 reads row 32 in quadrant 2, and in quadrant 0 it reads
+    bank {~row[0], column[0]} once, at g+1 (the plan, Bank slots). Decay D1 on row 32 reads
+    row 31 in quadrant 0, bank {~row[0], column[0]} once. An implant I to that bank, taken
+    next, is granted at g+1 and writes at g+4. Decay D2, taken after I, reads every bank from
+    g+5 once the four-cycle spacing lets it go at g+4, two cycles later than an uncontended
+    decay, so its word leaves 2 + 15 + 2 = 19 cycles after D1 was taken. D1 has no candidate
+    and gives no word. A bank slot held longer than D1's reads would delay I and D2.
+
+    The pixels of I and D2 hold no record yet, so that the implants' results do not depend on
+    the sweep.
+    """
+    rng = case.random
+
+    def fresh(bank, away=None):
+        while True:
+            pixel = bank_pixel(rng, 0, bank, 2)
+            if not case.chip.records[pixel[0]][pixel[1]].valid and (
+                    away is None or max(abs(pixel[0] - away[0]), abs(pixel[1] - away[1])) > 2):
+                return pixel
+
+    for row in (31, 32, 31, 32):
+        t = case.now + 1_500
+        column = rng.randrange(2, 30) | 1
+        implanted = fresh((row & 1 ^ 1) << 1 | 1)
+        target = fresh(rng.randrange(4), implanted)
+        case.send([dcc.implant(*target, energy(rng), t - rng.randrange(1, 20))])
+        hits = [dcc.decay(row, column, energy(rng), t), dcc.implant(*implanted, energy(rng), t),
+                dcc.decay(*target, energy(rng), t)]
+        case.timed(hits, 19)
 
 
 def issue_window(case):
@@ -674,6 +731,10 @@ def sweep(case):
     case.core_reset()
     waiting_implant(case)
 
+    case.core_reset()
+    sweep_races(case)
+    expiry_edge(case)
+
 
 def waiting_implant(case):
     """A forced sweep meets implant I2, which waits for implant J at the same pixel while the
@@ -751,6 +812,84 @@ def sweep_pass(case):
     words = case.send(hits)
     assert len(words) == 64
     case.configure(dcc.WINDOW, 1000)
+    case.counters()
+
+
+def sweep_races(case):
+    """Two races of a sweep and an implant at its address, in bank 0 of quadrant 0, timed from
+    the end of the power-up clear with no view inside the chip.
+
+    Every bank sweeps in the first cycle after the clear and then, while no window entry needs
+    it, once every SWEEP_PERIOD cycles, so address k is swept SWEEP_PERIOD * k cycles after the
+    clear. A hit taken i cycles after hit_ready rose is granted FIRST_GRANT + i cycles after it;
+    markers fill the port cycles in between, as they stop at the distributor.
+
+    Yield. Record P at address 4 has expired against ref when implant I to P is granted one
+    cycle after the sweep of address 4, while the sweep is in stage R. The sweep yields: it
+    gives its write up, keeps its pointer (the plan, Expiry sweep; YIELD of the protocol
+    models) and reads I's young record at its next turn. EXPIRED stays 0 and I finds P's old
+    record, not close. A sweep that wrote would clear P between I's read and I's write and
+    count a record that I then writes over.
+
+    Pointer hold. After the yield bank 0 is one sweep behind, so it reaches address 128 at
+    SWEEP_PERIOD * 129 cycles. Implant J to Q at address 128 is granted one cycle before, so
+    it is in flight at the sweep's pointer and the sweep waits until J has written (the plan,
+    In-flight compare, sweeps included). A sweep that went would read Q's old record before
+    J's write and write it back after it, and J would be lost.
+    """
+    rng = case.random
+    t = 1_000
+    expired = t + case.chip.expiry + 50
+    pixel, other = (0, 8), (16, 0)
+    assert ((pixel[0] & 31) >> 1 << 4 | (pixel[1] & 31) >> 1, (other[0] & 31) >> 1 << 4 | (other[1] & 31) >> 1) == (4, 128)
+    first = [dcc.implant(*pixel, energy(rng), t), dcc.marker(expired)]
+    first += [dcc.marker(expired)] * (SWEEP_PERIOD * 4 + 1 - FIRST_GRANT - len(first))
+    words = case.take(first)
+    case.chip.sweep_known(*pixel, cleared=False)
+    second = [dcc.implant(*pixel, energy(rng), expired + 1)]
+    second += [dcc.marker(expired + 1)] * (SWEEP_PERIOD * 129 - 1 - FIRST_GRANT - len(first) - len(second))
+    second.append(dcc.implant(*other, energy(rng), expired + 2))
+    words += case.take(second)
+    case.op(HITS, len(first) + len(second), len(words), FROM_CLEAR)
+    case.drain()
+    words = case.send([dcc.decay(*pixel, energy(rng), expired + 3), dcc.decay(*other, energy(rng), expired + 3)])
+    assert len(words) == 2 and not words[0] >> 116 & 1
+    case.counters()
+    case.expired(exact=True)
+
+
+def expiry_edge(case):
+    """Records at the edge of an EXPIRY with bit 3 set, and every record of one bank expired,
+    over one idle pass.
+
+    With WINDOW = EXPIRY = 20,008, records of every bank of quadrant 0 and of the other
+    quadrants stand at an age of exactly EXPIRY, or 7 less, against the final `now`; all of
+    bank 3 of quadrant 0, and a few other records, are older. After an idle pass every expired
+    record is cleared and counted, and on-time decays still find the records at the edge.
+    """
+    rng = case.random
+    limit = 20_008
+    assert limit >> 3 & 1
+    case.configure(dcc.WINDOW, limit)
+    case.configure(dcc.EXPIRY, limit)
+    base = case.now + 100
+    end = base + limit + 2_000
+    old = [(row, column) for row in range(1, 32, 2) for column in range(1, 32, 2)]
+    old += [(0, 0), (0, 30), (30, 0), (0, 40), (40, 0), (40, 40)]
+    edge = [bank_pixel(rng, 0, bank, 1) for bank in range(3) for _ in range(4)]
+    edge += [in_quadrant(rng, number, 1) for number in range(1, 4) for _ in range(2)]
+    edge = [pixel for pixel in dict.fromkeys(edge) if pixel not in old]
+    hits = [dcc.implant(*pixel, energy(rng), base + rng.randrange(1_000)) for pixel in old]
+    hits += [dcc.implant(*pixel, energy(rng), end - limit + 7 * (index % 2)) for index, pixel in enumerate(edge)]
+    case.send(hits + [dcc.marker(end)])
+    case.idle_pass()
+    case.expired(exact=True)
+    hits = [dcc.decay(*pixel, energy(rng), end) for pixel in edge]
+    hits += [dcc.decay(*pixel, energy(rng), base + 1_000) for pixel in rng.sample(old, 16)]
+    words = case.send(hits)
+    assert len(words) == len(edge)
+    case.configure(dcc.EXPIRY, 100_000)
+    case.configure(dcc.WINDOW, 1_000)
     case.counters()
 
 

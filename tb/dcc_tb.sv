@@ -25,6 +25,7 @@ module dcc_tb;
   localparam logic [7:0] OP_LOAD = 8'h12;
   localparam logic [7:0] OP_SEED = 8'h13;
   localparam logic [7:0] OP_TEST_MODE = 8'h14;
+  localparam logic [7:0] OP_TIMED = 8'h15;
 
   localparam int PROGRAM_SIZE = 4096;
   localparam int HIT_SIZE = 16384;
@@ -920,6 +921,31 @@ module dcc_tb;
     latency_armed = 1'b0;
   endtask
 
+  // Hits sent back to back to an idle chip. The data word of the last decay must reach the event
+  // port exactly `cycles` after the first hit was taken, as the generator derives it from the
+  // slot rules of the plan.
+  task automatic timed_step(int count, int words, int cycles);
+    if (gap_percent != 0 || ready_mode != 0) fail("a timed group needs a port without gaps and event_ready held at 1");
+    drain(32);
+    latency_taken = 1'b0;
+    latency_measured = -1;
+    release_hits(count, words);
+    latency_word = word_memory[word_next - 1];
+    latency_armed = 1'b1;
+    wait_taken();
+    drain(32);
+    if (latency_measured < 0)
+      error($sformatf("timed group of %0d hits: the word %032h of its last decay was not seen", count, latency_word));
+    else begin
+      $display("timed group of %0d hits, last decay at (%0d, %0d): its word %0d cycles after the first hit", count,
+               latency_word[115:110], latency_word[109:104], latency_measured);
+      if (latency_measured != cycles)
+        error($sformatf("timed group of %0d hits, last decay at (%0d, %0d), timestamp %0d: its word %0d cycles after the first hit, expected %0d",
+                        count, latency_word[115:110], latency_word[109:104], latency_word[89:58], latency_measured, cycles));
+    end
+    latency_armed = 1'b0;
+  endtask
+
   task automatic hold(int count);
     int previous = hit_next;
     release_hits(1, 0);
@@ -1128,6 +1154,10 @@ module dcc_tb;
         OP_LATENCY: begin
           step_name = "latency";
           latency_step();
+        end
+        OP_TIMED: begin
+          step_name = "timed group";
+          timed_step(int'(a), int'(b), int'(c));
         end
         OP_STALL: begin
           step_name = "stall";

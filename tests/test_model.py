@@ -182,6 +182,40 @@ def test_on_time_implant_into_an_expired_record():
     assert model.records[10][10].pileup is False
 
 
+def test_known_sweep_of_an_expired_record():
+    model = chip()
+    model.take(implant(10, 10, 1, 1000))
+    model.take(implant(12, 12, 1, 1000))
+    model.take(marker(1000 + 100_001))
+    assert model.expired_range() == (0, 2)
+    # a sweep that yielded to the implant: the implant meets the record, and nothing is counted
+    model.sweep_known(10, 10, cleared=False)
+    model.take(implant(10, 10, 2, 1000 + 100_002))
+    assert model.expired_range() == (0, 1)
+    assert not model.records[10][10].unswept
+    # a sweep known to have cleared the record before a late decay
+    model.sweep_known(12, 12, cleared=True)
+    assert model.expired_range() == (1, 1)
+    assert model.take(decay(12, 12, 3, 1500)) == []
+    with pytest.raises(AssertionError):
+        model.sweep_known(10, 10, cleared=True)
+
+
+def test_record_at_exactly_expiry_is_kept():
+    model = chip(100)
+    model.write(dcc.EXPIRY, 108)
+    model.write(dcc.WINDOW, 108)
+    model.take(implant(3, 3, 1, 5000))
+    model.take(implant(5, 5, 1, 4999))
+    model.take(marker(5108))
+    assert model.expired_range() == (0, 1)
+    model.full_sweep()
+    assert model.expired_range() == (1, 1)
+    [word] = model.take(decay(3, 3, 2, 5108))
+    assert winner(word) == (3, 3, 5000, 0)
+    assert model.take(decay(5, 5, 2, 5107)) == []
+
+
 def test_waiting_implant_passed_by_a_younger_one():
     model = chip(100)
     model.write(dcc.EXPIRY, 100)
