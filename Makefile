@@ -57,7 +57,8 @@ SIGNOFF_STEPS := signoff-quadrant signoff-top signoff-checks
 signoff-quadrant: dcc_quadrant-gds dcc_quadrant-views
 	$(SIGNOFF) run signoff/dcc_quadrant.toml -j $(JOBS) --out build/signoff/dcc_quadrant
 
-signoff-top: top-gds
+signoff-top:
+	$(MAKE) --no-print-directory top-gds QUADRANT_VIEWS=$(FLOW_BUILD)/dcc_quadrant/views
 	$(SIGNOFF) run signoff/dcc_top.toml -j $(JOBS) --out build/signoff/dcc_top
 
 signoff:

@@ -6,16 +6,21 @@ proc um2 {block dx dy} {
 }
 
 # Standard cells without fill, against the rows, as the floorplan sizes the core.
+# Fill fixed at the floorplan keeps a routing channel and covers its rows.
 proc utilization {block fill} {
   set cells 0.0
+  set rows 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [$inst getPlacementStatus] in {FIRM LOCKED}} {
+      set rows [expr {$rows - [um2 $block [$master getWidth] [$master getHeight]]}]
+      continue
+    }
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [$master getName] in $fill} {
       continue
     }
     set cells [expr {$cells + [um2 $block [$master getWidth] [$master getHeight]]}]
   }
-  set rows 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
     set rows [expr {$rows + [um2 $block [$box dx] [$box dy]]}]

@@ -61,24 +61,34 @@ The targets come from flow/flow.mk, for example
 Floorplan
 ~~~~~~~~~
 
-The banks stand flush with the east edge of the core, from north to south b0
-in R0 at the north edge, a band, b1 in MX, b2 in R0 back to back with b1, a
-band and b3 in MX. The SRAM pins lie on the bottom edge in R0, so both banks
-of a pair face the band between them. The scheduler, evaluator and queues take
-the region south of b3, next to the ports, which all sit on the south edge.
+The banks stand flush with the east edge of the core. From north to south: b0
+in R0 at the north edge, the band, b1 in MX and b2 in R0 back to back, the
+central region, and b3 in MX on the south edge. The SRAM pins lie on the bottom
+edge in R0, so b0 and b1 face the band, and b2 and b3 face the central region.
+The band holds the RMW pipelines of b0 and b1. The central region holds those of
+b2 and b3 with the scheduler, the evaluator and the queues, and the ports sit
+on the south edge west of b3, where the channel meets the central region.
+
+No bank lets a vertical wire through below TopMetal1. Metal1 and Metal3 are
+blocked over the whole SRAM, Metal2 over most of it, and on Metal4 a bar at y = 39.085 to 45.205 um
+closes every gap between the supply pins. Global routing counts those gaps
+per gcell as open, so the flow lays a Metal4 routing blockage over each bank
+before global routing. Every net between the band and the central region
+therefore runs through the west channel beside b1 and b2 (293 nets at
+placement). A placement blockage keeps that stretch of the channel free of
+cells, so that none takes its tracks.
 
 The sizes follow from three settings:
 
 - Width. The banks are 596.48 um wide, and the west channel beside them takes
-  233.28 um, which gives the 830 um of the design plan (Floorplan). The channel
-  carries every wire between the bands and the south logic: 475 nets cross the
-  level of b3 at placement.
-- Bands. Each band holds the RMW pipelines of its pair at 53% of its rows,
-  plus a halo on each side. The pair's cells need 25 rows across the core, so a
-  band is 25 x 3.78 + 2 x 10.08 = 114.66 um.
-- Height. The south region grows by whole rows until the standard cells fill
-  53% of the area left for rows once banks and halos are cut out. The script
-  measures that area on the rows themselves.
+  233.28 um, which gives a core 829.92 um wide.
+- Band. It holds the RMW pipelines of b0 and b1 at 53% of its rows, plus a
+  halo on each side. The pair's cells need 25 rows across the core, so the band
+  is 25 x 3.78 + 2 x 10.08 = 114.66 um.
+- Height. The central region grows by whole rows until the standard cells fill
+  53% of the row area left once banks, halos and the blocked channel are cut
+  out. The script measures that area on the rows themselves. The core is
+  829.92 x 1,164.24 um.
 
 The halo of 10.08 um is a multiple of both track pitches and keeps cells off
 the SRAM edges and out of their pin escape. Tracks on Metal1 to Metal5 take

@@ -406,17 +406,20 @@ quadrants' 128-bit buses cross the south quadrants.
   hit_ready, then event_data[127] down to event_data[0], event_valid, event_ready. West
   edge: clocks, resets, test_mode, scan_en, scan ports and APB.
 - Quadrant. About 830 x 1,230 um at 53% starting utilization. The bank SRAMs
-  (596.48 x 118.78 um, pins on the bottom edge) stand flush to the east edge in two
-  facing pairs: b0 R0 at the north edge, a band, b1 MX, then b2 R0 back to back with
-  b1, a band, b3 MX. Each band holds both pairs' RMW pipelines. The scheduler,
-  evaluator and queues lie south of the lower pair, next to the south ports.
+  (596.48 x 118.78 um, pins on the bottom edge) stand flush to the east edge: b0 R0 at
+  the north edge, a band, b1 MX, b2 R0 back to back with b1, the central region, and
+  b3 MX on the south edge. The band holds the RMW pipelines of b0 and b1. The central
+  region holds those of b2 and b3 next to the scheduler, evaluator and queues, and the
+  south ports enter it west of b3. The banks pass no vertical wire below TopMetal1, so
+  the nets between the band and the central region take the west channel, which is kept
+  free of cells beside b1 and b2.
 
 Power
 -----
 
 - Quadrant. Metal1 followpins, Metal5 horizontal straps that also cross the SRAMs'
   Metal4 supply pins, TopMetal1 vertical straps as the block's power pins. Signals
-  route on Metal1 to TopMetal1, which adds vertical tracks over the banks.
+  route on Metal1 to Metal5.
 - Top. Metal1 followpins in the strip, TopMetal1 straps, and TopMetal2 straps over the
   whole die that join the quadrants' TopMetal1 pins. A Metal5 macro grid crosses the
   event-buffer SRAMs' Metal4 supply pins and joins TopMetal1. Signals route up to

@@ -3,7 +3,7 @@ set target_utilization 53.0
 set utilization_tolerance 2.0
 set bank_orients {R0 MX R0 MX}
 set scan_chains 2
-set routing_layers {Metal1 TopMetal1}
+set routing_layers {Metal1 Metal5}
 
 set failures 0
 proc verdict {name ok detail} {
@@ -156,19 +156,37 @@ odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN)
 set block [[$floorplan_db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
+set filled_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    set filled_area [expr {$filled_area + $area}]
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
-set free_area 0.0
+set free_area [expr {-$filled_area}]
 foreach row [$block getRows] {
   set free_area [expr {$free_area + [um [[$row getBBox] dx]] * [um [[$row getBBox] dy]]}]
 }
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min([$area xMax], [$box xMax]) - max([$area xMin], [$box xMin])}]
+    set dy [expr {min([$area yMax], [$box yMax]) - max([$area yMin], [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set free_area [expr {$free_area - [um $dx] * [um $dy]}]
+    }
+  }
+}
 set utilization [expr {$free_area > 0 ? 100.0 * $cell_area / $free_area : 0}]
 verdict floorplan.utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% of %.0f um2 free of macros and halos" $utilization $free_area]
+  [format "%.2f%% of %.0f um2 free of macros, halos, fixed fill and blockages" $utilization $free_area]
 odb::dbDatabase_destroy $floorplan_db
 
 # PLACED DATABASE
@@ -216,15 +234,17 @@ foreach index {0 1 2 3} orient $bank_orients {
     [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
 }
 
-# From north to south: b0 at the north edge, a band, b1 and b2 back to back,
-# a band, b3. Bottom-edge pins in R0 then face the bands.
+# From north to south: b0 at the north edge, the band, b1 and b2 back to back,
+# the central region, b3 on the south edge. Bottom-edge pins in R0 then face
+# the band (b0, b1) and the central region (b2, b3).
 if {[dict size $banks] == 4} {
   lassign [lmap index {0 1 2 3} {[dict get $banks $index] getBBox}] b0 b1 b2 b3
   verdict stack.north_edge [expr {[$b0 yMax] == [$core yMax]}] [format "b0 top %.3f, core %.3f" [um [$b0 yMax]] [um [$core yMax]]]
   verdict stack.band_0_1 [expr {[$b0 yMin] - [$b1 yMax] > 2 * $halo_dbu}] [format "%.2f um" [um [expr {[$b0 yMin] - [$b1 yMax]}]]]
   verdict stack.back_to_back [expr {[$b1 yMin] == [$b2 yMax]}] [format "b1 bottom %.3f, b2 top %.3f" [um [$b1 yMin]] [um [$b2 yMax]]]
-  verdict stack.band_2_3 [expr {[$b2 yMin] - [$b3 yMax] > 2 * $halo_dbu}] [format "%.2f um" [um [expr {[$b2 yMin] - [$b3 yMax]}]]]
-  verdict stack.south_region [expr {[$b3 yMin] > [$core yMin]}] [format "%.2f um below b3" [um [expr {[$b3 yMin] - [$core yMin]}]]]
+  verdict stack.central_region [expr {[$b2 yMin] - [$b3 yMax] > [$b0 yMin] - [$b1 yMax]}] \
+    [format "%.2f um between b2 and b3" [um [expr {[$b2 yMin] - [$b3 yMax]}]]]
+  verdict stack.south_edge [expr {[$b3 yMin] == [$core yMin]}] [format "b3 bottom %.3f, core %.3f" [um [$b3 yMin]] [um [$core yMin]]]
 }
 
 # Keep-outs
@@ -251,6 +271,19 @@ foreach row [$block getRows] {
 }
 verdict keepout.rows [expr {$rows_inside == 0}] "$rows_inside rows inside a bank or its halo"
 
+# The channel beside b1 and b2 is kept for routing.
+if {[dict size $banks] == 4} {
+  set channel [list [$core xMin] [lindex [dict get $keepouts 2] 1] [lindex [dict get $keepouts 1] 0] [lindex [dict get $keepouts 1] 3]]
+  set intruders 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && [overlaps [corners [$inst getBBox]] $channel]} {
+      incr intruders
+    }
+  }
+  verdict keepout.channel [expr {$intruders == 0}] "$intruders cells in the channel beside b1 and b2"
+}
+
 # Ports
 set misplaced {}
 set ports 0
@@ -264,13 +297,16 @@ foreach port [$block getBTerms] {
   foreach pin $pins {
     set box [$pin getBBox]
     set ok [expr {$ok && [$pin getPlacementStatus] ne "NONE" && [$box yMin] == [$die yMin] && [$box yMax] < [$core yMin]}]
+    if {[dict exists $keepouts 3]} {
+      set ok [expr {$ok && [$box xMax] <= [lindex [dict get $keepouts 3] 0]}]
+    }
   }
   if {!$ok} {
     lappend misplaced [$port getName]
   }
 }
 verdict ports.south_edge [expr {$ports > 0 && [llength $misplaced] == 0}] \
-  "[expr {$ports - [llength $misplaced]}] of $ports signal ports on the south edge [lrange $misplaced 0 4]"
+  "[expr {$ports - [llength $misplaced]}] of $ports signal ports on the south edge west of b3 [lrange $misplaced 0 4]"
 
 # SRAM delay pins
 set loose {}

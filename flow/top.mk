@@ -68,7 +68,7 @@ TOP_FILES_place         := $(TOP_TIMING) flow/top/top_objects.tcl flow/top/save_
 TOP_FILES_stitch        := $(TOP_TIMING) flow/top/top_objects.tcl
 TOP_FILES_resize        := $(TOP_TIMING)
 TOP_FILES_detail_place  := $(TOP_TIMING) flow/top/save_image.tcl
-TOP_FILES_clock_tree    := $(TOP_TIMING)
+TOP_FILES_clock_tree    := $(TOP_TIMING) flow/top/clock_balance.tcl flow/top/top_objects.tcl
 TOP_FILES_repair_timing := $(TOP_TIMING)
 TOP_FILES_global_route  := $(TOP_TIMING) flow/top/top_objects.tcl
 TOP_FILES_detail_route  := $(TOP_TIMING)
@@ -94,7 +94,7 @@ TOP_VARS_stitch        := $(TOP_SESSION_VARS) TOP_CHAINS LOCKUP_CELL TIEHI_CELL_
 TOP_VARS_resize        := $(TOP_SESSION_VARS) PORT_BUFFER MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN
 TOP_VARS_detail_place  := $(TOP_SESSION_VARS)
 TOP_VARS_clock_tree    := $(TOP_SESSION_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST \
-  CTS_ROOT_BUF CLOCK_INSERTION_LIMIT CLOCK_BALANCE_BUFFER
+  CTS_ROOT_BUF CLOCK_INSERTION_LIMIT CLOCK_BALANCE_BUFFER CTS_TRUNK_DISTANCE
 TOP_VARS_repair_timing := $(TOP_SESSION_VARS) MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT
 TOP_VARS_global_route  := $(TOP_SESSION_VARS) QUADRANT_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER \

@@ -32,22 +32,31 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 53
 export CORE_MARGIN_X    = 4.80
 export CORE_MARGIN_Y    = 3.78
-# The west channel carries the wires between the bands and the south logic.
-# The RMW pipelines' area sizes the bands. The halo is a multiple of both
+# The west channel carries the wires between the band and the central region.
+# The RMW pipelines' area sizes the band. The halo is a multiple of both
 # track pitches.
 export WEST_CHANNEL     = 233.28
 export RMW_INSTANCES    = gen_rmw
 export MACRO_HALO       = 10.08
 export MACRO_PLACEMENT_TCL = flow/scripts/quadrant_macros.tcl
+export CHANNEL_FILL_CELLS  = sg13g2_fill_8 sg13g2_fill_1
+export CHANNEL_BUFFER      = sg13g2_buf_4
+# Every net between the band and the central region runs along the band to
+# its west end, so the band keeps rows free for their horizontal tracks: at
+# 53% the 445 nets and the pipelines' own wiring overflowed there.
+export BAND_UTILIZATION    = 35
+# The ports stand on the south edge west of b3, where the channel meets the
+# central region; the floorplan script adds that exclusion. Vertical pins
+# alternate between Metal2 and Metal4, since 304 signal ports need more
+# Metal2 slots than the channel's width gives.
 export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal2
+export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
-# Signals may use Metal1, where the platform starts at Metal2. They also take
-# TopMetal1 over the banks, whose Metal3 is blocked and whose Metal4 is open only
-# between the supply pins: up to Metal5, the vertical nets between the bands
-# and the south logic overflowed global routing by 5,907.
+# Signals route on Metal1 to Metal5, and TopMetal1 carries the supply pins
+# that the top joins. The platform starts signals at Metal2; Metal1 adds
+# horizontal room beside the cells' own pins.
 export MIN_ROUTING_LAYER = Metal1
-export MAX_ROUTING_LAYER = TopMetal1
+export MAX_ROUTING_LAYER = Metal5
 
 # POWER GRID
 export PDN_TCL = flow/scripts/block_grid.tcl
@@ -62,8 +71,9 @@ export SCAN_ROW_BAND = 15.12
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.08
-# Each band fences the RMW pipelines of its pair, which otherwise spread over
-# the west channel, the only vertical route past the banks.
+# The band fences the RMW pipelines of b0 and b1. Left free, the placer pulled
+# 331 cells of each into the central region, and 463 nets crossed the level of
+# b1 and b2 in place of 293.
 export BAND_FENCES = 1
 
 # CLOCK TREE
@@ -87,28 +97,27 @@ export HOLD_SLACK_MARGIN   = 0.08
 export HOLD_BUFFER_PERCENT = 10
 
 # GLOBAL ROUTE
-# Detailed routing slows down where Metal2 is crowded. Metal1 also carries
-# the cells' pins and rails. TopMetal1 keeps all of its tracks, and Metal4 most
-# of its own: with 0.15 on both, 81 gcells over bank 3 and beside banks 1 and 2
-# stayed one track over after 50 rounds. Metal3 and Metal5 carry the nets that
-# enter the bands from the west channel: where the bands pass the banks' west
-# edge, global routing stayed 90 over with 0.5 and 0.15 on them and 41 over
-# with 0.4 and 0.1.
-export GRT_LAYER_ADJUSTMENTS  = Metal1 0.65 Metal2 0.65 Metal3 0.25 Metal4 0.1 Metal5 0 TopMetal1 0
+# Detailed routing slows down where Metal2 is crowded, and Metal1 also carries
+# the cells' pins and rails. Metal3 keeps more room than the layers above, as
+# for other blocks of this size on the kit (Metal2 0.65, Metal3 0.5, 0.15
+# above halved detailed routing); Metal3 stays at 0.3 since it carries the
+# band's nets west to the channel. The adjustments of the first pass (Metal3
+# 0.25, Metal4 0.1, Metal5 0) were set where global routing counted open
+# Metal4 over the banks, which the blockages over the banks now close.
+export GRT_LAYER_ADJUSTMENTS  = Metal1 0.65 Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export GRT_SETUP_SLACK_MARGIN = 0.05
 
 # DETAILED ROUTE
-# Detailed routing fell only from 6,062 to 5,298 faults over rounds 5 to 8,
-# about five minutes a round, so the first pass stops after round 8 and keeps
-# what is left as open faults.
-export DETAIL_ROUTE_END_ITER ?= 8
+# With the first floorplan, detailed routing fell only from 6,062 to 5,298
+# faults over rounds 5 to 8 at about five minutes a round. The limit of 10
+# rounds stops a route that does not converge.
+export DETAIL_ROUTE_END_ITER ?= 10
 
 # ANTENNAS
 export DIODE_CELL           = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
-# Each round after detailed routing reroutes with the round limit above, so the
-# first pass leaves antenna faults to the router's own repair and to sign-off.
-export ANTENNA_ROUNDS       = 0
+# Each round after detailed routing adds diodes and routes again.
+export ANTENNA_ROUNDS       = 1
 
 # ECO
 # The last violations are repaired on the routed database with extracted

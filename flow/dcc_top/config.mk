@@ -122,6 +122,11 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF         = sg13g2_buf_8
+# The quadrants' and SRAMs' clock pins hang on a trunk of their own, with a
+# cell every CTS_TRUNK_DISTANCE (um) or less, and delay stages of the same
+# cell balance the partitions (flow/top/clock_balance.tcl).
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_8
+export CTS_TRUNK_DISTANCE   = 400
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN  = 0.15

@@ -1,9 +1,9 @@
-# BAND FENCES
-# The banks block Metal2 and Metal4, so only the west channel carries nets
-# between the bands and the south logic. Left free, the placer spread each
-# RMW pipeline over other bands and the channel, and global routing
-# overflowed over the banks. Each band is therefore a fence for the RMW
-# pipelines of its pair.
+# BAND FENCE
+# The banks block Metal1 to Metal4, so only the west channel carries nets
+# between the band and the central region. Left free, the placer spread RMW
+# pipelines over other regions and the channel, and global routing overflowed
+# over the banks. The band is therefore a fence for the RMW pipelines of b0 and
+# b1; those of b2 and b3 stand in the central region, which their banks face.
 source $::env(MACRO_PLACEMENT_TCL)
 
 # Band boxes in database units, {name {x0 y0 x1 y1} members {x0 y0 x1 y1}}.
@@ -14,7 +14,7 @@ proc band_boxes {} {
   set core [[ord::get_db_block] getCoreArea]
   set halo [flow_dbu $::env(MACRO_HALO)]
   set boxes {}
-  foreach {name upper lower members} {band_0_1 0 1 {0 1} band_2_3 2 3 {2 3}} {
+  foreach {name upper lower members} {band_0_1 0 1 {0 1}} {
     set upper_box [[dict get $banks $upper] getBBox]
     set lower_box [[dict get $banks $lower] getBBox]
     set top [expr {[$upper_box yMin] - $halo}]
@@ -53,9 +53,12 @@ proc band_regions_create {} {
 
 # Cells added since the fences were drawn (buffers, clock cells, diodes) join
 # the fence that they stand in, since legalization keeps every other cell out.
+# A member that repair put outside its fence (a clone beside its loads)
+# leaves the group, since the legalizer moves a cell at most 100 rows.
 proc band_regions_join {} {
   set block [ord::get_db_block]
   set joined 0
+  set left 0
   foreach band [band_boxes] {
     lassign $band name box members catchment
     lassign $box x0 y0 x1 y1
@@ -63,6 +66,13 @@ proc band_regions_join {} {
     set group [$block findGroup $name]
     if {$group eq "NULL"} {
       continue
+    }
+    foreach inst [$group getInsts] {
+      lassign [$inst getLocation] x y
+      if {!($x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1) && !($x >= $cx0 && $x < $cx1 && $y >= $cy0 && $y < $cy1)} {
+        $group removeInst $inst
+        incr left
+      }
     }
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
@@ -75,7 +85,7 @@ proc band_regions_join {} {
       }
     }
   }
-  puts "$joined new cells joined the band fences"
+  puts "$joined new cells joined the band fences, $left left them"
 }
 
 # The fences serve placement only. Antenna diodes join no group, and the

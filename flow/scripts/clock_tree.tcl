@@ -16,6 +16,7 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -dont_use_dummy_load -repair_clock_nets
+clock_fanout_split $::env(CTS_CLUSTER_SIZE)
 band_regions_join
 detailed_placement
 

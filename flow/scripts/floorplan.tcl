@@ -60,6 +60,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
   floorplan_place_macros
   cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
   set free_area [flow_row_area]
+  if {[info procs floorplan_channel_area] ne ""} {
+    set free_area [expr {$free_area - [floorplan_channel_area]}]
+  }
   set full_row [expr {floor($width / $site_width) * $site_width * $row_height}]
   set missing_rows [expr {round(($cell_area / $target - $free_area) / $full_row)}]
   puts [format "Core %.2f x %.2f um: cells %.0f um2, free %.0f um2, utilization %.2f%%" \
@@ -72,6 +75,35 @@ for {set pass 0} {$pass < 6} {incr pass} {
 if {$missing_rows != 0} {
   error "core height did not settle at $::env(CORE_UTILIZATION)% utilization"
 }
+if {[info procs floorplan_fill_channel] ne ""} {
+  floorplan_fill_channel
+}
+
+# CELLS OVER BANKS
+# repair_tie_fanout placed the tie cells beside their loads on the trial
+# outline. Any that now stand on a bank or its halo move to the west end of a
+# middle row, so that the grid check finds them on a rail; placement moves them on.
+set halo [flow_dbu $::env(MACRO_HALO)]
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]]
+set row_box [[lindex $rows [expr {[llength $rows] / 2}] 0] getBBox]
+set macros [flow_macros]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
+        [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+      $inst setLocation [$row_box xMin] [$row_box yMin]
+      incr moved
+      break
+    }
+  }
+}
+puts "$moved cells moved off the banks"
 
 # TRACKS AND LAYERS
 # Metal1 to Metal5 take the cell grid (0.48 um across, 0.42 um up) in place of

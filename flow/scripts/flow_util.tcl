@@ -66,7 +66,7 @@ proc flow_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
       set area [expr {$area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
     }
   }

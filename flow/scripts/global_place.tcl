@@ -13,7 +13,15 @@ puts [format "Utilization %.1f%%, placement density %.2f" [expr {100 * $utilizat
 
 # CELLS, THEN PINS, THEN CELLS AGAIN
 global_placement -skip_io -density $density
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}[flow_env PLACE_PINS_ARGS]
+set pin_args [flow_env PLACE_PINS_ARGS]
+if {[info exists ::env(MACRO_PLACEMENT_TCL)]} {
+  source $::env(MACRO_PLACEMENT_TCL)
+  if {[info procs floorplan_pin_args] ne ""} {
+    lappend pin_args {*}[floorplan_pin_args]
+  }
+}
+puts "place_pins $pin_args"
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$pin_args
 global_placement -density $density -routability_driven -timing_driven
 
 flow_save

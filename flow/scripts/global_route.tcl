@@ -4,6 +4,7 @@ source flow/scripts/band_regions.tcl
 set ::clock_tree_built 1
 flow_open
 band_regions_remove
+quadrant_bank_blockages
 
 # LAYERS
 # Detailed routing slows down where Metal2 and Metal3 are crowded, so global
@@ -15,17 +16,20 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 
 # ROUTE
 set congestion $::env(FLOW_REPORTS)/11_global_route_congestion.rpt
-global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
+# A few nets still cross b1 and b2 at zero capacity after the rounds, where
+# the way round is long. The route goes on with them, and detailed routing
+# takes them round the banks, which it sees as blocked.
+global_route -congestion_report_file $congestion -congestion_iterations 50 -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED PARASITICS
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
-repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 # ANTENNAS
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)

@@ -22,8 +22,8 @@ proc floorplan_core_width {} {
   return [expr {ceil(($::env(WEST_CHANNEL) + $widest) / $site_width) * $site_width}]
 }
 
-# Each band holds the RMW pipelines of its pair, at the target utilization,
-# between the two halos.
+# The band holds the RMW pipelines of b0 and b1 at BAND_UTILIZATION, between
+# the two halos.
 proc quadrant_band_height {} {
   set rmw_area {0 0.0 1 0.0 2 0.0 3 0.0}
   set pattern [format {(?:^|/)%s\\?\[(\d+)\\?\]} $::env(RMW_INSTANCES)]
@@ -39,13 +39,20 @@ proc quadrant_band_height {} {
   }
   set row_height [flow_um [[flow_site] getHeight]]
   set width [flow_um [[[ord::get_db_block] getCoreArea] dx]]
-  set rows [expr {ceil($pair_area / ($::env(CORE_UTILIZATION) / 100.0) / $width / $row_height)}]
+  set rows [expr {ceil($pair_area / ([flow_env BAND_UTILIZATION $::env(CORE_UTILIZATION)] / 100.0) / $width / $row_height)}]
   return [expr {$rows * $row_height + 2 * $::env(MACRO_HALO)}]
 }
 
 # BANK STACK
-# From north to south: b0 R0, band, b1 MX, b2 R0, band, b3 MX. The SRAM pins
-# lie on the bottom edge in R0, so each pair faces the band between them.
+# From north to south: b0 R0, the band, b1 MX and b2 R0 back to back, the
+# central region, b3 MX on the south edge. The SRAM pins lie on the bottom edge
+# in R0, so b0 and b1 face the band, and b2 and b3 face the central region,
+# which holds their RMW pipelines beside the scheduler, the evaluator and the
+# queues. No bank lets a vertical wire through below TopMetal1 (Metal4 runs
+# only between the supply pins, and a Metal4 bar closes every gap at
+# y = 39.085 to 45.205 um), so the west channel carries every net between the
+# band and the central region, and the ports enter the central region from the
+# south edge west of b3.
 proc floorplan_place_macros {} {
   set core [[ord::get_db_block] getCoreArea]
   set band_height [quadrant_band_height]
@@ -54,11 +61,15 @@ proc floorplan_place_macros {} {
   set halo [flow_dbu $::env(MACRO_HALO)]
   set banks [quadrant_banks]
   set top [$core yMax]
-  foreach index {0 1 2 3} orient {R0 MX R0 MX} gap [list 0 $band 0 $band] {
+  foreach index {0 1 2 3} orient {R0 MX R0 MX} gap [list 0 $band 0 {}] {
     set macro [dict get $banks $index]
     set master [$macro getMaster]
-    set top [expr {$top - $gap}]
-    set y [expr {$top - [$master getHeight]}]
+    if {$gap eq {}} {
+      set y [$core yMin]
+    } else {
+      set top [expr {$top - $gap}]
+      set y [expr {$top - [$master getHeight]}]
+    }
     set x [expr {[$core xMax] - [$master getWidth]}]
     $macro setPlacementStatus PLACED
     $macro setOrient $orient
@@ -69,10 +80,186 @@ proc floorplan_place_macros {} {
     }
     set top $y
   }
-  if {$top < [$core yMin]} {
-    error "the bank stack does not fit in the core"
+  set b2 [[dict get $banks 2] getBBox]
+  set b3 [[dict get $banks 3] getBBox]
+  set central [expr {[$b2 yMin] - [$b3 yMax] - 2 * $halo}]
+  puts [format "Central region %.2f um between the halos of b2 and b3" [flow_um $central]]
+  if {$central < $band} {
+    error "the bank stack leaves the central region lower than the band"
   }
 }
 
+# Routing blockages on Metal4 over every bank, laid before global routing. The
+# router's capacity per gcell counts the gaps between the supply pins as open,
+# but the bar across them stops every vertical wire, and detailed routing then
+# ended in shorts with the supply over the banks.
+proc quadrant_bank_blockages {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal4]
+  set count 0
+  dict for {index macro} [quadrant_banks] {
+    set box [$macro getBBox]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr count
+  }
+  puts "Metal4 blockages over $count banks"
+}
 
+# Ports go only where the south edge meets the channel, west of b3 and its halo.
+proc floorplan_pin_args {} {
+  set die [[ord::get_db_block] getDieArea]
+  set b3 [[dict get [quadrant_banks] 3] getBBox]
+  set west [expr {[flow_um [$b3 xMin]] - $::env(MACRO_HALO)}]
+  return [list -exclude [format "bottom:%.2f-%.2f" $west [flow_um [$die xMax]]]]
+}
 
+# The channel beside b1 and b2 carries every net between the band and the
+# central region. The placer filled it with 2,789 cells, and global routing
+# stayed about 1,900 over there, so fixed filler cells keep it free. A
+# placement blockage would do the same, but the global placer then counts the
+# blockage's rows into the band's fence as well (GPL-0301, 261%), and removing
+# the rows breaks the legalizer's checks.
+proc floorplan_channel_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set banks [quadrant_banks]
+  set halo [flow_dbu $::env(MACRO_HALO)]
+  set b1 [[dict get $banks 1] getBBox]
+  set b2 [[dict get $banks 2] getBBox]
+  return [list [$core xMin] [expr {[$b2 yMin] - $halo}] [expr {[$b1 xMin] - $halo}] [expr {[$b1 yMax] + $halo}]]
+}
+
+proc floorplan_channel_area {} {
+  return [quadrant_covered_row_area [floorplan_channel_box]]
+}
+
+proc floorplan_fill_channel {} {
+  set block [ord::get_db_block]
+  lassign [floorplan_channel_box] x0 y0 x1 y1
+  set db [ord::get_db]
+  set masters [lmap name $::env(CHANNEL_FILL_CELLS) {$db findMaster $name}]
+  set count 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    set x [$row_box xMin]
+    set end [expr {min($x1, [$row_box xMax])}]
+    foreach master $masters {
+      while {$x + [$master getWidth] <= $end} {
+        set inst [odb::dbInst_create $block $master channel_fill_$count]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [$master getWidth]}]
+        incr count
+      }
+    }
+  }
+  puts "$count filler cells in the channel beside b1 and b2"
+}
+
+proc quadrant_covered_row_area {box} {
+  lassign $box x0 y0 x1 y1
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+    set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + [flow_um $dx] * [flow_um $dy]}]
+    }
+  }
+  return $area
+}
+
+# CHANNEL BUFFERS
+# Global routing took about 80 of the nets between the band and the central
+# region straight across b1 and b2 at zero capacity, since the way round
+# through the channel is up to 1.2 mm longer for a pin at the band's east end.
+# A buffer at the band's west end splits each such net. Its segment to the
+# central region then has the same length down the channel as across the
+# banks, and the segment in the band runs along it. Placed beside b0
+# instead, the 445 buffers crowded the channel there.
+proc quadrant_channel_buffers {} {
+  set block [ord::get_db_block]
+  set banks [quadrant_banks]
+  set halo [flow_dbu $::env(MACRO_HALO)]
+  set b1 [[dict get $banks 1] getBBox]
+  set b2 [[dict get $banks 2] getBBox]
+  set band_bottom [expr {[$b1 yMax] + $halo}]
+  set band_top [expr {[[[dict get $banks 0] getBBox] yMin] - $halo}]
+  set north [expr {[$b1 yMax] - [flow_dbu 1]}]
+  set south [expr {[$b2 yMin] + [flow_dbu 1]}]
+  set x0 [expr {[[$block getCoreArea] xMin] + $halo}]
+  set x1 [expr {[$b1 xMin] - 2 * $halo}]
+  set master [[ord::get_db] findMaster $::env(CHANNEL_BUFFER)]
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      set pin([$term getIoType]) [$term getName]
+    }
+  }
+
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set band_terms {}
+    set other_terms {}
+    set driver_in_band -1
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$term getInst] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set in_band [expr {$y > $north}]
+      if {$in_band} {
+        lappend band_terms $term
+      } elseif {$y < $south} {
+        lappend other_terms $term
+      }
+      if {[$term isOutputSignal]} {
+        set driver_in_band $in_band
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set driver_in_band [expr {$driver_in_band == 1}]
+    }
+    if {[llength $band_terms] == 0 || ([llength $other_terms] == 0 && [llength [$net getBTerms]] == 0) || $driver_in_band < 0} {
+      continue
+    }
+    lappend crossing [list $net [expr {$driver_in_band ? $other_terms : $band_terms}] \
+      [expr {$driver_in_band ? [$net getBTerms] : {}}]]
+  }
+
+  # Buffers stand in a grid at the band's west end, one per net.
+  set columns [expr {max(1, int(($x1 - $x0) / [flow_dbu 12]))}]
+  set rows [expr {int(ceil([llength $crossing] / double($columns)))}]
+  set pitch_y [expr {($band_top - $band_bottom) / max(1, $rows)}]
+  set index 0
+  foreach entry $crossing {
+    lassign $entry net moved ports
+    set buffer [odb::dbInst_create $block $master channel_buffer_$index]
+    set x [expr {$x0 + ($index % $columns) * (($x1 - $x0) / $columns)}]
+    set y [expr {$band_bottom + ($index / $columns) * $pitch_y}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block channel_net_$index]
+    foreach term [concat $moved $ports] {
+      $term disconnect
+      $term connect $branch
+    }
+    [$buffer findITerm $pin(INPUT)] connect $net
+    [$buffer findITerm $pin(OUTPUT)] connect $branch
+    incr index
+  }
+  global_connect
+  puts "$index channel buffers on the nets between the band and the central region"
+  set names {}
+  for {set number 0} {$number < $index} {incr number} {
+    lappend names channel_buffer_$number
+  }
+  return $names
+}

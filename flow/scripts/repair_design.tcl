@@ -5,6 +5,14 @@ estimate_parasitics -placement
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# CHANNEL BUFFERS
+# Setup repair keeps them, since it runs without buffer removal.
+if {[info exists ::env(CHANNEL_BUFFER)]} {
+  source $::env(MACRO_PLACEMENT_TCL)
+  quadrant_channel_buffers
+  estimate_parasitics -placement
+}
+
 # ELECTRICAL REPAIR
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
 report_design_area

@@ -11,7 +11,7 @@ repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MA
 # SETUP, THEN HOLD
 # Both corners are loaded, so setup is repaired at the slow one and hold at
 # the fast one in the same pass.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose
 

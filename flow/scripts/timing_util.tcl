@@ -73,8 +73,13 @@ proc stage_summary {path parasitics} {
   set cell_area 0.0
   set hold_cells 0
   set hold_area 0.0
+  set rows [flow_row_area]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [$inst getPlacementStatus] in {FIRM LOCKED}} {
+      set rows [expr {$rows - [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
+      continue
+    }
     if {[$master isBlock] || [$master getName] in $fill} {
       continue
     }
@@ -87,7 +92,7 @@ proc stage_summary {path parasitics} {
     }
   }
   puts $summary [format "cells %d area %.0f utilization %.2f%%" $cells $cell_area \
-    [expr {100.0 * $cell_area / [flow_row_area]}]]
+    [expr {100.0 * $cell_area / $rows}]]
   puts $summary [format "hold_buffers %d area %.0f share %.2f%%" $hold_cells $hold_area \
     [expr {100.0 * $hold_area / $cell_area}]]
   close $summary
@@ -122,4 +127,61 @@ proc sram_offset_report {path} {
     puts $report "sram $bank write_startpoints [join $writes { }]"
   }
   close $report
+}
+
+# The tree builder leaves the root of some gated branches driving 16
+# buffers, against Liberty's limit of 8 that holds on clock nets too. Such
+# loads are split by location among new buffers of the driver's own kind, one
+# level deeper. The split is made in the database, since insert_buffer does
+# not find pins whose instance names hold an escaped slash.
+proc clock_fanout_split {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] - x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit || ![[$driver getMaster] isCore]} {
+      continue
+    }
+    set master [$driver getMaster]
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        set pin([$term getIoType]) [$term getName]
+      }
+    }
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+      set group [lrange $loads $start [expr {$start + $size - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master clock_split_$split]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clock_split_net_$split]
+      $branch setSigType CLOCK
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm $pin(INPUT)] connect $net
+      [$buffer findITerm $pin(OUTPUT)] connect $branch
+      incr split
+    }
+    puts "Split the [llength $loads] loads of [$net getName] among $groups buffers"
+  }
+  global_connect
 }
