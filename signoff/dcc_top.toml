@@ -1,15 +1,16 @@
 include = "signoff/dcc_top.limits.toml"
 design = "design.json"
 
-# The quadrant's own views; -D quadrant=build/flow/dcc_top/interim judges a
-# top built on the interim views.
+# The top's build and the quadrant's own views. -D top=DIR -D quadrant=DIR/interim
+# judges a top built on interim views.
 [vars]
+top = "build/flow/dcc_top"
 quadrant = "build/flow/dcc_quadrant/views"
 
 [files]
-synth = "build/flow/dcc_top/synth.v"
-odb = "build/flow/dcc_top/final.odb"
-gds = "build/flow/dcc_top/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
