@@ -70,25 +70,33 @@ b2 and b3 with the scheduler, the evaluator and the queues, and the ports sit
 on the south edge west of b3, where the channel meets the central region.
 
 No bank lets a vertical wire through below TopMetal1. Metal1 and Metal3 are
-blocked over the whole SRAM, Metal2 over most of it, and on Metal4 a bar at y = 39.085 to 45.205 um
-closes every gap between the supply pins. Global routing counts those gaps
-per gcell as open, so the flow lays a Metal4 routing blockage over each bank
-before global routing. Every net between the band and the central region
-therefore runs through the west channel beside b1 and b2 (293 nets at
-placement). A placement blockage keeps that stretch of the channel free of
-cells, so that none takes its tracks.
+blocked over the whole SRAM, Metal2 over most of it, and on Metal4 a bar at
+y = 39.085 to 45.205 um closes every gap between the supply pins. Global routing
+counts those gaps per gcell as open, so the flow lays a Metal4 routing blockage
+over each bank before global routing. Every net between the band and the
+central region therefore runs along the band to its west end and down the
+channel beside b1 and b2. Fixed fill keeps that stretch of the channel free of
+cells, so that none takes its tracks. A placement blockage would do the same,
+but the global placer then counts the blocked rows into the band's fence as
+well (GPL-0301).
+
+Global routing still took nets from the band's east part straight across the
+banks at zero capacity, where the way round is up to 1.2 mm longer. A buffer at
+the band's west end therefore splits each of the 462 nets between the band and
+the central region, so that its segment down the channel is as long as one
+across the banks. The band's fence holds the RMW pipelines of b0 and b1 at 35%
+of its rows, which leaves horizontal tracks for these nets.
 
 The sizes follow from three settings:
 
 - Width. The banks are 596.48 um wide, and the west channel beside them takes
   233.28 um, which gives a core 829.92 um wide.
-- Band. It holds the RMW pipelines of b0 and b1 at 53% of its rows, plus a
-  halo on each side. The pair's cells need 25 rows across the core, so the band
-  is 25 x 3.78 + 2 x 10.08 = 114.66 um.
+- Band. The pipelines of b0 and b1 need 38 rows across the core at 35%, so the
+  band is 38 x 3.78 + 2 x 10.08 = 163.80 um.
 - Height. The central region grows by whole rows until the standard cells fill
-  53% of the row area left once banks, halos and the blocked channel are cut
-  out. The script measures that area on the rows themselves. The core is
-  829.92 x 1,164.24 um.
+  53% of the row area left once banks, halos and the channel fill are cut out.
+  The script measures that area on the rows themselves. The core is
+  829.92 x 1,164.24 um and the block 839.52 x 1,171.80 um.
 
 The halo of 10.08 um is a multiple of both track pitches and keeps cells off
 the SRAM edges and out of their pin escape. Tracks on Metal1 to Metal5 take

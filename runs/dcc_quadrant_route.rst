@@ -152,3 +152,91 @@ and the bands between the pairs.
 
 Not yet checked here: the ECO on q-route-7, the extracted timing and every sign-off
 check.
+
+Second floorplan: one band and a central region (q-route-8)
+-----------------------------------------------------------
+
+Sign-off's routing limit for the quadrant is Metal5, so the signals of q-route-7 on
+TopMetal1 could not stand. No bank lets a vertical wire through below TopMetal1 (on
+Metal4 a bar at y = 39.085 to 45.205 um closes every gap between the supply pins), so
+every vertical net must use the west channel. With two bands, 634 nets crossed the
+level of b3. The stack is now b0 R0, one band for the RMW pipelines of b0 and b1, b1 MX
+and b2 R0 back to back, a central region with the RMW pipelines of b2 and b3 and all
+other logic, and b3 MX on the south edge. The ports sit on the south edge west of b3.
+Metal4 routing blockages over the banks make the global router see the bar.
+
+The steps below were each judged by a ten-round global-route probe on the repaired
+database (build/scratch/grt_probe2.tcl, congestion report by 100 um bin) or by the
+stage itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - one band, central region
+     - 293 nets cross b1 and b2; the placer put 2,789 cells in the channel beside them;
+       1,491 overflow after 50 rounds, in the channel and over the banks
+   * - rows removed beside b1 and b2
+     - check_placement stopped (vector range check 258 >= 243): the legalizer indexes
+       rows as one stack
+   * - placement blockage there
+     - GPL-0301: the placer counted the blocked rows into the band's fence (261%)
+   * - blockage, no fence
+     - 331 cells of each band pipeline went to the central region, 463 crossing nets
+   * - fixed fill beside b1 and b2, fence
+     - 3,653 overflow after 50 rounds, all over b1 and b2 at zero capacity; 40% more
+       horizontal or 60% more vertical capacity left it at 3,168 and 3,264, so the
+       router was crossing the banks rather than detouring, not short of tracks
+   * - a buffer per crossing net beside b0
+     - 6,490 (ten rounds): 445 buffers crowded the channel beside b0
+   * - a buffer per crossing net at the band's west end, band at 35%
+     - 890 (ten rounds), 1,013 after 50 rounds
+
+The last row went on. With 1,013 overflow left, global routing now continues
+(-allow_congestion) and leaves the last nets to the detailed router, which sees the
+banks as blocked. Two more changes came from the stage logs. The clock tree's
+double-spacing rules (185 nets) made global routing rerun round after round, each time
+taking the rule off a few clock nets (GRT-0273), so they are taken off before the route.
+The antenna repair at global route spent over 20 minutes searching congested gcells
+(FastRouteCore::findNetsNearPosition under repairAntennas), so antennas are repaired
+after detailed routing.
+
+After the tree and repair (placement estimate) the slow corner stood at -0.208 ns
+(TNS -0.369 ns) and hold at +0.077 ns fast, with 209 hold buffers (0.80% of the cell
+area). The registers' clock arrivals at the slow corner were 1.819 to 2.269 ns
+(mean 2.014, spread 0.450 ns) before routing.
+
+Detailed routing of q-route-8 fell from 18,814 faults after round 0 to 1,463 after
+round 10. The antenna round then added diodes for 151 nets and routed again, which
+ended at 2,796 faults with 14 antenna nets left::
+
+    [INFO DRT-0199]   Number of violations = 2796.
+    Viol/Layer      Metal2 Metal4   Via4 Metal5
+    Metal Spacing        2     88      0    128
+    Short                0   2543      2     33
+
+Every fault lies over the banks, and only 58 signal nets take part: 1,280 of the
+shorts are Metal4 wires through the routing blockage over b1 and b2, the rest their
+neighbors. These are the nets that global routing still took across the banks: four
+branches of the register clock tree and one SRAM clock tap (the tree was built after
+the channel buffers and never split), repair buffers added on long nets after the
+split, seven channel-buffer outputs, and shared nets such as reference, request_energy
+and rst_core_n whose driver keeps loads in both regions. The next pass splits those
+nets at the band's west end after each repair and after the tree.
+
+The detours of those nets show in the extracted timing of the final stage. Setup at
+the slow corner is -1.968 ns (TNS -234.1 ns) and hold -0.014 ns at the fast corner,
+and the register clock tree runs from 2.098 to 3.119 ns at the slow corner (spread
+1.021 ns, mean 2.575 ns), against 1.819 to 2.269 ns before routing::
+
+    registers slow mean 2.575 earliest 2.098 latest 3.119 spread 1.021
+    registers fast mean 1.042 earliest 0.808 latest 1.326 spread 0.518
+
+The clock nets also lost their double-spacing rules before global routing.
+
+.. image:: dcc_quadrant_routed.png
+
+The picture (12_detail_route.odb of q-route-8) shows the band, the channel beside b1
+and b2 kept free of cells, the central region between b2 and b3, the ports west of b3,
+and the wires of the nets that still cross the banks.

@@ -77,3 +77,56 @@ The setup figure is the quadrant's own W-stage miss seen from the top. The shift
 hold misses come from the pclk tree running about 3 ns ahead of clk_core under
 scan_clk, which the top's sign-off also reports (port skew and output hold in the
 shift mode).
+
+Second floorplan (q-signoff-2)
+------------------------------
+
+Run q-signoff-2 judged the routed quadrant of q-route-8 (commit c08f3e8) with
+`signoff run signoff/dcc_quadrant.toml -j 6`::
+
+    SIGNOFF FAIL dcc_quadrant (not signed off): 20 passed; failed: mutants, slack,
+    record; open: routing, antenna, drc, lvs, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - q-signoff-1 (first floorplan)
+     - q-signoff-2
+   * - routing faults
+     - 5,298, signals on TopMetal1
+     - 2,796, all over the banks on 58 nets
+   * - kit DRC
+     - 1,008
+     - 39 (M5.b 29, M4.b 8, M2.b 2)
+   * - LVS shorts
+     - 2
+     - 1
+   * - antenna nets
+     - 20
+     - 14, ratio up to 300.8
+   * - setup, slow
+     - -4.365 ns, 203 endpoints
+     - -1.817 ns, 209 endpoints
+   * - recovery, slow
+     - -1.534 ns
+     - -0.546 ns
+   * - hold
+     - +0.017 ns
+     - -0.066 ns fast, one endpoint
+   * - clock pin slew, typical
+     - 409 ps at 3 pins
+     - 177.5 ps at 7 pins
+   * - electrical
+     - slew 3.805 ns, capacitance 572.7 fF
+     - slew 3.092 ns, capacitance 475.6 fF
+   * - mutants, quadrant draw
+     - 23 of 30
+     - 29 of 30, 18 of 20
+
+The worst setup path now runs from hit_data[5] into the hit queue (u_hit_queue/window
+registers), and the rest through the nets that detour round the banks. The mutant check
+failed only on its stale pending row (the draw itself passes), and the record check
+because the run was not made with --record; runs/signoff.csv still holds q-signoff-1.
+LEF58 enclosure rules that the router's checker skips, density and the SRAM's inside
+were not checked (the command's notes).

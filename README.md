@@ -11,23 +11,30 @@ reaches the configuration and counters.
 
 ![routed quadrant](runs/dcc_quadrant_routed.png)
 
-The picture is the quadrant of run q-route-7 (commit 2f873f9) after detailed routing:
-four bank SRAMs in two facing pairs along the east edge, the RMW pipelines in the bands
-between the pairs, the vertical wiring in the west channel and ports on the south edge. The top, routed on
-interim quadrant views, is in runs/dcc_top_route.rst.
+The picture is the quadrant of run q-route-8 (commit c08f3e8) after detailed routing:
+the bank SRAMs flush with the east edge, the band between b0 and b1 for their RMW
+pipelines, b1 and b2 back to back, the central region between b2 and b3, the routing
+channel west of b1 and b2 kept free of cells, and the ports on the south edge west of
+b3. The vertical wires over b1, b2 and b3 are the nets that still cross the banks. The
+record is runs/dcc_quadrant_route.rst.
 
 ## Status
 
 The design is **not signed off**. RTL, testbench, reference model and both Murphi
 protocol models are complete at full size and pass. Both levels have been through the
-whole flow once. The quadrant's detailed routing stops after round 8 with 5,298 faults
-(q-route-7), and `signoff run` on it ends SIGNOFF FAIL with 19 checks passing
-(runs/dcc_quadrant_signoff.rst). The top is routed on interim quadrant views and its
-`signoff run` ends SIGNOFF FAIL (runs/dcc_top_route.rst). Every miss stands in
-signoff/pending with its figure and cause. RTL freeze is not declared, because the
-quadrant's W-stage paths into the registered sweep results miss setup by 4.365 ns on
-the routed database and call for an RTL change. The figures below come from the
-commits and runs named in the last column; the run table is runs/runs.csv.
+whole flow. The quadrant now routes its signals on Metal1 to Metal5, as the limits give,
+with one band and a central region. Its detailed routing ends with 2,796 faults, all
+over the banks on 58 nets (q-route-8), and `signoff run` on it ends SIGNOFF FAIL with
+20 checks passing (q-signoff-2, runs/dcc_quadrant_signoff.rst). The top, last signed
+off on interim quadrant views (top-route-2), ends SIGNOFF FAIL (runs/dcc_top_route.rst).
+Every miss stands in signoff/pending with its figure and cause.
+
+**RTL freeze** is declared at commit 1e211b1, the last RTL change. The die outline is
+3,447.36 x 1,723.68 um (2.0000:1) with the quadrant at 839.52 x 1,171.80 um, and the
+quadrant's starting utilization is 52.86%, all measured by the area check on the
+floorplans of commit 9199acd. A later RTL change needs a reason from a report, a review
+or a failing test. The figures below come from the commits and runs named in the last
+column; the run table is runs/runs.csv.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -35,39 +42,42 @@ commits and runs named in the last column; the run table is runs/runs.csv.
 | cycles per decay, one quadrant | <= 4.04 | 4.00 | bench workload, commit 1e211b1 |
 | hit port to event port, uncontended | <= 16 cycles | 15 | bench workload, commit 1e211b1 |
 | event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate, commit 1e211b1 |
-| bench coverage, lines and branches | >= 90% | 99.5% and 99.5% | `make bench`, commit 1e211b1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `make bench`, commit 1e211b1 |
-| quadrant setup at the slow corner, placed | WNS >= -0.365 ns (5%) | -0.148 ns | q-place-3, commit 8f3cc03 |
-| quadrant setup, slow, after the tree and repair | WNS >= 0 | -1.379 ns (TNS -3.011) | q-route-3, commit 1e211b1 |
-| quadrant setup and hold, global route, repaired | WNS >= 0 | setup -1.018 ns, hold +0.019 ns (fast) | q-route-5, commit 1e211b1 |
-| quadrant global-route overflow | 0 | 0 | q-route-5 |
-| quadrant detailed routing | 0 faults | 5,298 after round 8, 20 antenna nets | q-route-7, commit 2f873f9 |
+| bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.5% and 99.5% | `signoff run --only coverage`, commit 0fcbf6e |
+| mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff run --only mutants`, commit 0fcbf6e |
+| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | q-signoff-2, commit c08f3e8 |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
-| partition starting utilization | 53% | 52.91% | area check, 2_floorplan of q-route-5 |
-| die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan of top-route-1 |
-| top setup and hold, extracted | no violation | setup -0.632 ns, hold -0.052 ns (estimates) | top-route-1 on interim views |
-| quadrant insertion delay and spread | <= 2.7 ns, <= 0.6 ns | 2.698 ns, spread 0.798 ns (slow, routed) | own check, q-signoff-1 |
-| hold-buffer area | <= 10% per level | 1.01% quadrant (q-signoff-1), 2.89% top (top-route-1) | own area check |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; slack, routing, drc, lvs, antenna, electrical, clocks, mutants, record fail | q-signoff-1, commit 2f873f9 |
-| quadrant setup, slow, routed and extracted | WNS >= 0 | -4.365 ns, 203 endpoints; recovery -1.534 ns | q-signoff-1 |
-| quadrant hold, routed | WNS >= 0 | +0.017 ns | q-signoff-1 |
-| quadrant static IR drop | 1.5% | ir passes (ideal supplies on the TopMetal1 pins) | q-signoff-1 |
+| partition starting utilization | 53% | 52.86% | area check, 2_floorplan of q-route-8 |
+| die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant outline of q-route-8 |
+| quadrant setup and hold, placed and repaired after the tree | WNS >= 0 | setup -0.208 ns, hold +0.077 ns (fast) | q-route-8, placement estimate |
+| quadrant global-route overflow | 0 | 1,013 gcells after 50 rounds, left to detailed routing | q-route-8 |
+| quadrant detailed routing | 0 faults | 2,796 (1,463 before the antenna round), 58 nets over the banks | q-route-8 |
+| quadrant DRC, kit deck | 0 | 39 (M5.b 29, M4.b 8, M2.b 2) | q-signoff-2 |
+| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | -1.817 ns, 209 endpoints; recovery -0.546 ns | q-signoff-2 |
+| quadrant hold, routed | WNS >= 0 | -0.066 ns fast, one endpoint | q-signoff-2 |
+| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 3.119 ns, spread 1.021 ns (slow) | final stage of q-route-8 |
+| hold-buffer area | <= 10% per level | 4.78% quadrant (q-route-8), 2.89% top (top-route-1) | stage summary, own area check |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; mutants (a stale pending row), slack, record fail; routing, antenna, drc, lvs, clocks, electrical open | q-signoff-2, commit c08f3e8 |
+| quadrant static IR drop | 1.5% | ir passes (ideal supplies on the TopMetal1 pins) | q-signoff-2 |
 | top sign-off on interim quadrant views | SIGNOFF PASS | SIGNOFF FAIL: setup -0.780 ns, hold -0.016 ns, shift-mode port skew 3.04 ns | top-route-2, commit 6b89178 |
-| flat timing across both levels | no violation | setup -4.387 ns, shift hold -2.249 ns (top on interim views) | own check, q-signoff-1 with top-route-2 |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
 16,337 at 9 and 17,216 at 10, and 10 lies nearest the estimate of 17,000. The top's own
 logic is 27% over its estimate, mostly in the seam combiner (4,172 cells) and the four
 merger queues (1,178 each).
 
-Open items: the quadrant's detailed routing (global routing overrates Metal4 over the
-banks), the W-stage paths into the registered sweep results (a second register stage,
-or the registers beside the compare), the reset recovery paths, the quadrant's clock
-spread at the slow corner (0.798 ns against 0.6 ns), the ECO's reroute (DRT-1010 on
-stored wires), the top on the quadrant's final views (its clk_core registers sit up to
-5.326 ns from the port, over the 5.1 ns limit, in top-route-3), the pclk tree under scan_clk in
-the shift mode, the quadrant's own mutant draw (23 of 30), and the RTL freeze.
+The quadrant's mutant check fails only because signoff/pending still listed the earlier
+miss of the quadrant draw when q-signoff-2 ran; that row is now removed. The record check
+fails because q-signoff-2 was not run with --record.
+
+Open items: the 58 quadrant nets that global routing still takes across the banks
+(register-tree branches, an SRAM clock tap, repair buffers and shared nets that no
+channel buffer splits), and with them the quadrant's routing faults, its extracted
+setup, clock spread and insertion after routing, electrical and antenna misses; the
+ECO stage, still off; the top on the quadrant's final views (its clock trunk now
+takes the quadrant and SRAM pins, at placement 4.594 ns latest from the port on the
+earlier views); and the quadrant's remaining mutant survivor (the constant of the
+forced sweep's second pending cycle, which the plan does not describe).
 
 ## Layout of the repository
 
