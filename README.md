@@ -55,7 +55,9 @@ column; the run table is runs/runs.csv.
 | quadrant DRC, kit deck | 0 | 39 (M5.b 29, M4.b 8, M2.b 2) | q-signoff-2 |
 | quadrant setup at the slow corner, routed and extracted | WNS >= 0 | -1.817 ns, 209 endpoints; recovery -0.546 ns | q-signoff-2 |
 | quadrant hold, routed | WNS >= 0 | -0.066 ns fast, one endpoint | q-signoff-2 |
-| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 3.119 ns, spread 1.021 ns (slow) | final stage of q-route-8 |
+| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 3.295 ns, spread 1.080 ns (slow); 1.406 ns, 0.550 ns (fast) | own clock-tree check, q-route-8 |
+| quadrant skew table against the routed tree | within 0.1 ns | banks 0 to 2 at slow 0.108 to 0.133 ns later than the table; fast and bank 3 inside | own skew check, q-route-8 |
+| quadrant scan shift, reset X propagation, clock pin slew | pass | pass (2 chains of 1,653 cells) | own checks, q-route-8 |
 | hold-buffer area | <= 10% per level | 4.78% quadrant (q-route-8), 2.89% top (top-route-1) | stage summary, own area check |
 | quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; mutants (a stale pending row), slack, record fail; routing, antenna, drc, lvs, clocks, electrical open | q-signoff-2, commit c08f3e8 |
 | quadrant static IR drop | 1.5% | ir passes (ideal supplies on the TopMetal1 pins) | q-signoff-2 |
