@@ -271,9 +271,10 @@ foreach row [$block getRows] {
 }
 verdict keepout.rows [expr {$rows_inside == 0}] "$rows_inside rows inside a bank or its halo"
 
-# The channel beside b1 and b2 is kept for routing.
+# The channel beside b1 and b2 is kept for routing. Rows that straddle the
+# halos' edges stay open, so the channel spans the banks themselves.
 if {[dict size $banks] == 4} {
-  set channel [list [$core xMin] [lindex [dict get $keepouts 2] 1] [lindex [dict get $keepouts 1] 0] [lindex [dict get $keepouts 1] 3]]
+  set channel [list [$core xMin] [[[dict get $banks 2] getBBox] yMin] [lindex [dict get $keepouts 1] 0] [[[dict get $banks 1] getBBox] yMax]]
   set intruders 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
