@@ -77,3 +77,31 @@ slow corner was -0.705 ns (TNS -9.597 ns, placement estimate) and hold +0.077 ns
 fast corner, with hold buffers at 3.65% of the cell area. The run had not finished
 global routing when this record was written, so its routing, extraction and sign-off
 are not reported here.
+
+On the second quadrant floorplan (top-route-4)
+----------------------------------------------
+
+Run top-route-4 started the top on the views of the routed quadrant of q-route-8,
+whose ports now sit on the south edge west of b3. The die stays 3,447.36 x 1,723.68 um
+(the corridor plan's worst cut at x = 1,716 um carries 948 nets on 1,073 tracks). A
+first attempt on interim views of the same quadrant (placement parasitics) placed,
+built the trees and repaired::
+
+    corner slow, quadrant tree from its view 2.080 ns
+      clk_core on the clk_core tree: registers  4059 mean 4.299 earliest 4.095 latest 4.521 spread 0.426
+      scan_clk on the pclk     tree: registers    83 mean 4.296 earliest 4.274 latest 4.307 spread 0.033
+      clk_core across the hierarchy: earliest 4.095 latest 4.521 spread 0.426
+
+so the new trunk keeps every register within the 5.1 ns insertion limit and the
+hierarchy within 0.8 ns, and under scan_clk the pclk registers meet the clk_core
+registers. Setup after repair was +0.116 ns and hold +0.080 ns (placement estimate),
+with hold buffers at 2.10% of the cell area.
+
+Global routing then left 63 gcells over after 50 rounds (Metal5 39, Metal4 11, Metal3
+10, TopMetal1 3), near the quadrants' ports, where the previous floorplan had routed
+clean. Let through, the repair at global route spent over 25 minutes in its first
+iteration, since every repeater reran the incremental global route through the
+congestion history (Graph2D::updateCongestionHistory under repairNetWire), and the run
+was stopped. The top's global route therefore still stops on overflow. Not run on this
+floorplan: the top's detailed routing, GDS, sign-off and flat timing; the top's
+sign-off record is still that of top-route-2.

@@ -18,3 +18,4 @@ top-route-2,dcc_top,signoff,-0.780,-75.1,-0.016,0,0,,2026-12-25,6b89178,"interim
 top-route-3,dcc_top,repair_timing,-0.705,-9.597,0.077,,,545770,2026-12-25,f84abac,"the quadrant's final views (q-route-7): quadrant tree 2.327 ns from its view, clk_core registers up to 5.326 ns from the port (limit 5.1); hold buffers 3.65%; routing not reached in this session"
 q-route-8,dcc_quadrant,detail_route,-1.968,-234.094,-0.014,1013,2796,448901,2026-12-25,c08f3e8,"one band and a central region, signals up to Metal5, Metal4 blockages over the banks, channel fill, 462 channel buffers; global route left 1,013 gcells over (allowed), detailed routing 1,463 after round 10 and 2,796 after the antenna round; timing from the final stage, extracted"
 q-signoff-2,dcc_quadrant,signoff,-1.817,-62.84,-0.066,1013,39,448901,2026-12-25,c08f3e8,"SIGNOFF FAIL: 20 passed; failed mutants (a stale pending row; draw 29 of 30), slack, record; open routing, antenna, drc, lvs, clocks, electrical"
+top-route-4,dcc_top,global_route,0.116,0,0.080,63,,548208,2026-12-25,c08f3e8,"quadrant views of q-route-8 (interim views for the timing figures, after repair); clock trunk: latest register 4.521 ns, spread 0.426 ns at slow; global route 63 over; repair at global route stopped after 25 minutes in its first iteration"

@@ -65,9 +65,7 @@ foreach net [$block getNets] {
   }
 }
 set congestion $::env(FLOW_REPORTS)/global_route_congestion.rpt
-# With the quadrants' ports west of their b3, 63 gcells stayed over after
-# the rounds; detailed routing takes the rest.
-global_route -congestion_report_file $congestion -congestion_iterations 50 -allow_congestion -verbose
+global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 top_reports global_route_before_repair "global route estimate"
 
@@ -76,7 +74,7 @@ top_repair_design
 top_repair_timing $::env(GRT_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+global_route -end_incremental -congestion_report_file $congestion
 
 # ANTENNAS
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
