@@ -26,7 +26,8 @@ whole flow. The quadrant now routes its signals on Metal1 to Metal5, as the limi
 with one band and a central region. Its detailed routing ends with 2,796 faults, all
 over the banks on 58 nets (q-route-8), and `signoff run` on it ends SIGNOFF FAIL with
 20 checks passing (q-signoff-2, runs/dcc_quadrant_signoff.rst). The top, last signed
-off on interim quadrant views (top-route-2), ends SIGNOFF FAIL (runs/dcc_top_route.rst).
+off on interim views of the first quadrant floorplan (top-route-2), ends SIGNOFF FAIL;
+on the new quadrant it reached global routing (top-route-4, runs/dcc_top_route.rst).
 Every miss stands in signoff/pending with its figure and cause.
 
 **RTL freeze** is declared at commit 1e211b1, the last RTL change. The die outline is
@@ -76,9 +77,11 @@ Open items: the 58 quadrant nets that global routing still takes across the bank
 (register-tree branches, an SRAM clock tap, repair buffers and shared nets that no
 channel buffer splits), and with them the quadrant's routing faults, its extracted
 setup, clock spread and insertion after routing, electrical and antenna misses; the
-ECO stage, still off; the top on the quadrant's final views (its clock trunk now
-takes the quadrant and SRAM pins, at placement 4.594 ns latest from the port on the
-earlier views); and the quadrant's remaining mutant survivor (the constant of the
+ECO stage, still off; the top on the quadrant's new views (top-route-4: its clock
+trunk keeps every register within 4.521 ns of the port and the hierarchy within
+0.426 ns, and setup and hold were met after repair at placement, but global routing
+left 63 gcells over near the quadrants' ports and the run stopped there, so the top's
+sign-off record is still top-route-2); and the quadrant's remaining mutant survivor (the constant of the
 forced sweep's second pending cycle, which the plan does not describe).
 
 ## Layout of the repository
