@@ -155,7 +155,8 @@ $(1)-reports: $$($(1)_DIR)/reports/8_detail_place_func_slow_summary.txt
 
 # CHECKS
 # The floorplan check runs on the placed database. Its fault case flips one
-# bank in a copy of that database and must be rejected.
+# bank in a copy of that database and moves a cell into the routing channel,
+# and must be rejected.
 .PHONY: $(1)-check $(1)-check-fault $(1)-early
 $(1)-check: $$($(1)_DIR)/8_detail_place.odb $$($(1)_DIR)/variables.txt
 	CHECK_FLOORPLAN=$$($(1)_DIR)/2_floorplan.odb CHECK_PLACED=$$< CHECK_SCAN_REPORT=$$($(1)_DIR)/reports/scan_chains.txt \

@@ -1,3 +1,4 @@
+source flow/scripts/flow_util.tcl
 read_db $::env(FLOW_INPUT)
 set bank {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,4 +17,12 @@ $bank setPlacementStatus PLACED
 $bank setOrient R0
 $bank setLocation $x $y
 $bank setPlacementStatus FIRM
+# One cell also moves into the routing channel beside b2.
+set box [$bank getBBox]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    $inst setLocation [expr {[$box xMin] - [flow_dbu 60]}] [expr {[$box yMin] - [flow_dbu 20]}]
+    break
+  }
+}
 write_db $::env(FLOW_OUTPUT)
