@@ -25,9 +25,10 @@ protocol models are complete at full size and pass. Both levels have been throug
 whole flow. The quadrant now routes its signals on Metal1 to Metal5, as the limits give,
 with one band and a central region. Its detailed routing ends with 2,796 faults, all
 over the banks on 58 nets (q-route-8), and `signoff run` on it ends SIGNOFF FAIL with
-20 checks passing (q-signoff-2, runs/dcc_quadrant_signoff.rst). The top, last signed
-off on interim views of the first quadrant floorplan (top-route-2), ends SIGNOFF FAIL;
-on the new quadrant it reached global routing (top-route-4, runs/dcc_top_route.rst).
+20 checks passing (q-signoff-2, runs/dcc_quadrant_signoff.rst). The top's last
+`signoff run` (top-route-2, on interim views of the first quadrant floorplan) ends
+SIGNOFF FAIL; on the new quadrant the top reached global routing (top-route-4,
+runs/dcc_top_route.rst).
 Every miss stands in signoff/pending with its figure and cause.
 
 **RTL freeze** is declared at commit 1e211b1, the last RTL change. The die outline is
