@@ -20,10 +20,11 @@ $(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(FLOW_STAGES)),$(FLO
 
 # Helper scripts that a stage sources besides flow_util.tcl
 FLOW_FILES_5_global_place   := flow/scripts/band_regions.tcl
+FLOW_FILES_7_repair_design  := flow/scripts/channel_split.tcl
 FLOW_FILES_8_detail_place   := flow/scripts/band_regions.tcl
-FLOW_FILES_9_clock_tree     := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
-FLOW_FILES_10_repair_timing := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
-FLOW_FILES_11_global_route  := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl
+FLOW_FILES_9_clock_tree     := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl flow/scripts/channel_split.tcl
+FLOW_FILES_10_repair_timing := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl flow/scripts/channel_split.tcl
+FLOW_FILES_11_global_route  := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl flow/scripts/channel_split.tcl
 FLOW_FILES_12_detail_route  := flow/scripts/timing_util.tcl
 FLOW_FILES_13_eco           := flow/scripts/timing_util.tcl
 FLOW_FILES_15_final         := flow/scripts/timing_util.tcl
@@ -46,12 +47,12 @@ FLOW_VARS_5_global_place  := $(FLOW_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_
 FLOW_VARS_6_scan_stitch   := $(FLOW_SESSION_VARS) SCAN_CHAINS SCAN_CLOCK SCAN_IN SCAN_OUT SCAN_ROW_BAND
 FLOW_VARS_7_repair_design := $(FLOW_SESSION_VARS) SLEW_MARGIN CAP_MARGIN MACRO_PLACEMENT_TCL CHANNEL_BUFFER MACRO_HALO
 FLOW_VARS_8_detail_place  := $(FLOW_SESSION_VARS) BAND_FENCES MACRO_PLACEMENT_TCL MACRO_HALO
-FLOW_VARS_9_clock_tree    := $(FLOW_SESSION_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+FLOW_VARS_9_clock_tree    := $(FLOW_SESSION_VARS) CHANNEL_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
   CTS_BUF_LIST CTS_ROOT_BUF SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_PINS MACRO_HALO \
   MACRO_PLACEMENT_TCL
-FLOW_VARS_10_repair_timing := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN \
+FLOW_VARS_10_repair_timing := $(FLOW_SESSION_VARS) CHANNEL_BUFFER MACRO_PLACEMENT_TCL MACRO_HALO SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
-FLOW_VARS_11_global_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS \
+FLOW_VARS_11_global_route  := $(FLOW_SESSION_VARS) CHANNEL_BUFFER MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS \
   SLEW_MARGIN CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
   DIODE_CELL ANTENNA_RATIO_MARGIN
 FLOW_VARS_12_detail_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_END_ITER \

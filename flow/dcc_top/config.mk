@@ -134,7 +134,13 @@ export HOLD_SLACK_MARGIN   = 0.08
 export HOLD_BUFFER_PERCENT = 10
 
 # GLOBAL ROUTE
-export GRT_LAYER_ADJUSTMENTS  = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# The strip's horizontal tracks are short where the TopMetal1 straps drop
+# their via stacks to the rails. With the corridor budget's adjustments the
+# first route overflowed in those columns, and the rounds that removed the
+# overflow took about 120 nets of 300 to 400 um on detours of up to 6.6 mm
+# (setup -7.2 ns at global route). The strip's cells fill a quarter of its
+# rows, so the router gets more of each layer than the budget assumes.
+export GRT_LAYER_ADJUSTMENTS  = Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.15
 export GRT_SETUP_SLACK_MARGIN = 0.05
 
 # ANTENNAS

@@ -1,6 +1,7 @@
 source flow/scripts/flow_util.tcl
 source flow/scripts/timing_util.tcl
 source flow/scripts/band_regions.tcl
+source flow/scripts/channel_split.tcl
 flow_open
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -17,6 +18,7 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -dont_use_dummy_load -repair_clock_nets
 clock_fanout_split $::env(CTS_CLUSTER_SIZE)
+channel_split tree
 band_regions_join
 detailed_placement
 
@@ -103,6 +105,7 @@ proc remove_unloaded {net} {
   }
 }
 
+set geometry [channel_geometry]
 set taps {}
 foreach bank [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [flow_macros]] {
   set bank_name [$bank getName]
@@ -130,9 +133,12 @@ foreach bank [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   [$buffer findITerm [lindex $::env(SRAM_CLOCK_BUFFER_PINS) 1]] connect $tap_net
   set buffer_input [$buffer findITerm [lindex $::env(SRAM_CLOCK_BUFFER_PINS) 0]]
 
+  # Only nets on the bank's own side of the channel, so that the tap adds no
+  # net across b1 and b2.
+  set bank_side [expr {$index < 2 ? "north" : "south"}]
   set best {}
   foreach net $ancestors {
-    if {[sink_count $net] >= 8} {
+    if {[sink_count $net] >= 8 || [channel_driver_side $geometry $net] ne $bank_side} {
       continue
     }
     $buffer_input connect $net
@@ -157,7 +163,7 @@ foreach bank [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts [format "%s/A_CLK from %s through %s: %.3f ns at %s" $bank_name [[lindex $best 0] getName] \
     [$buffer getName] [lindex $best 2] $slow]
 }
-global_connect
+channel_split taps
 band_regions_join
 detailed_placement
 check_placement -verbose

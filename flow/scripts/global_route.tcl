@@ -1,6 +1,7 @@
 source flow/scripts/flow_util.tcl
 source flow/scripts/timing_util.tcl
 source flow/scripts/band_regions.tcl
+source flow/scripts/channel_split.tcl
 set ::clock_tree_built 1
 flow_open
 band_regions_remove
@@ -41,6 +42,7 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose
 global_route -start_incremental
+channel_split route
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 

@@ -8,8 +8,8 @@ buffer_ports -inputs -outputs
 # CHANNEL BUFFERS
 # Setup repair keeps them, since it runs without buffer removal.
 if {[info exists ::env(CHANNEL_BUFFER)]} {
-  source $::env(MACRO_PLACEMENT_TCL)
-  quadrant_channel_buffers
+  source flow/scripts/channel_split.tcl
+  channel_split design
   estimate_parasitics -placement
 }
 

@@ -1,6 +1,7 @@
 source flow/scripts/flow_util.tcl
 source flow/scripts/timing_util.tcl
 source flow/scripts/band_regions.tcl
+source flow/scripts/channel_split.tcl
 set ::clock_tree_built 1
 flow_open
 estimate_parasitics -placement
@@ -14,6 +15,7 @@ repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MA
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose
+channel_split timing
 
 band_regions_join
 detailed_placement
