@@ -204,6 +204,20 @@ endef
 $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_flat,$(mode),$(corner)))))
 $(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_flat_clock,$(corner))))
 
+# SHIFT-MODE HOLD EXCEPTIONS
+# The top's shift SDC names each pair of cell sets, and the check reads the
+# sets from its own variables.
+CHECK_SHIFT_PAIRS := request:request_sync acknowledge:acknowledge_sync apb_held:apb_held_loads core_held:core_held_loads
+
+.PHONY: checks-shift-exceptions
+checks-shift-exceptions:
+	$(CHECKS_RUN) checks/shift_exceptions.tcl --tool sta --name "dcc_top shift hold exceptions" \
+	  --log $(CHECKS_BUILD)/dcc_top/shift_exceptions.log \
+	  $(addprefix --input ,$(CHECK_dcc_top_NETLIST) $(CHECK_dcc_top_LIBS_slow) $(CHECKS_SDC_DIR)/dcc_top_shift.sdc) \
+	  --set CHECK_TOP=dcc_top --set CHECK_NETLIST=$(CHECK_dcc_top_NETLIST) --set "CHECK_LIBS=$(CHECK_dcc_top_LIBS_slow)" \
+	  --set CHECK_SDC=$(CHECKS_SDC_DIR)/dcc_top_shift.sdc --set CHECK_SCAN_ENABLE=scan_en \
+	  --set "CHECK_PAIRS=$(CHECK_SHIFT_PAIRS)" --set CHECK_WRITTEN_SDC=$(CHECKS_BUILD)/dcc_top/shift_exceptions.sdc
+
 # TOPMETAL2 SPACING
 # Only the top draws TopMetal2, since the quadrant's supplies end on TopMetal1.
 checks-tm2-gds:
@@ -242,7 +256,8 @@ CHECKS_LEVEL_STEPS = $(foreach level,$(CHECKS_LEVELS),checks-scan-$(level) check
   $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),checks-slew-$(level)-$(mode)-$(corner))))
 CHECKS_STEPS = $(CHECKS_LEVEL_STEPS) \
   $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),checks-timing-$(mode)-$(corner))) \
-  $(if $(filter dcc_top,$(CHECKS_LEVELS)),$(foreach corner,$(CHECKS_CORNERS),checks-clock-flat-$(corner)) checks-tm2-gds checks-tm2-db) \
+  $(if $(filter dcc_top,$(CHECKS_LEVELS)),$(foreach corner,$(CHECKS_CORNERS),checks-clock-flat-$(corner)) checks-tm2-gds checks-tm2-db \
+    checks-shift-exceptions) \
   checks-skew
 
 signoff-checks:
@@ -263,7 +278,8 @@ signoff-checks:
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 CHECKS_EXPECT = $(CHECKS_PYTHON) checks/faults/expect_failure.py
 CHECKS_OPENROAD = openroad -exit -no_splash -threads $(CHECKS_THREADS)
-CHECKS_FAULT_STEPS := fault-scan fault-xprop fault-timing fault-clock fault-area fault-slew fault-tm2-db fault-tm2-gds fault-skew
+CHECKS_FAULT_STEPS := fault-scan fault-xprop fault-timing fault-clock fault-area fault-slew fault-tm2-db fault-tm2-gds fault-skew \
+  fault-shift-exceptions
 .PHONY: $(addprefix checks-,$(CHECKS_FAULT_STEPS))
 
 # Chain 0 loses a scan input and chain 1 a scan enable.
@@ -339,6 +355,18 @@ checks-fault-skew:
 	$(CHECKS_PYTHON) checks/faults/shift_offset.py $(CHECKS_SKEW_TABLE) $(CHECKS_FAULTS)/skew_table.rst
 	$(CHECKS_EXPECT) --fault "skew table off by 0.3 ns" --expect "skew table" --log $(CHECKS_FAULTS)/skew.log -- \
 	  $(MAKE) --no-print-directory checks-skew CHECKS_SKEW_TABLE=$(CHECKS_FAULTS)/skew_table.rst CHECKS_BUILD=$(CHECKS_FAULTS)
+
+# A window register's scan enable is tied low, and the next one takes its
+# scan input from the held address.
+checks-fault-shift-exceptions:
+	@mkdir -p $(CHECKS_FAULTS)
+	$(CHECKS_PYTHON) checks/faults/break_shift_hold.py $(CHECK_dcc_top_NETLIST) $(CHECKS_FAULTS)/shift_hold.v \
+	  --tie-enable 'u_register_file/window[0]' --scan-from 'u_register_file/window[1]=u_apb_slave/address_held[0]'
+	$(CHECKS_EXPECT) --fault "window register off the shift path" \
+	  --expect "apb_held to apb_held_loads: .* 1 enable pins not held .* 1 scan data pins" \
+	  --log $(CHECKS_FAULTS)/shift_exceptions.log -- \
+	  $(MAKE) --no-print-directory checks-shift-exceptions CHECK_dcc_top_NETLIST=$(CHECKS_FAULTS)/shift_hold.v \
+	  CHECKS_BUILD=$(CHECKS_FAULTS)
 
 signoff-checks-faults:
 	@passed=0; failed=0; failures=""; \

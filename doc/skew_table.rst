@@ -20,30 +20,30 @@ offset is a clock that comes early. No offset may exceed 1.2 ns.
      - write startpoints (to A_ADDR, A_DIN, A_WEN and the rest)
      - reason
    * - u_bank_0/u_sram/A_CLK
-     - sram_clock_buffer_0 on delaynet_23_clk_core
-     - -0.743
-     - -0.290
+     - sram_clock_buffer_0 on clknet_1_1__leaf_channel_design_branch_3
+     - -0.803
+     - -0.276
      - gen_rmw[0].u_rmw/read_record[*] (48)
      - expiry[*] (31), gen_rmw[0].u_rmw/inflight_address[*] (8), gen_rmw[0].u_rmw/read_record[*] (48), gen_rmw[0].u_rmw/sram_mem_enable, gen_rmw[0].u_rmw/sram_read_enable, gen_rmw[0].u_rmw/sram_write_enable, gen_rmw[0].u_rmw/write_address[*] (8), gen_rmw[0].u_rmw/write_energy[*] (14), gen_rmw[0].u_rmw/write_keep, gen_rmw[0].u_rmw/write_sweep, gen_rmw[0].u_rmw/write_timestamp[*] (32), window[*] (31)
      - runs ahead of the registers, which moves slack from the SRAM write path to the read path and gives the SRAM inputs hold margin
    * - u_bank_1/u_sram/A_CLK
-     - sram_clock_buffer_1 on delaynet_23_clk_core
-     - -0.750
-     - -0.296
+     - sram_clock_buffer_1 on delaynet_76_clk_core
+     - -0.715
+     - -0.237
      - gen_rmw[1].u_rmw/read_record[*] (48)
      - expiry[*] (31), gen_rmw[1].u_rmw/inflight_address[*] (8), gen_rmw[1].u_rmw/read_record[*] (48), gen_rmw[1].u_rmw/sram_mem_enable, gen_rmw[1].u_rmw/sram_read_enable, gen_rmw[1].u_rmw/sram_write_enable, gen_rmw[1].u_rmw/write_address[*] (8), gen_rmw[1].u_rmw/write_energy[*] (14), gen_rmw[1].u_rmw/write_keep, gen_rmw[1].u_rmw/write_sweep, gen_rmw[1].u_rmw/write_timestamp[*] (32), window[*] (31)
      - runs ahead of the registers, which moves slack from the SRAM write path to the read path and gives the SRAM inputs hold margin
    * - u_bank_2/u_sram/A_CLK
-     - sram_clock_buffer_2 on delaynet_23_clk_core
-     - -0.815
-     - -0.355
+     - sram_clock_buffer_2 on delaynet_59_clk_core
+     - -0.684
+     - -0.295
      - gen_rmw[2].u_rmw/read_record[*] (48)
      - expiry[*] (31), gen_rmw[2].u_rmw/inflight_address[*] (8), gen_rmw[2].u_rmw/read_record[*] (48), gen_rmw[2].u_rmw/sram_mem_enable, gen_rmw[2].u_rmw/sram_read_enable, gen_rmw[2].u_rmw/sram_write_enable, gen_rmw[2].u_rmw/write_address[*] (8), gen_rmw[2].u_rmw/write_energy[*] (14), gen_rmw[2].u_rmw/write_keep, gen_rmw[2].u_rmw/write_sweep, gen_rmw[2].u_rmw/write_timestamp[*] (32), window[*] (31)
      - runs ahead of the registers, which moves slack from the SRAM write path to the read path and gives the SRAM inputs hold margin
    * - u_bank_3/u_sram/A_CLK
-     - sram_clock_buffer_3 on delaynet_42_clk_core
-     - -0.771
-     - -0.354
+     - sram_clock_buffer_3 on delaynet_59_clk_core
+     - -0.683
+     - -0.294
      - gen_rmw[3].u_rmw/read_record[*] (48)
      - expiry[*] (31), gen_rmw[3].u_rmw/inflight_address[*] (8), gen_rmw[3].u_rmw/read_record[*] (48), gen_rmw[3].u_rmw/sram_mem_enable, gen_rmw[3].u_rmw/sram_read_enable, gen_rmw[3].u_rmw/sram_write_enable, gen_rmw[3].u_rmw/write_address[*] (8), gen_rmw[3].u_rmw/write_energy[*] (14), gen_rmw[3].u_rmw/write_keep, gen_rmw[3].u_rmw/write_sweep, gen_rmw[3].u_rmw/write_timestamp[*] (32), window[*] (31)
      - runs ahead of the registers, which moves slack from the SRAM write path to the read path and gives the SRAM inputs hold margin

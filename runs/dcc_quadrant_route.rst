@@ -240,3 +240,68 @@ The clock nets also lost their double-spacing rules before global routing.
 The picture (12_detail_route.odb of q-route-8) shows the band, the channel beside b1
 and b2 kept free of cells, the central region between b2 and b3, the ports west of b3,
 and the wires of the nets that still cross the banks.
+
+Two buffers for each net across the banks (q-route-9)
+-----------------------------------------------------
+
+A single buffer at the band's west end still left the net from it to the central region
+with two routes of equal length: down the channel, or east along the band and then
+straight across b1 and b2. Run q-route-9 (commit 03a927d) gives every net with pins on
+both sides of the joint between b1 and b2 a buffer at each end of the channel. Each
+buffer stands in the channel's width at the mean height of the pins it serves, so the
+segment between the two runs straight down the channel and the other parts stay on
+their own side. The split runs after electrical repair, after the tree and the SRAM
+taps, after timing repair and after the repair at global route. The SRAM taps now take
+only nets on their bank's side.
+
+Two first attempts failed and were stopped. The segment between two buffers was itself
+counted as a crossing net and split again at every step, and 400 buffers stacked at the
+mouths of the channel left global routing 4,214 gcells over at the channel's south
+mouth. With the buffers at the height of their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - q-route-8
+     - q-route-9
+   * - nets split at the first step, and after the later ones
+     - 445 with one buffer
+     - 400 with two buffers, none later
+   * - global-route overflow after 50 rounds
+     - 1,013, over b1 and b2 and at the ports
+     - 372, at the ports only (x 0 to 300 um, y 0 to 100 um)
+   * - setup at global route, after repair (slow)
+     - not recorded
+     - -0.794 ns (TNS -6.1 ns)
+   * - detailed routing, after round 10
+     - 1,463 faults
+     - 210 faults
+   * - after the antenna round
+     - 2,796 faults on 58 nets
+     - 395 faults on 15 nets, all over b3
+   * - setup and hold, extracted (final stage)
+     - -1.968 ns, -0.014 ns
+     - -1.807 ns (TNS -125.5 ns), -0.046 ns
+   * - register clock arrivals, slow, extracted
+     - 2.098 to 3.119 ns
+     - 2.593 to 3.461 ns (mean 3.044 ns)
+
+Every remaining fault lies over the south part of b3 and involves 15 nets. They run
+from the ports' corner west of b3 (input buffers and the registers beside them) to
+registers just above b3, such as net9101 from input9102 at (226, 3) um to expiry[26]
+at (281, 162) um. Up the channel and then east, or east and then up across b3, are
+again of equal length, and the corner was already full with 303 ports and 929 cells.
+
+The channel split made the clock tree slower. The clock port's net was split before
+the tree, so the band's registers hang behind both channel buffers (0.65 ns at the slow
+corner), and the tree builder padded every other branch to match. After the tree the
+registers' arrivals ran from 2.343 to 2.778 ns (mean 2.594 ns) on placement parasitics,
+against 1.819 to 2.269 ns in q-route-8. The latest path runs from the port through
+three levels of the central tree, the two channel buffers, two levels in the band,
+the read gate of gen_rmw[0] and four levels below it, with no delay buffer.
+
+.. image:: dcc_quadrant_routed.png
+
+The picture (12_detail_route.odb of q-route-9) shows b1 and b2 free of wires and the
+15 nets over b3 beside the ports.

@@ -130,3 +130,60 @@ failed only on its stale pending row (the draw itself passes), and the record ch
 because the run was not made with --record; runs/signoff.csv still holds q-signoff-1.
 LEF58 enclosure rules that the router's checker skips, density and the SRAM's inside
 were not checked (the command's notes).
+
+Channel buffers at both ends (q-signoff-3)
+------------------------------------------
+
+Run q-signoff-3 judged the routed quadrant of q-route-9 (commit 03a927d) with
+`signoff run signoff/dcc_quadrant.toml -D flow=build/flow_q9/dcc_quadrant -j 4 --record`::
+
+    SIGNOFF FAIL dcc_quadrant (not signed off): 21 passed; failed: clocks, record;
+    open: routing, antenna, drc, lvs, slack, electrical
+
+Both failures are pending rows that no longer had a miss under them: the clock-pin slew
+at the typical corner now passes, and the run was recorded. The rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - q-signoff-2
+     - q-signoff-3
+   * - routing faults
+     - 2,796, all over the banks on 58 nets
+     - 395, over b3 on 15 nets (signoff reads 268 faults and 29 shorts)
+   * - kit DRC
+     - 39 (M5.b 29, M4.b 8, M2.b 2)
+     - 6 (M5.b 4, M4.b 2)
+   * - LVS shorts
+     - 1
+     - 1
+   * - antenna nets
+     - 14, ratio up to 300.8
+     - 4, ratio up to 284.2
+   * - setup, slow
+     - -1.817 ns, 209 endpoints
+     - -1.822 ns, 268 endpoints (event_ready into u_event_queue/output_result[3])
+   * - recovery, slow
+     - -0.546 ns, 75 endpoints
+     - -0.528 ns, 53 endpoints
+   * - hold
+     - -0.066 ns fast, one endpoint
+     - -0.058 ns fast, -0.041 ns slow, two endpoints
+   * - clock pin slew, typical
+     - 177.5 ps at 7 pins
+     - passes
+   * - electrical, slow
+     - slew 3.092 ns, capacitance 475.6 fF
+     - slew 3.029 ns at 17 pins, capacitance 453.3 fF at 9 pins
+
+The own checks on the same database (`make` of each check with
+CHECK_dcc_quadrant_FLOW=build/flow_q9/dcc_quadrant) passed scan shift, reset X
+propagation, area (hold buffers 2.70% of the cell area), the fast corner's clock tree and
+the clock-pin slew in both modes at both corners. At the slow corner the latest register
+clock arrives 3.654 ns after the port (limit 2.7 ns) and the registers spread over
+0.916 ns (limit 0.6 ns). The skew table, regenerated from this run's tree stage, holds at
+the fast corner. At the slow corner banks 0 and 1 arrive 0.127 and 0.128 ns later than
+their table entries and banks 2 and 3 0.138 and 0.161 ns earlier (tolerance 0.1 ns).
+The table comes from placement parasitics, and the extracted register tree is 0.45 ns
+slower on average.

@@ -105,3 +105,101 @@ congestion history (Graph2D::updateCongestionHistory under repairNetWire), and t
 was stopped. The top's global route therefore still stops on overflow. Not run on this
 floorplan: the top's detailed routing, GDS, sign-off and flat timing; the top's
 sign-off record is still that of top-route-2.
+
+Global routing without detours (top-route-5, top-route-6)
+----------------------------------------------------------
+
+The 63 gcells left over in top-route-4 were not near the ports. They lay in columns
+at x = 1,253, 1,404 to 1,411, 1,642 and 1,793 to 1,800 um across the strip, where the
+TopMetal1 straps drop their via stacks to the rails and the horizontal capacity of a
+gcell falls to about 20 tracks. The rounds that removed that overflow sent nets around
+it: about 120 nets of 300 to 400 um were routed over 2 to 6.6 mm, one of them down to
+the south edge, east past the q2/q3 channel, up to the die's north edge and back
+down the q1/q2 channel. Their wires gave the -7.2 ns of setup at global route. Probes
+of the same database (50 rounds, routed length against each net's bounding box):
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustments, Metal2 to TopMetal1
+     - overflow
+     - nets routed over twice their box plus 200 um
+     - total wire (m)
+     - runtime
+   * - 0.65, 0.5, 0.15, 0.15, 0.15
+     - 52
+     - 126
+     - 3.85
+     - 9 min
+   * - 0.65, 0.4, 0.1, 0.1, 0.15
+     - 0
+     - 53
+     - 3.49
+     - 51 s
+   * - 0.65, 0.3, 0.1, 0.1, 0.15
+     - 0
+     - 19
+     - 3.35
+     - 19 s
+   * - 0.5, 0.25, 0.1, 0.05, 0.15
+     - 0
+     - 14
+     - 3.27
+     - 13 s
+
+The last row went into the flow, since the strip's cells fill only a quarter of its
+rows. The corridor budget of the floorplan keeps its own, higher adjustments.
+
+Run top-route-5 took the top on the views of q-route-8 through detailed routing: no
+overflow, detailed routing from 16,825 faults after the first round to none after the
+eleventh (40 minutes on four threads), then eight antenna nets, repaired in one round.
+Extracted, setup at the slow corner was -1.483 ns (TNS -1,259 ns), from the stream-skid
+outputs into the event merger as in top-route-1, and hold +0.036 ns at the fast corner.
+Its sign-off run (not recorded) passed routing, antenna and electrical.
+
+Run top-route-6 (commit 03a927d) repeats it on the views of q-route-9. The quadrant's
+view now gives its tree 3.170 ns at the slow corner (2.765 ns in q-route-8), and the
+top's clk_core registers follow it to a latest arrival of 5.547 ns from the port::
+
+    corner slow, quadrant tree from its view 3.170 ns
+      clk_core on the clk_core tree: registers  4059 mean 5.369 earliest 5.248 latest 5.547 spread 0.300
+      u_quadrant_0/clk_core pin 2.226 registers inside 5.396
+      clk_core across the hierarchy: earliest 5.248 latest 5.547 spread 0.300
+
+Global routing again ended without overflow (57 s), and repair there took setup from
+-1.603 ns to -0.120 ns and hold to +0.080 ns (global-route estimate).
+
+Detailed routing of top-route-6 fell from 16,804 faults after the first round to none
+after the eighth (eight threads), and two antenna rounds (59 nets, then 2) left no
+antenna fault. Extracted at the final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-5 (q-route-8 views)
+     - top-route-6 (q-route-9 views)
+   * - setup, slow
+     - -1.483 ns (TNS -1,259 ns)
+     - -1.306 ns (TNS -1,288 ns)
+   * - hold, fast
+     - +0.036 ns
+     - +0.045 ns
+   * - hold buffers
+     - 3.63% of the cell area
+     - 3.37% at the tree's repair
+   * - clk_core registers from the port, slow
+     - 4.708 to 5.328 ns
+     - 5.048 to 5.723 ns; inside the quadrants up to 5.809 ns
+
+The worst setup paths start at the stream-skid registers, whose clock passes the
+skid's sg13g2_slgcp_1 gate with 0.155 pF on its output (0.978 ns slew, 0.832 ns), so
+they launch about 0.6 ns after the mean and then cross about 1 mm of buffered wire to
+the event merger::
+
+    1    0.155    0.978    0.832    4.595 ^ g_stream[1].u_stream_skid/u_main_gate/u_cell/GCLK (sg13g2_slgcp_1)
+                  0.123    0.025    5.929 ^ g_stream[1].u_stream_skid/out_data[15]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+                                   -1.306   slack (VIOLATED)
+
+Insertion delay from the port exceeds the 5.1 ns limit because the quadrant's own tree
+takes 3.17 ns in its view.

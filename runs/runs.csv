@@ -19,3 +19,7 @@ top-route-3,dcc_top,repair_timing,-0.705,-9.597,0.077,,,545770,2026-12-25,f84aba
 q-route-8,dcc_quadrant,detail_route,-1.968,-234.094,-0.014,1013,2796,448901,2026-12-25,c08f3e8,"one band and a central region, signals up to Metal5, Metal4 blockages over the banks, channel fill, 462 channel buffers; global route left 1,013 gcells over (allowed), detailed routing 1,463 after round 10 and 2,796 after the antenna round; timing from the final stage, extracted"
 q-signoff-2,dcc_quadrant,signoff,-1.817,-62.84,-0.066,1013,39,448901,2026-12-25,c08f3e8,"SIGNOFF FAIL: 20 passed; failed mutants (a stale pending row; draw 29 of 30), slack, record; open routing, antenna, drc, lvs, clocks, electrical"
 top-route-4,dcc_top,global_route,0.116,0,0.080,63,,548208,2026-12-25,c08f3e8,"quadrant views of q-route-8 (interim views for the timing figures, after repair); clock trunk: latest register 4.521 ns, spread 0.426 ns at slow; global route 63 over; repair at global route stopped after 25 minutes in its first iteration"
+q-route-9,dcc_quadrant,detail_route,-1.807,-125.530,-0.046,372,395,441618,2026-12-26,03a927d,"two channel buffers on each of 400 nets across b1 and b2; global route 372 over, all at the ports; detailed routing 210 after round 10 and 395 after the antenna round, all over b3 on 15 nets from the ports' corner; timing from the final stage, extracted"
+q-signoff-3,dcc_quadrant,signoff,-1.822,-107,-0.058,372,6,441618,2026-12-26,03a927d,"SIGNOFF FAIL: 21 passed; failed clocks and record (stale pending rows only); open routing, antenna, drc, lvs, slack, electrical; recorded"
+top-route-5,dcc_top,final,-1.483,-1259.270,0.036,0,0,577618,2026-12-26,03a927d,"views of q-route-8; global-route adjustments 0.5/0.25/0.1/0.05/0.15, no overflow; detailed routing clean after 11 rounds, no antenna fault; timing extracted"
+top-route-6,dcc_top,final,-1.306,-1287.636,0.045,0,0,579104,2026-12-26,03a927d,"views of q-route-9; no overflow; detailed routing clean after 8 rounds, two antenna rounds; clk_core registers up to 5.723 ns from the port (limit 5.1)"

@@ -1,10 +1,14 @@
 include = "signoff/dcc_quadrant.limits.toml"
 design = "designs/dcc_quadrant.json"
 
+# The quadrant's build. -D flow=DIR judges a build in another folder.
+[vars]
+flow = "build/flow/dcc_quadrant"
+
 [files]
-synth = "build/flow/dcc_quadrant/1_synth.v"
-odb = "build/flow/dcc_quadrant/15_final.odb"
-gds = "build/flow/dcc_quadrant/15_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/15_final.odb"
+gds = "$flow/15_final.gds"
 
 [[mode]]
 name = "func"
