@@ -20,7 +20,13 @@ proc wire_boxes {net layer} {
     return {}
   }
   set boxes {}
-  set decoder [odb::dbWireDecoder]
+  # One decoder serves every net. Deleted after each net, it crashed OpenROAD
+  # with a double free on the routed top of top-route-6.
+  global wire_decoder
+  if {![info exists wire_decoder]} {
+    set wire_decoder [odb::dbWireDecoder]
+  }
+  set decoder $wire_decoder
   $decoder begin $wire
   set current NULL
   set point {}
@@ -65,7 +71,6 @@ proc wire_boxes {net layer} {
       lappend boxes [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] [$net getName]]
     }
   }
-  odb::delete_dbWireDecoder $decoder
   return $boxes
 }
 

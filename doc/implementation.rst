@@ -80,12 +80,24 @@ cells, so that none takes its tracks. A placement blockage would do the same,
 but the global placer then counts the blocked rows into the band's fence as
 well (GPL-0301).
 
-Global routing still took nets from the band's east part straight across the
-banks at zero capacity, where the way round is up to 1.2 mm longer. A buffer at
-the band's west end therefore splits each of the 462 nets between the band and
-the central region, so that its segment down the channel is as long as one
-across the banks. The band's fence holds the RMW pipelines of b0 and b1 at 35%
-of its rows, which leaves horizontal tracks for these nets.
+A net with pins on both sides of the banks still had two routes of equal
+length, down the channel or straight across b1 and b2, and global routing took
+some of them across the banks at zero capacity. Every such net therefore gets
+a buffer at each end of the channel, in the channel's width and at the mean
+height of the pins that it serves on its side. The segment between the two
+buffers runs straight down the channel, and the other parts stay in the band
+or in the central region. The split is repeated after electrical repair, after
+the clock tree and the SRAM taps, after timing repair and after the repair at
+global route, and the SRAM taps take only nets on their bank's side. The band's
+fence holds the RMW pipelines of b0 and b1 at 35% of its rows, which leaves
+horizontal tracks for the nets that run to its west end.
+
+The ports' corner west of b3 is filled in the same way. With cells there,
+global routing took 15 nets from the corner across b3, which was as short as
+the way up the channel. A net from a port to a pin east of the corner gets one
+buffer in the channel's width above the corner, at the height of the pins on
+the far side. The clock port's net stays whole, since the tree builder padded
+every branch to the slower side of such a split.
 
 The sizes follow from three settings:
 
@@ -94,9 +106,9 @@ The sizes follow from three settings:
 - Band. The pipelines of b0 and b1 need 38 rows across the core at 35%, so the
   band is 38 x 3.78 + 2 x 10.08 = 163.80 um.
 - Height. The central region grows by whole rows until the standard cells fill
-  53% of the row area left once banks, halos and the channel fill are cut out.
-  The script measures that area on the rows themselves. The core is
-  829.92 x 1,164.24 um and the block 839.52 x 1,171.80 um.
+  53% of the row area left once banks, halos and the fill beside b1, b2 and b3
+  are cut out. The script measures that area on the rows themselves. The core is
+  829.92 x 1,198.26 um and the block 839.52 x 1,205.82 um.
 
 The halo of 10.08 um is a multiple of both track pitches and keeps cells off
 the SRAM edges and out of their pin escape. Tracks on Metal1 to Metal5 take

@@ -24,6 +24,10 @@ proc channel_geometry {} {
   dict set geometry x0 [expr {[[$block getCoreArea] xMin] + $halo}]
   dict set geometry x1 [expr {[$b1 xMin] - 2 * $halo}]
   dict set geometry channel_east [expr {[$b1 xMin] - $halo}]
+  set b3 [[dict get $banks 3] getBBox]
+  dict set geometry corner_east [$b3 xMin]
+  dict set geometry corner_top [$b3 yMax]
+  dict set geometry corner_x1 [expr {[$b3 xMin] - 2 * $halo}]
   return $geometry
 }
 
@@ -194,9 +198,122 @@ proc channel_split {tag} {
     [$near_buffer findITerm $pin(OUTPUT)] connect $segment
     [$far_buffer findITerm $pin(INPUT)] connect $segment
     [$far_buffer findITerm $pin(OUTPUT)] connect $branch
+
     incr index
   }
-  global_connect
   puts "Channel split $tag: $index nets with two buffers each"
+  channel_corner_split $tag $geometry $master [array get pin]
+  global_connect
   return $index
+}
+
+# CORNER BESIDE B3
+# The ports stand in the corner west of b3, which the floorplan fills. A net
+# from there to a pin east of the corner has two routes of equal length, up
+# the channel or across b3, and with cells in the corner global routing took
+# 15 such nets across b3. Each one gets a buffer in the channel's width above
+# the corner, at the height of the pins on the far side.
+proc channel_in_corner {geometry term} {
+  lassign [channel_term_xy $term] x y
+  return [expr {$x < [dict get $geometry corner_east] && $y < [dict get $geometry corner_top]}]
+}
+
+proc channel_corner_split {tag geometry master pins} {
+  array set pin $pins
+  set block [ord::get_db_block]
+  set east_edge [dict get $geometry corner_east]
+  # The clock stays whole. Split at its port, the tree builder padded every
+  # branch to the slower half (register arrivals 3.49 ns at the slow corner
+  # after the tree, against 2.59 ns).
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set clock_port 0
+    foreach port [$net getBTerms] {
+      if {[$port getName] in $clock_ports} {
+        set clock_port 1
+      }
+    }
+    if {$clock_port} {
+      continue
+    }
+    set driver_in_corner ""
+    set corner {}
+    set east {}
+    set driver_x 0
+    set driver_y 0
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set is_port [string match "*dbBTerm*" $term]
+      if {$is_port} {
+        set drives [expr {[$term getIoType] eq "INPUT"}]
+      } else {
+        set drives [$term isOutputSignal]
+        if {!$drives && ![$term isInputSignal]} {
+          continue
+        }
+      }
+      set in_corner [expr {$is_port || [channel_in_corner $geometry $term]}]
+      if {$drives} {
+        set driver_in_corner $in_corner
+        lassign [channel_term_xy $term] driver_x driver_y
+      } elseif {$in_corner} {
+        lappend corner $term
+      } elseif {[lindex [channel_term_xy $term] 0] >= $east_edge} {
+        lappend east $term
+      }
+    }
+    if {$driver_in_corner eq ""} {
+      continue
+    }
+    if {$driver_in_corner && [llength $east] > 0} {
+      lappend split [list $net $east [channel_mean_y $east]]
+    } elseif {!$driver_in_corner && $driver_x >= $east_edge && [llength $corner] > 0} {
+      lappend split [list $net $corner $driver_y]
+    }
+  }
+
+  set x0 [dict get $geometry x0]
+  set x1 [dict get $geometry corner_x1]
+  set columns [expr {max(1, int(($x1 - $x0) / [flow_dbu 12]))}]
+  set used 0
+  foreach inst [$block getInsts] {
+    if {[string match "corner_*" [$inst getName]]} {
+      incr used
+    }
+  }
+  set index 0
+  foreach entry $split {
+    lassign $entry net moved y
+    set y [expr {max([dict get $geometry central_bottom], min([dict get $geometry central_top], $y))}]
+    set x [expr {$x0 + (($used + $index) % $columns) * (($x1 - $x0) / $columns)}]
+    set buffer [odb::dbInst_create $block $master corner_${tag}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block corner_${tag}_net_$index]
+    $branch setSigType [$net getSigType]
+    foreach term $moved {
+      $term disconnect
+      $term connect $branch
+    }
+    [$buffer findITerm $pin(INPUT)] connect $net
+    [$buffer findITerm $pin(OUTPUT)] connect $branch
+    incr index
+  }
+  puts "Corner split $tag: $index nets with a buffer above the corner beside b3"
+}
+
+proc channel_mean_y {terms} {
+  set sum 0.0
+  foreach term $terms {
+    set sum [expr {$sum + [lindex [channel_term_xy $term] 1]}]
+  }
+  return [expr {int($sum / max(1, [llength $terms]))}]
 }

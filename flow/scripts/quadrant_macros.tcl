@@ -128,13 +128,31 @@ proc floorplan_channel_box {} {
   return [list [$core xMin] [expr {[$b2 yMin] - $halo}] [expr {[$b1 xMin] - $halo}] [expr {[$b1 yMax] + $halo}]]
 }
 
+# The corner west of b3 holds the ports. With cells there, global routing
+# took 15 nets from the corner across b3, which was as short as the way up
+# the channel, and it stayed 372 over at the ports. It is filled as well, so
+# that every port net runs straight up to the central region.
+proc floorplan_corner_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set halo [flow_dbu $::env(MACRO_HALO)]
+  set b3 [[dict get [quadrant_banks] 3] getBBox]
+  return [list [$core xMin] [$core yMin] [expr {[$b3 xMin] - $halo}] [expr {[$b3 yMax] + $halo}]]
+}
+
 proc floorplan_channel_area {} {
-  return [quadrant_covered_row_area [floorplan_channel_box]]
+  return [expr {[quadrant_covered_row_area [floorplan_channel_box]] + [quadrant_covered_row_area [floorplan_corner_box]]}]
 }
 
 proc floorplan_fill_channel {} {
+  set count [quadrant_fill_box [floorplan_channel_box] channel_fill]
+  puts "$count filler cells in the channel beside b1 and b2"
+  set count [quadrant_fill_box [floorplan_corner_box] corner_fill]
+  puts "$count filler cells in the corner beside b3"
+}
+
+proc quadrant_fill_box {box prefix} {
   set block [ord::get_db_block]
-  lassign [floorplan_channel_box] x0 y0 x1 y1
+  lassign $box x0 y0 x1 y1
   set db [ord::get_db]
   set masters [lmap name $::env(CHANNEL_FILL_CELLS) {$db findMaster $name}]
   set count 0
@@ -147,7 +165,7 @@ proc floorplan_fill_channel {} {
     set end [expr {min($x1, [$row_box xMax])}]
     foreach master $masters {
       while {$x + [$master getWidth] <= $end} {
-        set inst [odb::dbInst_create $block $master channel_fill_$count]
+        set inst [odb::dbInst_create $block $master ${prefix}_$count]
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$row_box yMin]
         $inst setPlacementStatus FIRM
@@ -156,7 +174,7 @@ proc floorplan_fill_channel {} {
       }
     }
   }
-  puts "$count filler cells in the channel beside b1 and b2"
+  return $count
 }
 
 proc quadrant_covered_row_area {box} {
