@@ -391,10 +391,12 @@ The die is 2:1, first estimate 3,500 x 1,750 um; the outline is fixed at RTL fre
 from the measured utilization.
 
 RTL freeze. The RTL is frozen at commit 1e211b1, unchanged since. The die outline is
-3,447.36 x 1,723.68 um (2.0000:1), with the quadrant at 839.52 x 1,171.80 um and a
-starting utilization of 52.86%, both measured by the area check on the floorplans of
-commit 9199acd. A later RTL change needs a reason from a report, a review or a failing
-test. The four quadrants stand in one row along the north
+3,447.36 x 1,723.68 um (2.0000:1), with the quadrant at 839.52 x 1,205.82 um and a
+starting utilization of 52.90%, both measured by the area check on the floorplans of
+commit b36face, whose quadrant also fills the ports' corner beside b3. The first
+quadrant floorplan of the second arrangement (commit 9199acd) was 839.52 x 1,171.80 um
+at 52.86% in the same die. A later RTL change needs a reason from a report, a review
+or a failing test. The four quadrants stand in one row along the north
 edge, in quadrant order from west to east, all in R0, with channels of at most 40 um.
 Every quadrant's ports are on its south edge, so each event bus runs straight south
 into the top's own strip along the south edge. A 2x2 arrangement would make the north

@@ -301,7 +301,63 @@ against 1.819 to 2.269 ns in q-route-8. The latest path runs from the port throu
 three levels of the central tree, the two channel buffers, two levels in the band,
 the read gate of gen_rmw[0] and four levels below it, with no delay buffer.
 
+The ports' corner (q-route-10)
+------------------------------
+
+Run q-route-10 (commit b36face) fills the corner west of b3 with fixed fill, as beside
+b1 and b2, so that only the ports stand there. The floorplan keeps 53% of the free rows,
+so the core grows from 1,164.24 to 1,198.26 um (52.90% measured). Every net from a port
+to a pin east of the corner gets one buffer in the channel's width above the corner, at
+the height of the pins on the far side. Four attempts were stopped on their way:
+
+- Without the fill, the buffers of the corner's nets were legalized back into the full
+  corner, about 200 more nets crossed its edge after each step, and legalization after
+  the tree failed (DPL-0036).
+- With the fill, a buffer on the clock port's net as well put the central tree and the
+  band's channel buffers on separate trees, and the builder padded each to the slowest:
+  registers at 3.49 ns (mean, slow, placement parasitics) after the tree, against
+  2.59 ns. The clock port's net now stays whole.
+- A root buffer at the clock port, a buffer distance of 250 um in place of 100 um and
+  sg13g2_buf_16 for the clock's channel buffers gave 3.12 ns, and were taken back.
+- A split that counted output ports as pins in the corner buffered every output port
+  again at each step (141 more nets after the taps). A net is now split only when its
+  driver lies in the corner and a load east of it, or the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - q-route-9
+     - q-route-10
+   * - register arrivals after the tree, slow, placement parasitics
+     - 2.343 to 2.778 ns
+     - 2.282 to 2.675 ns
+   * - global-route overflow after 50 rounds
+     - 372, at the ports
+     - 103, at the corner's top edge, none over a bank
+   * - setup at global route, after repair (slow)
+     - -0.794 ns
+     - -0.661 ns
+   * - detailed routing, after round 10 and after the antenna round
+     - 210 and 395 faults
+     - none and none
+   * - antenna nets after the antenna round
+     - 4
+     - 10
+   * - setup and hold, extracted (final stage)
+     - -1.807 ns, -0.046 ns
+     - -1.671 ns (TNS -129.9 ns), -0.053 ns
+   * - register clock arrivals, slow, extracted
+     - 2.593 to 3.461 ns
+     - 2.559 to 3.516 ns
+
 .. image:: dcc_quadrant_routed.png
 
-The picture (12_detail_route.odb of q-route-9) shows b1 and b2 free of wires and the
-15 nets over b3 beside the ports.
+The picture (12_detail_route.odb of q-route-10) shows every bank free of wires, the
+filled corner west of b3 crossed only by the port nets, and the central region's dense
+vertical wiring.
+
+The quadrant's clock tree remains the largest open item. Extraction adds about 0.45 ns
+to the mean register arrival over the placement estimate, and the latest register
+arrives 3.5 ns after the port at the slow corner against the 2.7 ns limit. The top was
+not rerun on the views of q-route-10 in this pass.

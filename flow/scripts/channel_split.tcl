@@ -190,14 +190,11 @@ proc channel_split {tag} {
     set branch [odb::dbNet_create $block channel_${tag}_branch_$index]
     $segment setSigType [$net getSigType]
     $branch setSigType [$net getSigType]
-    foreach term $moved {
-      $term disconnect
-      $term connect $branch
-    }
-    [$near_buffer findITerm $pin(INPUT)] connect $net
+    lassign [channel_reconnect $net $moved $branch] source sink
+    [$near_buffer findITerm $pin(INPUT)] connect $source
     [$near_buffer findITerm $pin(OUTPUT)] connect $segment
     [$far_buffer findITerm $pin(INPUT)] connect $segment
-    [$far_buffer findITerm $pin(OUTPUT)] connect $branch
+    [$far_buffer findITerm $pin(OUTPUT)] connect $sink
 
     incr index
   }
@@ -299,15 +296,40 @@ proc channel_corner_split {tag geometry master pins} {
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block corner_${tag}_net_$index]
     $branch setSigType [$net getSigType]
+    lassign [channel_reconnect $net $moved $branch] source sink
+    [$buffer findITerm $pin(INPUT)] connect $source
+    [$buffer findITerm $pin(OUTPUT)] connect $sink
+    incr index
+  }
+  puts "Corner split $tag: $index nets with a buffer above the corner beside b3"
+}
+
+# Moves the far pins of NET to BRANCH and returns the nets on the input and
+# output side of the buffers. An output port keeps its own net, since a port
+# moved to a net of another name was written out beside its old net, which
+# gave three loops and three output nets with two drivers. The driver's side
+# moves instead.
+proc channel_reconnect {net moved branch} {
+  set has_port 0
+  foreach term $moved {
+    if {[string match "*dbBTerm*" $term]} {
+      set has_port 1
+    }
+  }
+  if {!$has_port} {
     foreach term $moved {
       $term disconnect
       $term connect $branch
     }
-    [$buffer findITerm $pin(INPUT)] connect $net
-    [$buffer findITerm $pin(OUTPUT)] connect $branch
-    incr index
+    return [list $net $branch]
   }
-  puts "Corner split $tag: $index nets with a buffer above the corner beside b3"
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    if {$term ni $moved} {
+      $term disconnect
+      $term connect $branch
+    }
+  }
+  return [list $branch $net]
 }
 
 proc channel_mean_y {terms} {
