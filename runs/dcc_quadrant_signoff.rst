@@ -187,3 +187,26 @@ the fast corner. At the slow corner banks 0 and 1 arrive 0.127 and 0.128 ns late
 their table entries and banks 2 and 3 0.138 and 0.161 ns earlier (tolerance 0.1 ns).
 The table comes from placement parasitics, and the extracted register tree is 0.45 ns
 slower on average.
+
+The ports' corner filled (q-signoff-4)
+--------------------------------------
+
+Run q-signoff-4 judged the routed quadrant of q-route-10 (commit b36face) with
+`signoff run signoff/dcc_quadrant.toml -D flow=build/flow_q10/dcc_quadrant -j 4 --record`::
+
+    SIGNOFF FAIL dcc_quadrant (not signed off): 16 passed; failed: gatesim, equiv,
+    rtl, structure, routing, power, ir, drc, lvs; open: antenna, slack, electrical
+
+Routing, drc and lvs failed only on their pending rows: the layout has no routing
+fault, no deck fault and no short. The other failures share one cause. The corner
+split had moved three output ports (event_data[103], event_data[123], event_data[21])
+to buffer nets of another name, and the netlist kept each port's old net beside the
+new one, which made three combinational loops and three outputs with two drivers::
+
+    fail loop: 3 combinational loops not listed under [[allow]] what = "loop":
+      (corner_taps_0), (corner_tree_0), (corner_tree_2)
+
+The gate-level bench then failed in the seam combiner's assertion at the top, and the
+workload that power and ir replay stopped on a corrupted event word. Commit eb7b03c
+keeps every port on its own net. Its figures went into runs/signoff.csv with --record
+and describe this faulty netlist.

@@ -23,3 +23,5 @@ q-route-9,dcc_quadrant,detail_route,-1.807,-125.530,-0.046,372,395,441618,2026-1
 q-signoff-3,dcc_quadrant,signoff,-1.822,-107,-0.058,372,6,441618,2026-12-26,03a927d,"SIGNOFF FAIL: 21 passed; failed clocks and record (stale pending rows only); open routing, antenna, drc, lvs, slack, electrical; recorded"
 top-route-5,dcc_top,final,-1.483,-1259.270,0.036,0,0,577618,2026-12-26,03a927d,"views of q-route-8; global-route adjustments 0.5/0.25/0.1/0.05/0.15, no overflow; detailed routing clean after 11 rounds, no antenna fault; timing extracted"
 top-route-6,dcc_top,final,-1.306,-1287.636,0.045,0,0,579104,2026-12-26,03a927d,"views of q-route-9; no overflow; detailed routing clean after 8 rounds, two antenna rounds; clk_core registers up to 5.723 ns from the port (limit 5.1)"
+q-route-10,dcc_quadrant,detail_route,-1.671,-129.883,-0.053,103,0,436205,2026-12-26,b36face,"corner west of b3 filled, nets leaving it split; global route 103 over at the corner's top; detailed routing clean before and after the antenna round, 10 antenna nets left; timing from the final stage, extracted"
+q-signoff-4,dcc_quadrant,signoff,-1.961,,-0.078,103,0,436205,2026-12-26,b36face,"SIGNOFF FAIL: 16 passed; three output ports moved to renamed nets gave loops, double drivers and gate-level failures (fixed in eb7b03c); routing, drc and lvs failed only on stale pending rows; recorded"
