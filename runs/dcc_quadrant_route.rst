@@ -357,6 +357,14 @@ The picture (12_detail_route.odb of q-route-10) shows every bank free of wires, 
 filled corner west of b3 crossed only by the port nets, and the central region's dense
 vertical wiring.
 
+Run q-route-11 (commit eb7b03c) repeats q-route-10 from electrical repair with the
+ports kept on their own nets. Every port now sits on a net of its own name and no net
+has two drivers (read from 15_final.odb). Global routing left 97 gcells over, and
+detailed routing ended with no fault before and after the antenna round, with 13
+antenna nets left. Extracted, setup at the slow corner is -1.216 ns (TNS -66.7 ns),
+and hold -0.279 ns at the slow corner and -0.191 ns at the fast one; the register clock
+runs from 2.563 to 3.562 ns at the slow corner (spread 1.000 ns).
+
 The quadrant's clock tree remains the largest open item. Extraction adds about 0.45 ns
 to the mean register arrival over the placement estimate, and the latest register
 arrives 3.5 ns after the port at the slow corner against the 2.7 ns limit. The top was

@@ -210,3 +210,50 @@ The gate-level bench then failed in the seam combiner's assertion at the top, an
 workload that power and ir replay stopped on a corrupted event word. Commit eb7b03c
 keeps every port on its own net. Its figures went into runs/signoff.csv with --record
 and describe this faulty netlist.
+
+Ports on their own nets (q-signoff-5)
+-------------------------------------
+
+Run q-signoff-5 judged the routed quadrant of q-route-11 (commit eb7b03c) with
+`signoff run signoff/dcc_quadrant.toml -D flow=build/flow_q11/dcc_quadrant -j 8 --record`::
+
+    SIGNOFF FAIL dcc_quadrant (not signed off): 19 passed; failed: gatesim, equiv,
+    rtl, structure, power, ir; open: antenna, slack, electrical
+
+The six failures are the pending rows of the port fault, with nothing left under them:
+structure, equivalence, the RTL comparison, gate-level simulation, power and ir all
+pass their items on this netlist, and the rows are removed. Routing, drc (no deck
+fault) and lvs pass for the first time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - q-signoff-3 (q-route-9)
+     - q-signoff-5 (q-route-11)
+   * - routing, kit DRC, LVS
+     - 395 faults, 6 deck faults, 1 short
+     - pass, pass, pass
+   * - antenna nets
+     - 4, ratio up to 284.2
+     - 13, ratio up to 443.2 (clear_address bits at the channel buffers)
+   * - setup, slow
+     - -1.822 ns, 268 endpoints
+     - -1.361 ns, 194 endpoints (hit_valid into the hit queue's entry gate)
+   * - recovery, slow
+     - -0.528 ns, 53 endpoints
+     - -0.233 ns, 15 endpoints
+   * - hold
+     - -0.058 ns fast, two endpoints
+     - -0.258 ns slow, -0.234 ns fast, five endpoints
+   * - electrical, slow
+     - slew 3.029 ns, capacitance 453.3 fF
+     - slew 3.152 ns at 8 pins, capacitance 341.4 fF at 4 pins
+   * - mutants, quadrant draw
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+Hold got worse: the extracted register clock spreads over 1.0 ns against 0.39 ns at
+the tree stage, and the repair at global route kept its margin against the estimate.
+The own checks were not rerun on q-route-11; the figures of the own checks above are
+those of q-route-9.

@@ -203,3 +203,61 @@ the event merger::
 
 Insertion delay from the port exceeds the 5.1 ns limit because the quadrant's own tree
 takes 3.17 ns in its view.
+
+.. image:: dcc_top_routed.png
+
+The picture (final stage of top-route-6) shows the four quadrants along the north edge,
+the event buffer's SRAM pairs in the strip, and the top's cells west of the strip's
+middle, where the quadrants' ports and the hit and event pins at the west corner pull
+them.
+
+Sign-off of top-route-6
+-----------------------
+
+`signoff run signoff/dcc_top.toml -D quadrant=build/flow_q9/dcc_quadrant/views -j 8
+--record` judged top-route-6 with the views of q-route-9. Passed: lock, design, size,
+structure, equiv, bench, placement, antenna, coverage, rtl, grid, parasitics,
+electrical, corners, constrained, exceptions, sdc, power, macros, gatesim, routing and
+mutants (28 of 30, 16 of 20 control). The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -1.353 ns func slow, 1,991 endpoints; output setup -0.443 ns at scan_out[7];
+       shift hold -0.376 ns slow at 31 APB-input endpoints
+     - stream-skid registers launch 0.6 ns late behind their gate and cross 1 mm to the
+       merger; the pclk registers under scan_clk take their clock 0.5 ns after the
+       register that the shift budgets count from
+   * - clocks
+     - slew 258.9 ps (limit 150) at scan_lockup_8_26/GATE_N, typical corner
+     - one lockup latch's gate net; the port-skew row had nothing left under it
+   * - crossings
+     - passes its items
+     - failed only on its pending row (the lockup latches after first stages are gone)
+   * - ir
+     - VDD 1.568% (limit 1.5%) at (1,066.5, 199.9) um
+     - between the event-buffer SRAM pairs; not analysed further
+   * - lvs
+     - error on the quadrant's inside
+     - the quadrant's own sign-off does not pass, so nothing shows it clean
+
+The kit's DRC decks on the top's GDS had run for 2 h 40 min without finishing when
+this record was written, so the run has no verdict line and its figures were not
+recorded. The stale rows for crossings, output hold and port skew are removed. The own checks on
+the same databases (`make signoff-checks` with the q-route-9 build): scan shift through
+all ten chains, reset X propagation at both levels, area (top hold buffers 3.76%), clock
+slew in both modes, TopMetal2 spacing on the database and the GDS and the new proof of
+the shift-mode hold exceptions pass. Flat timing across both levels fails: setup
+-1.461 ns (2,833 endpoints) and hold -0.075 ns at the slow corner, hold -0.064 ns at the
+fast one in the functional mode, and shift-mode hold -0.499 ns slow and -0.365 ns fast.
+The flat clock check gives 6.146 ns from the top port at the slow corner (limit 5.1 ns)
+with a spread of 1.272 ns (limit 0.8 ns), and passes at the fast corner.
+
+An ECO on the extracted top (flow/top/eco.tcl, TOP_ECO=1, in a copy of the run) took
+setup from -1.306 to -0.249 ns on extracted parasitics and rerouted 4,034 touched nets
+and 590 nets with extended points, but its detailed route left 390,997 faults after the
+first round. It was stopped, and the ECO stays off.
