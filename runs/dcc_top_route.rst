@@ -245,9 +245,15 @@ mutants (28 of 30, 16 of 20 control). The rest:
      - error on the quadrant's inside
      - the quadrant's own sign-off does not pass, so nothing shows it clean
 
-The kit's DRC decks on the top's GDS had run for 2 h 40 min without finishing when
-this record was written, so the run has no verdict line and its figures were not
-recorded. The stale rows for crossings, output hold and port skew are removed. The own checks on
+The verdict, after 3.8 hours::
+
+    SIGNOFF FAIL dcc_top (not signed off): 23 passed; failed: crossings, ir, drc, lvs,
+    slack, clocks, levels
+
+The kit's DRC decks did not finish within the command's 180-minute limit (extra4 last),
+and levels fails because the quadrant of q-route-9, whose views the top uses, fails its
+own sign-off. The stale rows for crossings, output hold and port skew are removed, and
+the run's figures are in runs/signoff.csv. The own checks on
 the same databases (`make signoff-checks` with the q-route-9 build): scan shift through
 all ten chains, reset X propagation at both levels, area (top hold buffers 3.76%), clock
 slew in both modes, TopMetal2 spacing on the database and the GDS and the new proof of

@@ -27,3 +27,4 @@ q-route-10,dcc_quadrant,detail_route,-1.671,-129.883,-0.053,103,0,436205,2026-12
 q-signoff-4,dcc_quadrant,signoff,-1.961,,-0.078,103,0,436205,2026-12-26,b36face,"SIGNOFF FAIL: 16 passed; three output ports moved to renamed nets gave loops, double drivers and gate-level failures (fixed in eb7b03c); routing, drc and lvs failed only on stale pending rows; recorded"
 q-route-11,dcc_quadrant,detail_route,-1.216,-66.704,-0.279,97,0,439466,2026-12-26,eb7b03c,"q-route-10 with every port kept on its own net; global route 97 over; detailed routing clean before and after the antenna round, 13 antenna nets left; timing from the final stage, extracted"
 q-signoff-5,dcc_quadrant,signoff,-1.361,-72.36,-0.258,97,0,439466,2026-12-26,eb7b03c,"SIGNOFF FAIL: 19 passed; routing, drc and lvs pass; gatesim, equiv, rtl, structure, power and ir failed only on the port fault's pending rows (removed); open antenna, slack, electrical; recorded"
+top-signoff-6,dcc_top,signoff,-1.353,-1379,-0.376,0,,579104,2026-12-26,03a927d,"top-route-6 on q-route-9 views; SIGNOFF FAIL: 23 passed; slack, clocks, ir, lvs (quadrant inside), levels, crossings (stale row) fail; drc stopped at the 180-minute limit; recorded"

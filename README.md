@@ -41,9 +41,10 @@ a central region with signals on Metal1 to Metal5.
   port fault's pending rows, since removed (runs/dcc_quadrant_signoff.rst).
 - Top (top-route-6, commit 03a927d, on the views of q-route-9): global routing ends
   without overflow and detailed routing without a fault, antenna clean. Its `signoff
-  run` (below and in runs/dcc_top_route.rst) had every check but drc finished when this
-  landed, drc still running after 2 h 40 min, so it has no verdict line and was not
-  recorded. The top has not been rerun on the quadrant of commit b36face, whose outline
+  run` (recorded, runs/dcc_top_route.rst) ends SIGNOFF FAIL with 23 passed; slack,
+  clocks, ir, lvs (the quadrant's inside), levels (the quadrant of q-route-9 fails its
+  own sign-off) and crossings (a stale row, removed) fail, and drc stopped at the
+  command's 180-minute limit for the kit's decks. The top has not been rerun on the quadrant of commit b36face, whose outline
   is 34 um taller in the same die.
 
 Every miss stands in signoff/pending with its figure and cause.
@@ -83,7 +84,7 @@ column; the run table is runs/runs.csv.
 | insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | 6.146 ns, spread 1.272 ns (slow); 2.485 ns, 0.466 ns (fast) | own flat clock check, top-route-6 with q-route-9 |
 | top TopMetal2 spacing, shift-mode hold exceptions, clock pin slew | pass | pass | own checks, top-route-6 |
 | hold-buffer area | <= 10% per level | 2.70% quadrant (q-route-9), 3.76% top (top-route-6) | own area check |
-| top sign-off, both modes, three corners | SIGNOFF PASS | 21 passed; slack, clocks (one clock pin's slew), ir (1.568%) fail, crossings on a stale row; lvs error (quadrant not signed off); drc had not finished after 2 h 40 min when this landed, so the run has no verdict line | top-route-6, commit 03a927d |
+| top sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; slack, clocks (one clock pin's slew), ir (1.568%) fail, crossings on a stale row; lvs error (quadrant not signed off); levels fail; drc stopped at the command's 180-minute limit | top-route-6, commit 03a927d |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
 16,337 at 9 and 17,216 at 10, and 10 lies nearest the estimate of 17,000. The top's own
@@ -106,7 +107,8 @@ Open items, largest first:
   event-buffer SRAMs (1.568% against 1.5%), one clock pin's slew at the top and the 13
   antenna nets that one round leaves in the quadrant.
 - The top on the quadrant of commit eb7b03c, whose outline is 34 um taller in the same
-  die, the own checks on that quadrant, and the top's drc verdict.
+  die, the own checks on that quadrant, and a top DRC that finishes within the
+  command's limit.
 - The quadrant's remaining mutant survivor (the constant of the forced sweep's second
   pending cycle, which the plan does not describe); at the top two of 30 and four of
   20 control mutants survive, within the draw's bars.
