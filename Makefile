@@ -5,8 +5,9 @@ JOBS    ?= 4
 include flow/flow.mk
 include flow/top.mk
 include checks/checks.mk
+include flow/handoff.mk
 
-.PHONY: all ci test model cases bench quadrant top early check signoff signoff-quadrant signoff-top clean
+.PHONY: all ci test model cases bench quadrant top early check signoff signoff-quadrant signoff-top clean handoff
 
 all: quadrant top
 

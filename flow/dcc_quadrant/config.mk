@@ -144,20 +144,22 @@ export DETAIL_ROUTE_END_ITER ?= 10
 
 # ANTENNAS
 export DIODE_CELL           = sg13g2_antennanp
-export ANTENNA_RATIO_MARGIN = 10
+# On q-route-15 one round at a margin of 10 left 18 of 208 nets over the
+# limit, their reroute around the new diodes lengthening them again: the
+# repair now aims 30% under the limit, and up to three rounds run.
+export ANTENNA_RATIO_MARGIN = 30
 # Each round after detailed routing adds diodes and routes again.
-export ANTENNA_ROUNDS       = 1
+export ANTENNA_ROUNDS       = 3
 
 # ECO
 # The last violations are repaired on the routed database with extracted
-# parasitics, and only the nets that changed are routed again.
+# parasitics, and the block is routed again on the kept guides.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
-# Every round of the router works on all faults left in the design, so while
-# detailed routing ends with faults the ECO's reroute stops after round 3.
-export ECO_ROUTE_END_ITER ?= 3
-# Off in the first pass: after nets on ports and bank pins lost their wires,
-# the reroute still stopped on u_scheduler/net8017 (DRT-1010).
+# The reroute after the repair is a full detailed route on the kept guides,
+# with the first route's limit of rounds.
+export ECO_ROUTE_END_ITER ?= $(DETAIL_ROUTE_END_ITER)
+# Off until the full reroute is confirmed on a routed block.
 export ECO ?= 0
 
 # FILL AND FINAL
@@ -166,3 +168,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 # Extraction at nominal RC, scaled to the corners' maximum and minimum.
 export RC_CORNER_FACTORS = typ 1.0 slow 1.1 fast 0.9
+# Wire RC of the estimates, fitted to the routed and extracted q-route-15 by
+# flow/rc_fit.py and scaled by the same corner factors. With the platform's
+# values the global-route estimate of the worst path read -0.642 ns where
+# extraction read -2.415; with the fitted ones it reads -2.464.
+export RC_TCL = flow/rc/sg13g2_fitted.tcl

@@ -4,8 +4,7 @@ set ::clock_tree_built 1
 flow_open
 set block [ord::get_db_block]
 
-# The first pass passes the routed database through unchanged: its reroute
-# stopped on a net whose stored wire the router cannot read (DRT-1010).
+# With ECO=0 the routed database passes through unchanged.
 if {![flow_env ECO 1]} {
   puts "ECO switched off, the routed database passes through"
   flow_save
@@ -18,14 +17,17 @@ if {![flow_env ECO 1]} {
 set spef_dir [file join [file dirname $::env(FLOW_OUTPUT)] eco]
 file mkdir $spef_dir
 define_process_corner -ext_model_index 0 X
-foreach {corner factor} $::env(RC_CORNER_FACTORS) {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef $spef_dir/$corner.spef
+proc eco_extract {spef_dir stem} {
+  foreach {corner factor} $::env(RC_CORNER_FACTORS) {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $spef_dir/${stem}_$corner.spef
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_dir/${stem}_$corner.spef
+  }
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_dir/$corner.spef
-}
+eco_extract $spef_dir before
 stage_summary $::env(FLOW_REPORTS)/13_eco_before_summary.txt "extracted, before the ECO"
 
 # Pins of each signal net, to find the nets that the repair touches.
@@ -78,37 +80,31 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# The router keeps the old wires of a net whose pins changed or moved, so
-# those wires go and the net is routed again. So do the wires of every net on
-# a port or a bank pin: read back from the database, their off-grid pin
-# patches stop the router (DRT-1010, non-orthogonal wire).
-proc on_fixed_pin {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach term [$net getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# ROUTE AGAIN
+# Every signal wire goes and the whole block is routed again on the kept
+# guides, the changed nets' guides from the incremental global route. Routing
+# only the changed nets on top of the stored wires (q-eco-1) found 98,198
+# faults in its first pass, the stored wires' off-grid pin patches read back
+# as faults, and did not converge.
 set after [net_pins]
-set rerouted 0
+set changed 0
+set destroyed 0
 dict for {name terms} $after {
-  set net [$block findNet $name]
-  if {![dict exists $before $name] || [dict get $before $name] ne $terms || [on_fixed_pin $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    incr changed
   }
 }
-puts "ECO: $rerouted nets to route again"
-# The first route ended with some overflow, so the incremental one must
-# accept it too (GRT-0232).
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/13_eco_congestion.rpt -allow_congestion
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: $changed nets changed, wires of $destroyed nets removed for the reroute"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(FLOW_REPORTS)/13_eco_drc.rpt -verbose 1]
@@ -125,6 +121,7 @@ if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
 
-stage_summary $::env(FLOW_REPORTS)/13_eco_summary.txt "extracted before the ECO, repaired nets estimated"
+eco_extract $spef_dir after
+stage_summary $::env(FLOW_REPORTS)/13_eco_summary.txt "extracted after the ECO, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
 
 flow_save

@@ -20,7 +20,9 @@ proc flow_read_constraints {} {
   set_dont_use [flow_env DONT_USE_CELLS]
   set ::flow_scan_free 1
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  # Wire RC fitted to the routed, extracted quadrant (flow/rc_fit.py), per
+  # corner; the platform's values are the fallback.
+  source [flow_env RC_TCL $::env(PLATFORM_DIR)/setRC.tcl]
 }
 
 proc flow_open {} {

@@ -54,17 +54,12 @@ proc reset_tree {port_name geometry leaf_master trunk_master size} {
   set port [$block findBTerm $port_name]
   set net [$port getNet]
 
-  # After buffer_ports the port drives only its input buffer.
-  set input_buffer ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isCore]} {
-      set input_buffer [$iterm getInst]
-    }
-  }
-  if {$input_buffer ne ""} {
-    set net [[$input_buffer findITerm X] getNet]
-  }
-  # Buffers that placement put on the reset go first.
+  # Every buffer below the port goes, the input buffer of buffer_ports and
+  # the fanout buffers of placement too, so that the port's net reaches all
+  # reset pins before the tree is built; its root stands at the port. (On
+  # q-route-15 the port also drove a placement fanout tree beside the input
+  # buffer, which the tree took for its root, and 300 of 410 pins stayed on
+  # small buffers: recovery -0.584 ns.)
   set removed 0
   while {1} {
     set buffers {}
@@ -98,7 +93,9 @@ proc reset_tree {port_name geometry leaf_master trunk_master size} {
       dict lappend sides [channel_term_side $geometry $iterm] $iterm
     }
   }
-  lassign [[expr {$input_buffer ne "" ? $input_buffer : $port}] getLocation] root_x root_y
+  set port_box [$port getBBox]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
   lassign [reset_buffer reset_root $trunk_master $root_x $root_y] - root_net root_input
   $root_input connect $net
   set channel_mid [expr {([dict get $geometry x0] + [dict get $geometry x1]) / 2}]
