@@ -124,7 +124,10 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF         = sg13g2_buf_8
 # The quadrants' and SRAMs' clock pins hang on a trunk of their own, with a
 # cell every CTS_TRUNK_DISTANCE (um) or less, and delay stages of the same
-# cell balance the partitions (flow/top/clock_balance.tcl).
+# cell balance the partitions (flow/top/clock_balance.tcl). The same distance
+# bounds each group of registers that gets a tree of its own (width plus
+# height), and every clock load further than it from its driver is reached
+# through a chain of cells.
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_8
 export CTS_TRUNK_DISTANCE   = 400
 # A clock gate whose loads lie beyond one cluster diameter gets a buffer of
@@ -174,6 +177,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export FILL_GAP   = 20
 export FILL_KEEP  = 4
 export RC_CORNER_FACTORS = typ 1.0 slow 1.1 fast 0.9
+# Wire RC of the estimates, fitted to the routed and extracted quadrant by
+# flow/rc_fit.py (the same layers and stack): the platform's Metal5 value is
+# 0.086 fF/um where the fit reads 0.197, and the routed trunk of top-route-7
+# loaded its buffers up to four times the estimate.
+export RC_TCL = flow/rc/sg13g2_fitted.tcl
 
 # GDS
 # The platform lets the SRAM's bit cells stream empty. Without the quadrant's

@@ -261,3 +261,78 @@ proc cb_ungated {net root} {
   }
   return 0
 }
+
+# ITERMS halved at the middle of the longer side of their box until each
+# group spans at most SPAN (dbu, width plus height); returns the groups.
+proc cb_sink_groups {iterms span} {
+  set points [lmap iterm $iterms {list $iterm {*}[cb_location $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {[llength $iterms] < 2 || $x1 - $x0 + $y1 - $y0 <= $span} {
+    return [list $iterms]
+  }
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set index 1
+    set cut [expr {($x0 + $x1) / 2.0}]
+  } else {
+    set index 2
+    set cut [expr {($y0 + $y1) / 2.0}]
+  }
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point $index] <= $cut} {
+      lappend low [lindex $point 0]
+    } else {
+      lappend high [lindex $point 0]
+    }
+  }
+  return [concat [cb_sink_groups $low $span] [cb_sink_groups $high $span]]
+}
+
+# Loads of NET that lie over STEP (dbu) from its driver, grouped to span at
+# most STEP each, move to the end of a chain of CELL that runs to their
+# centre. Returns the number of chains.
+proc cb_reach {net step cell} {
+  set driver [cb_driver $net]
+  set from [cb_location $driver]
+  lassign $from x0 y0
+  set far {}
+  foreach load [cb_loads $net] {
+    lassign [cb_location $load] x y
+    if {abs($x - $x0) + abs($y - $y0) > $step} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    return 0
+  }
+  # A driver that is not a buffer (the clock mux) gets the chain's first
+  # cell beside it, since the next one may stand a whole step away.
+  set master [[$driver getInst] getMaster]
+  set lib_cell [get_lib_cells -quiet */[$master getName]]
+  if {![llength $lib_cell] || ![[lindex $lib_cell 0] is_buffer]} {
+    set net [lindex [cb_cell $cell $net {*}$from] 1]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set groups [cb_sink_groups $far $step]
+  foreach group $groups {
+    set xs [lmap iterm $group {lindex [cb_location $iterm] 0}]
+    set ys [lmap iterm $group {lindex [cb_location $iterm] 1}]
+    set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set tap [lindex [cb_chain $net $from $centre $step $cell] end 1]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+  }
+  return [llength $groups]
+}

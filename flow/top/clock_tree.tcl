@@ -67,6 +67,52 @@ foreach endpoint $endpoints {
 }
 puts "Took [llength $endpoints] macro clock endpoints off [$core_net getName]"
 
+# REGISTER GROUPS
+# The tree builder spreads one H-tree over all the registers of a net and
+# puts its leaves where the registers are dense, so that registers strewn
+# over a millimetre of the strip hang on leaves far from them. A stream-skid
+# leaf net took registers at x = 1,408, 1,918 and 2,142 um, 2,212 um of
+# wire as routed and 592 ps of slew at the typical corner. The registers of
+# the root and of each clock gate are therefore halved along the longer side
+# until every group spans at most CTS_TRUNK_DISTANCE (width plus height),
+# and each group gets a buffer at its centre, behind which the tree builder
+# builds a tree of its own.
+set registers [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set registers [sta::sta_to_db_pin $pin] 1
+}
+set span [flow_dbu $::env(CTS_TRUNK_DISTANCE)]
+set group_nets 0
+set group_buffers 0
+foreach net [$block getNets] {
+  set driver [cb_driver $net]
+  if {$driver eq "" || ($net ne $core_net && [[[$driver getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL))} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [cb_loads $net] {
+    if {[dict exists $registers $iterm]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set groups [cb_sink_groups $sinks $span]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    set xs [lmap iterm $group {lindex [cb_location $iterm] 0}]
+    set ys [lmap iterm $group {lindex [cb_location $iterm] 1}]
+    cb_insert $group $::env(CLOCK_BALANCE_BUFFER) [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  }
+  incr group_nets
+  incr group_buffers [llength $groups]
+}
+puts "Register groups: $group_buffers buffers on $group_nets nets"
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take
 # at most 8 sinks and the trunk is buffered every CTS_BUF_DISTANCE.
@@ -114,6 +160,28 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates with a buffer at their output: $gate_buffers"
 
+# LONG CLOCK WIRES
+# The tree builder roots each tree at its sinks' centre and leaves the wire
+# from the driver unbuffered. The root cell beside the mux drove 1,445 um
+# to the roots of the top's trees, and a clock gate's buffer 737 um to its
+# tree's first buffer, which the fitted wire capacitance puts at 0.28 and
+# 0.15 pF. Every clock load over CTS_TRUNK_DISTANCE from its driver is
+# reached through a chain of cells.
+set step [flow_dbu $::env(CTS_TRUNK_DISTANCE)]
+set chains 0
+foreach net [$block getNets] {
+  set driver [cb_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set count [cb_reach $net $step $cell]
+  if {$count} {
+    puts "  [$net getName]: $count"
+    incr chains $count
+  }
+}
+puts "Long clock wires: $chains chains"
+
 # TRUNK
 # The trunk is balanced by its shape. From a cell beside the clock mux it
 # runs east along the strip to the midpoint of the quadrants' clock pins and
@@ -121,7 +189,6 @@ puts "Clock gates with a buffer at their output: $gate_buffers"
 # that every quadrant pin lies the same wire and the same number of
 # CLOCK_BALANCE_BUFFER cells from the root. Cells stand every
 # CTS_TRUNK_DISTANCE or less, and the last of each branch stands by its pin.
-set step [flow_dbu $::env(CTS_TRUNK_DISTANCE)]
 set root [cb_location [cb_driver $core_net]]
 set tree_roots [cb_loads $core_net]
 lassign [cb_cell $cell $core_net {*}$root] head head_net
