@@ -19,7 +19,7 @@ $(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(FLOW_STAGES)),$(FLO
   $(eval FLOW_INPUT_$(firstword $(subst :, ,$(pair))) := $(lastword $(subst :, ,$(pair))).odb))
 
 # Helper scripts that a stage sources besides flow_util.tcl
-FLOW_FILES_5_global_place   := flow/scripts/band_regions.tcl
+FLOW_FILES_5_global_place   := flow/scripts/band_regions.tcl flow/scripts/tie_share.tcl
 FLOW_FILES_7_repair_design  := flow/scripts/channel_split.tcl flow/scripts/clock_trunk.tcl flow/scripts/reset_tree.tcl
 FLOW_FILES_8_detail_place   := flow/scripts/band_regions.tcl
 FLOW_FILES_9_clock_tree     := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl flow/scripts/channel_split.tcl \
@@ -44,7 +44,7 @@ FLOW_VARS_3_scan_replace  := $(FLOW_SESSION_VARS) SCAN_ENABLE
 FLOW_VARS_4_power_grid    := $(FLOW_SESSION_VARS) PDN_TCL SRAM_NAME
 FLOW_VARS_5_global_place  := $(FLOW_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   PLACE_DENSITY_LB_ADDON IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS BAND_FENCES MACRO_PLACEMENT_TCL MACRO_HALO \
-  RMW_INSTANCES
+  RMW_INSTANCES TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT TIE_MAX_FANOUT TIE_REACH
 FLOW_VARS_6_scan_stitch   := $(FLOW_SESSION_VARS) SCAN_CHAINS SCAN_CLOCK SCAN_IN SCAN_OUT SCAN_ROW_BAND
 FLOW_VARS_7_repair_design := $(FLOW_SESSION_VARS) SLEW_MARGIN CAP_MARGIN MACRO_PLACEMENT_TCL CHANNEL_BUFFER MACRO_HALO \
   RESET_PORT RESET_LEAF_BUFFER RESET_TRUNK_BUFFER RESET_CLUSTER_SIZE

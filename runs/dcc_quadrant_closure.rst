@@ -304,3 +304,130 @@ its output mux) and recovery -0.584 ns (28 endpoints in gen_rmw[0]).
 .. image:: dcc_quadrant_routed.png
 
 The picture (12_detail_route.odb of q-route-15) shows no wire over any bank.
+
+Wire RC of the estimates (q-route-15 read again)
+------------------------------------------------
+
+On q-route-15 setup read -0.748 ns at global route and -2.310 ns extracted. The worst
+path (u_event_queue/read_pointer[0] into output_result[48]) was timed again on the
+global-route database and on the extracted one: every net on it carried 1.25 to 1.8
+times more capacitance extracted than estimated (0.097 against 0.174 pF at the read
+pointer, 0.129 against 0.186 pF at the last fanout buffer). The estimates used the
+platform's wire values, fitted on small, sparse designs.
+
+flow/rc_fit.py fits per-layer resistance and capacitance to the routed DEF and the
+nominal SPEF of a block by least squares, and writes them per corner with the final
+stage's factors (1.1 slow, 0.9 fast). On q-route-15, over 13,282 signal nets (median
+error 8.3%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform C (fF/um)
+     - fitted C (fF/um)
+     - platform R (ohm/um)
+     - fitted R (ohm/um)
+   * - Metal2
+     - 0.169
+     - 0.157
+     - 2.54
+     - 0.43
+   * - Metal3
+     - 0.183
+     - 0.197
+     - 1.54
+     - 0.44
+   * - Metal4
+     - 0.166
+     - 0.190
+     - 0.63
+     - 0.44
+   * - Metal5
+     - 0.086
+     - 0.197
+     - 0.68
+     - 0.44
+
+With the fitted values the same global-route database reads -2.464 ns on that path,
+against -2.415 ns at sign-off (was -0.642 ns). Both levels now read them (RC_TCL).
+
+Reset tree from the port
+------------------------
+
+The recovery misses of q-signoff-7 ran from rst_core_n through buf_1 and buf_2 fanout
+cells to gen_rmw[0]. The port drove two placement fanout buffers; the reset tree took
+the last of them for the port's input buffer, rebuilt only the 110 pins below it, and
+left about 300 pins on the other fanout tree. reset_tree.tcl now removes every buffer
+below the port before it builds the tree. On q-route-16 the tree reaches all 415 pins,
+277 south and 138 north.
+
+Fitted wire RC in the whole flow (q-route-16)
+---------------------------------------------
+
+q-route-16 (commit 03f8cbc) ran q-route-15's floorplan with the fitted wire RC and the
+reset tree from the port. Repair now saw the loads that routing gives, and grew the
+cells: at global route they covered 79.9% of the rows (q-route-15: 77.4%), and 93% of
+the rows that the channel's and the ports' corner filler leave free. Global routing
+ended with 254 gcells over (q-route-15: 1). Setup repair at global route took the
+estimate from -2.107 to -1.277 ns, but the legalization after it moved cells hundreds
+of microns in the full rows, and the stage ended at -5.476 ns::
+
+    u_event_queue/gen_entry[5].stored[87]$_DFF_P_/SCE    2.51    4.24   -1.73 (VIOLATED)
+    fanout13001/X (sg13g2_buf_8): 6 loads, 0.629 pF
+
+Detailed routing was not started (overflow, and timing far from met). The area was
+read by cell kind on the global-route database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - scan flops (sg13g2_sdfrbpq_1)
+     - 3,126
+     - 198,514
+   * - channel and corner filler
+     - 5,858
+     - 85,030
+   * - tie-high cells, one a reset pin of a register without a reset
+     - 3,029
+     - 21,983
+   * - fanout, rebuffer and hold cells
+     - (not counted)
+     - 35,134
+
+Two changes follow. One tie cell now serves up to eight pins within 40 um
+(flow/scripts/tie_share.tcl, after the first global placement): 3,214 tie-high cells
+became 452 and 436 tie-low cells 60, about 22,800 um2 or 4.5% of the free rows. The
+global-route stage buffers long nets once more after its legalization. Both are in
+q-route-17.
+
+ECO stage on q-route-15 (q-eco-2)
+---------------------------------
+
+The ECO stage now routes the whole block again on the kept guides after its repair.
+It ran (4 threads, 1 h 45 min) on the routed database of q-route-15 with the fitted
+wire RC. Repair on the extracted parasitics resized 209 cells and swapped pins on 89;
+its buffering failed on every net it tried (RSZ-0075, makeBufferedNet failed), so no
+buffer was added. The reroute's first pass left 3,486 faults (q-eco-1: 98,198), the
+second 356, and routing ended with none; three antenna rounds took 9 nets to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - q-route-15, slow corner, extracted
+     - before the ECO
+     - after the ECO
+   * - setup
+     - -2.310 ns (TNS -159.0 ns)
+     - -0.682 ns (TNS -13.8 ns)
+   * - hold, slow and fast
+     - +0.142 and +0.047 ns
+     - +0.162 and +0.055 ns
+   * - routing faults, antenna nets
+     - 5, 18
+     - 0, 3
+
+The stage is on in q-route-17 (ECO=1).

@@ -40,3 +40,5 @@ top-ir-7,dcc_top,signoff,,,,,,,2026-12-26,44b9647,"signoff --only ir on top-rout
 top-route-8,dcc_top,global_route,-1.032,-107.7,-0.079,,,,2026-12-26,44b9647,"trunk balanced after global route with a fitted Metal5 capacitance (0.219 fF/um): repair's reroute undid the trims, top registers 0.9 ns later; not kept"
 q-route-15-final,dcc_quadrant,final,-2.310,-158.952,0.047,1,5,458297,2026-12-26,f079f32,"frozen outline, band 45%: 5 routing faults and 18 antenna nets after the antenna round; registers 1.963 to 2.326 ns extracted (own check 2.468 ns, spread 0.387, pass); hold passes at both corners; sign-off not run"
 q-signoff-7,dcc_quadrant,signoff,-2.415,-182.7,0.047,1,5,458297,2026-12-26,f079f32,"SIGNOFF FAIL: 23 passed; routing, drc, lvs fail only on stale pending rows (removed), goals pass; setup -2.415 ns, recovery -0.584 ns; antenna, electrical open; not recorded"
+q-route-16,dcc_quadrant,global_route,-5.476,-529.863,0.036,254,,471641,2026-12-26,03f8cbc,"fitted wire RC and reset tree from the port (277 south, 138 north): repair at global route -2.107 to -1.277 ns, then legalization in full rows (93% of the free rows) moved cells far; 254 gcells over; stopped before detailed routing"
+q-eco-2,dcc_quadrant,eco,-0.682,-13.795,0.055,,0,459811,2026-12-26,03f8cbc,"ECO stage on q-route-15's routed database: extracted setup -2.310 to -0.682 ns by 209 resizes and 89 pin swaps (buffering failed, RSZ-0075); full reroute on kept guides 3,486, 356, then 0 faults; antenna nets 9 to 3 in three rounds; 1 h 45 min at 4 threads"

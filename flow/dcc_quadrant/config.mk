@@ -52,6 +52,12 @@ export CHANNEL_BUFFER      = sg13g2_buf_4
 # region was full, and global routing did not converge (q-route-14); at 45% the
 # central region gains 30 um of rows.
 export BAND_UTILIZATION    = 45
+# One tie cell serves up to TIE_MAX_FANOUT pins within TIE_REACH um. With one
+# a pin, the 3,215 tie-high cells on the reset pins of registers without a
+# reset took 23,000 um2, and at global route q-route-16 filled 93% of the
+# rows left free by the channel and corner filler.
+export TIE_MAX_FANOUT = 8
+export TIE_REACH      = 40
 # The ports stand on the south edge west of b3, where the channel meets the
 # central region; the floorplan script adds that exclusion. Vertical pins
 # alternate between Metal2 and Metal4, since 304 signal ports need more

@@ -13,6 +13,10 @@ puts [format "Utilization %.1f%%, placement density %.2f" [expr {100 * $utilizat
 
 # CELLS, THEN PINS, THEN CELLS AGAIN
 global_placement -skip_io -density $density
+source flow/scripts/tie_share.tcl
+foreach variable {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
+  tie_share [lindex $::env($variable) 0] $::env(TIE_MAX_FANOUT) [flow_dbu $::env(TIE_REACH)]
+}
 set pin_args [flow_env PLACE_PINS_ARGS]
 if {[info exists ::env(MACRO_PLACEMENT_TCL)]} {
   source $::env(MACRO_PLACEMENT_TCL)

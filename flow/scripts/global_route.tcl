@@ -50,6 +50,16 @@ channel_split route
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
+# ELECTRICAL REPAIR AFTER LEGALIZATION
+# In full rows legalization moves some cells hundreds of microns: on q-route-16
+# slews reached 4.2 ns and setup fell from -1.28 to -5.48 ns after it. Long
+# nets are buffered once more on the new route.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
+detailed_placement -max_displacement {1500 300}
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
 # ANTENNAS
 # Repaired after detailed routing. Here, with overflow left, the repair's
 # reroute searched the congested gcells for over 20 minutes a round.
