@@ -431,3 +431,61 @@ second 356, and routing ended with none; three antenna rounds took 9 nets to 3.
      - 0, 3
 
 The stage is on in q-route-17 (ECO=1).
+
+Shared tie cells (q-route-17)
+-----------------------------
+
+q-route-17 (commit f8a6520) ran with shared tie cells and the second electrical repair
+at global route. The cells covered 74.3% of the rows after the tree-stage repair
+(q-route-16: 78.1%), and global routing's first pass ended 68 gcells over (q-route-16:
+254). Setup repair at global route went from -3.155 to -2.336 ns (TNS -688 to -544 ns),
+worst in the hit queue (u_hit_queue/count[3] into the entry gates' enables): the
+fitted wire RC shows what q-route-15's estimate hid. The incremental route after it
+ran for over 20 minutes, taking the non-default rule off trunk nets (GRT-0273), and
+the run was stopped there: detailed routing was not started on a route with overflow
+and a setup miss of 2.3 ns. The quadrant of this session stays q-route-15 with the ECO
+stage (q-eco-2 and q-eco-3).
+
+Sign-off of q-eco-2 (q-signoff-8)
+---------------------------------
+
+q-eco-2's database went through fill, final and views (build folder flow_q15e) and
+`signoff run -j 2` (q-signoff-8, not recorded)::
+
+    SIGNOFF FAIL dcc_quadrant (not signed off): 24 passed; failed: routing, drc,
+    record; open: antenna, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - q-signoff-7 (q-route-15)
+     - q-signoff-8 (q-route-15 with q-eco-2)
+   * - setup, func, slow
+     - -2.415 ns, 298 endpoints
+     - -0.629 ns, 48 endpoints (TNS -9.4 ns), u_hit_queue/count[1] into
+       gen_rmw[1].u_rmw/access_yield
+   * - recovery, func, slow
+     - -0.584 ns, 28 endpoints
+     - -0.032 ns, 8 endpoints
+   * - hold
+     - pass
+     - pass
+   * - antenna
+     - 18 nets
+     - 3 nets (reference[11], ratio 530)
+   * - electrical
+     - open
+     - slew at 7 pins (bank A_DIN 0.792 ns against 0.595), capacitance at 10 pins
+       (input buffers up to 397 fF)
+   * - routing and drc
+     - pass
+     - fail: 9,719 minimum-area faults (routing), M2.d 20,292, M3.d 4,491, M4.d 1,139
+       (drc), and 3 on Metal2 width and spacing
+
+The flow's worst path after the ECO (scan_en into the event queue's gate enables,
+-0.682 ns) is not timed at sign-off, where scan_en is held by case analysis in both
+modes. The minimum-area faults come from the ECO stage itself: it saved the database
+after the extraction that reports its slack, and extraction drops the router's
+patches, which the final stage already avoids by saving first. The ECO stage now
+saves before it extracts (q-eco-3).

@@ -42,3 +42,5 @@ q-route-15-final,dcc_quadrant,final,-2.310,-158.952,0.047,1,5,458297,2026-12-26,
 q-signoff-7,dcc_quadrant,signoff,-2.415,-182.7,0.047,1,5,458297,2026-12-26,f079f32,"SIGNOFF FAIL: 23 passed; routing, drc, lvs fail only on stale pending rows (removed), goals pass; setup -2.415 ns, recovery -0.584 ns; antenna, electrical open; not recorded"
 q-route-16,dcc_quadrant,global_route,-5.476,-529.863,0.036,254,,471641,2026-12-26,03f8cbc,"fitted wire RC and reset tree from the port (277 south, 138 north): repair at global route -2.107 to -1.277 ns, then legalization in full rows (93% of the free rows) moved cells far; 254 gcells over; stopped before detailed routing"
 q-eco-2,dcc_quadrant,eco,-0.682,-13.795,0.055,,0,459811,2026-12-26,03f8cbc,"ECO stage on q-route-15's routed database: extracted setup -2.310 to -0.682 ns by 209 resizes and 89 pin swaps (buffering failed, RSZ-0075); full reroute on kept guides 3,486, 356, then 0 faults; antenna nets 9 to 3 in three rounds; 1 h 45 min at 4 threads"
+q-route-17,dcc_quadrant,global_route,-2.336,-544.2,,68,,438970,2026-12-26,f8a6520,"shared tie cells (3,214 tie-high to 452): 74.3% of the rows after the tree stage; first global route 68 gcells over; repair at global route -3.155 to -2.336 ns (hit queue count into the entry gates); stopped in the incremental route, no detailed routing"
+q-signoff-8,dcc_quadrant,signoff,-0.629,-9.397,,,9719,459811,2026-12-26,f8a6520,"signoff run on q-route-15 with q-eco-2: 24 passed; setup -0.629 ns (48 endpoints), recovery -0.032 ns; antenna 3 nets; electrical open; routing and drc fail on minimum-area faults from the ECO saving after extraction (fixed); not recorded"

@@ -165,8 +165,7 @@ export ECO_HOLD_MARGIN  = 0.05
 # The reroute after the repair is a full detailed route on the kept guides,
 # with the first route's limit of rounds.
 export ECO_ROUTE_END_ITER ?= $(DETAIL_ROUTE_END_ITER)
-# Off until the full reroute is confirmed on a routed block.
-export ECO ?= 0
+export ECO ?= 1
 
 # FILL AND FINAL
 # No decap cells among the fill.

@@ -121,7 +121,8 @@ if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
 
+# Saved before the extraction, which drops the router's patches: q-eco-2
+# saved after it, and sign-off found 9,719 minimum-area faults.
+flow_save
 eco_extract $spef_dir after
 stage_summary $::env(FLOW_REPORTS)/13_eco_summary.txt "extracted after the ECO, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
-
-flow_save
