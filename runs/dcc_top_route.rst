@@ -394,3 +394,53 @@ registers stand at x = 1,408, 1,918 and 2,142 um: the net is routed as 2,212 um 
 0.504 pF of wire at slow (0.787, 0.780 and 0.475 ns of slew there). The fix belongs in
 the tree stage's clustering and was not made.
 
+
+Register groups and fitted wire RC (top-route-9)
+------------------------------------------------
+
+The tree builder had spread one H-tree over all registers of each gated net, so that
+sparse registers hung on leaves far from them (the stream-skid leaf net of top-route-7
+with registers from x = 1,408 to 2,142 um and 592 ps of slew). The tree stage now splits
+the registers of the root and of every clock gate into groups of at most
+CTS_TRUNK_DISTANCE (400 um, width plus height), each behind a buffer of its own, and
+reaches every clock load further than that from its driver through a chain. On
+top-route-7's placement, measured at global route with the fitted RC, the worst
+register clock slew fell from 584.9 to 55.9 ps at typical, and gate clock pins from
+187.7 to 87.2 ps.
+
+top-route-9 (commit 1cfd009 with the quadrant views of q-eco-2, build folder flow_t18)
+ran the whole top with that tree and the fitted wire RC: 173 group buffers on 31 nets
+and 15 chains, no overflow at global route, no routing fault and no antenna fault after
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - top-route-7 (extracted)
+     - top-route-9 (global route)
+     - top-route-9 (extracted)
+   * - setup
+     - -1.782 ns at sign-off
+     - -0.432 ns (TNS -12.6 ns)
+     - -0.462 ns (TNS -1.26 ns)
+   * - hold, slow and fast
+     - +0.079 ns fast at global route
+     - +0.260 and +0.057 ns
+     - +0.210 and +0.075 ns
+   * - clk_core registers across the hierarchy
+     - 5.933 to 6.831 ns (top registers)
+     -
+     - 4.285 to 5.177 ns, spread 0.892 ns
+   * - quadrant clock pins
+     - 2.73 to 2.81 ns
+     -
+     - 2.518 to 2.651 ns
+
+The worst path is now inside the event buffer (read_pointer[4] into read_pointer[8],
+-0.462 ns), followed by u_event_output's output and prefetch words. Insertion across
+the hierarchy (5.177 ns, limit 5.1) and spread (0.892 ns, limit 0.8) still miss at
+slow: the group trees have their own depths, and the east event-buffer SRAM pair is
+clocked 0.30 ns after the west pair.
+
+.. image:: dcc_top_routed.png
