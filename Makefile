@@ -6,8 +6,9 @@ include flow/flow.mk
 include flow/top.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/integration.mk
 
-.PHONY: all ci test model cases bench quadrant top early check signoff signoff-quadrant signoff-top clean handoff
+.PHONY: all ci test model cases bench quadrant top early check signoff signoff-quadrant signoff-top clean handoff integration-tables
 
 all: quadrant top
 

@@ -76,10 +76,11 @@ if {$view in {sdc sdc_verify}} {
   read_sdc $written
   handoff_timing $timing.written.txt
   # Warnings are left out. The top's source prints a clock period warning
-  # that its written file does not, with the same timing.
+  # that its written file does not, with the same timing. Lines are compared
+  # sorted, since endpoints of equal slack may be listed in either order.
   foreach side {source written} {
     set handle [open $timing.$side.txt]
-    set text($side) [regsub -all -line {^\[WARNING .*\n} [read $handle] {}]
+    set text($side) [join [lsort [split [regsub -all -line {^\[WARNING .*\n} [read $handle] {}] "\n"]] "\n"]
     close $handle
   }
   if {$text(source) ne $text(written) || $text(source) eq ""} {

@@ -24,8 +24,29 @@ runs/dcc_top_routed.png.
 The design is **not signed off**. RTL, testbench, reference model and both Murphi
 protocol models are complete at full size and pass. Both levels have been through the
 whole flow to a routed GDS and `signoff run`, on the quadrant floorplan of one band and
-a central region with signals on Metal1 to Metal5.
+a central region with signals on Metal1 to Metal5. The figures below name their runs;
+runs/runs.csv lists every run with its commit.
 
+- Wire RC of the estimates (commit 03f8cbc). The platform's wire values put the
+  quadrant's worst path at -0.642 ns at global route where extraction read -2.415 ns.
+  flow/rc_fit.py fits per-layer resistance and capacitance to a routed, extracted block
+  (13,282 nets of q-route-15, median error 8.3%); with the fit the same path reads
+  -2.464 ns at global route. Both levels use it. The fit exposed that the quadrant's
+  rows are nearly full once repair sizes for real loads: q-route-16 filled 93% of the
+  free rows at global route and was stopped there, and q-route-17, with one tie cell
+  serving up to eight pins (3,214 tie-high cells became 452), still ended global-route
+  repair at -2.336 ns with 68 gcells over, on paths from the band's RMW pipelines
+  through the scheduler to the hit queue. Neither was routed in detail.
+- ECO stage (commit 7d16e55). After its repair on extracted parasitics the stage routes
+  the whole block again on the kept guides, and it is on in the flow. On q-route-15's
+  routed database (q-eco-2) setup went from -2.310 to -0.682 ns extracted and routing
+  ended with no fault. Its sign-off (q-signoff-8, not recorded) passes 24 checks: setup
+  -0.629 ns (48 endpoints, from -2.415 ns), recovery -0.032 ns (from -0.584 ns), hold
+  passes, antenna 3 nets (from 18); routing and drc failed on minimum-area faults,
+  because the stage saved its database after the extraction that drops the router's
+  patches. It now saves first; q-eco-3 is the same ECO with that fix.
+- Reset tree (commit 03f8cbc): the tree now starts at the port and reaches all 415
+  reset pins (q-route-15's reached 110).
 - RTL change after freeze (commit 88b9415, reason from q-signoff-5 and q-signoff-3): the
   quadrant takes hits through a two-entry input stage whose clock gates are enabled from
   flops, and event_ready no longer reaches a clock gate. Hit port to event port is now
@@ -33,33 +54,20 @@ a central region with signals on Metal1 to Metal5.
   20 of 20) and of the top's control draw (20 of 20); two of the top's 30 survive, with
   their reasons beside the related checks.
 - Quadrant clock tree (commit 5fbb746): a designed trunk with one tap per zone and
-  balanced leaf trees. On the routed, extracted quadrant of q-route-13 the own clock
-  check passes at both corners (insertion 2.542 ns and spread 0.527 ns at slow, limits
-  2.7 and 0.6 ns; 3.654 ns and 0.916 ns on q-route-9), and the reset's recovery passes.
-  Its `signoff run` (q-signoff-6, not recorded) passes 22 checks, clocks, ir, gatesim,
-  equivalence and mutants among them; slack (setup -1.249 ns, hold -0.003 ns),
-  electrical and antenna stay open, and routing, drc and lvs fail on clock nets that
-  the band's fence had pushed below b2 (fixed in commit 39f3fc0, not yet confirmed by a
-  routed run). Its core had grown 26 um to keep 53% utilization, which broke the
-  die-area goal, so the flow now holds the outline of RTL freeze, and the band gives
-  30 um of rows to the central region. On that outline q-route-15 routes with 5
-  detailed-routing faults and 18 antenna nets left; extracted, its register clock runs
-  1.963 to 2.326 ns at slow (own check: 2.468 ns, spread 0.387 ns, pass; fast 1.056 ns,
-  0.153 ns), hold passes at both corners (+0.047 ns fast) and setup is -2.310 ns (TNS
-  -159 ns). Its `signoff run` (q-signoff-7, not recorded) passes 23 checks: routing,
-  drc, lvs, goals (die area), clocks, ir, gatesim, equivalence and mutants pass; setup
-  (-2.415 ns) and recovery (-0.584 ns) fail, antenna and electrical stay open
-  (runs/dcc_quadrant_closure.rst).
-- Top (top-route-7, commit 44b9647, on the views of q-route-11): shift-mode hold is
-  repaired in a stage of its own (-0.064 ns at fast, from -0.261 ns), lockup latches
-  meet the clock slew limit, the grid reaches the band between the event-buffer SRAM
-  pairs (static drop 0.085% on VDD, from 1.568%), and empty stretches of the strip
-  keep no filler (62,727 filler cells in place of 220,894), so the kit's DRC decks
-  with the extra rules now finish in 38 minutes with no marker (top-route-6 had not
-  finished in 180). Functional setup (-1.782 ns), the scan output across the strip
-  (-0.754 ns) and five stream-skid clock pins (592 ps) got worse, because the routed
-  clk_core trunk loads its buffers up to four times the estimate. Routing ends with no
-  overflow, no fault and no antenna fault (runs/dcc_top_route.rst).
+  balanced leaf trees. On q-route-15 (frozen outline) the own clock check passes at both
+  corners (2.468 ns, spread 0.387 ns at slow; limits 2.7 and 0.6 ns).
+- Top (top-route-9, commit 1cfd009, on the views of q-eco-2): the tree stage gives the
+  registers of the root and of every clock gate groups of at most 400 um, each with a
+  tree of its own, so the stream-skid leaf net that spanned 734 um is gone; with the
+  fitted RC, extracted setup is -0.462 ns (TNS -1.26 ns; top-route-7: -1.782 ns), hold
+  passes at both corners (+0.075 ns fast), and routing ends with no overflow, fault or
+  antenna fault. clk_core across the hierarchy runs 4.285 to 5.177 ns at slow (limit
+  5.1 ns, spread 0.892 ns against 0.8). The top's DRC with the extra rules finished in
+  38 minutes with no marker and its static IR drop is 0.085% on VDD (top-route-7).
+- Hand-off (make handoff): GDS, LEF, Liberty a corner (each in a session of its own),
+  netlist, SPEF, SDC of both modes and a manifest for both levels, held to their
+  databases by an own check of 36 items that catches 17 bad inputs
+  (make handoff-check-fault).
 - CI: a clean clone of commit f079f32 with an empty HOME printed "ci: 5 passed, 0
   failed".
 
@@ -89,20 +97,20 @@ column; the run table is runs/runs.csv.
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
 | quadrant global-route overflow | 0 | 103 gcells at the corner's top, none over a bank (q-route-10); 372 at the ports (q-route-9) | global route, 50 rounds |
 | quadrant detailed routing | 0 faults | none, before and after the antenna round; 10 antenna nets left (q-route-10); 395 over b3 on 15 nets (q-route-9) | detailed route stage |
-| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | -1.249 ns, 318 endpoints, recovery passes (q-signoff-6); -1.361 ns, recovery -0.233 ns (q-signoff-5) | sign-off slack |
-| quadrant hold, routed | WNS >= 0 | -0.003 ns fast, one endpoint (q-signoff-6); -0.258 ns slow, five endpoints (q-signoff-5) | sign-off slack |
-| quadrant routing, DRC and LVS | 0 | fail in q-signoff-6 (clock nets over b1 and b2 pushed there by the band's fence, fixed in 39f3fc0); pass in q-signoff-5 | sign-off routing, drc, lvs |
+| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | -0.629 ns, 48 endpoints, recovery -0.032 ns (q-signoff-8, q-route-15 with the ECO stage); -2.415 ns, recovery -0.584 ns before the ECO (q-signoff-7) | sign-off slack |
+| quadrant hold, routed | WNS >= 0 | passes at every corner (q-signoff-7, q-signoff-8) | sign-off slack |
+| quadrant routing, DRC and LVS | 0 | pass in q-signoff-7; in q-signoff-8 lvs passes, routing and drc fail on minimum-area faults of the ECO stage's save (fixed in commit 7d16e55) | sign-off routing, drc, lvs |
 | quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 2.468 ns, spread 0.387 ns (slow); 1.056 ns, 0.153 ns (fast); pass (q-route-15); 2.542 ns, 0.527 ns (q-route-13) | own clock-tree check, q-route-15, commit f079f32 |
 | quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from the final stage (offsets -0.221 to -0.846 ns); each bank -0.28 to -0.77 ns against its own registers | own skew check, q-route-13 |
 | quadrant scan shift, reset X propagation, clock pin slew, hold buffers | pass | pass (2 chains of 1,653 cells; hold buffers 2.70%) | own checks, q-route-9 |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; routing, drc, lvs, slack, goals (die area, the grown core), record fail; antenna (19 nets), electrical open | q-signoff-6 on q-route-13, commit 5fbb746 |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; routing, drc, record fail; slack, antenna (3 nets), electrical open | q-signoff-8 on q-route-15 with q-eco-2, commit f8a6520 |
 | top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-6 |
 | top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup -1.461 ns (2,833 endpoints), hold -0.075 ns slow and -0.064 ns fast; shift hold -0.499 ns slow, -0.365 ns fast | own flat timing, top-route-6 with q-route-9 |
-| insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | 6.146 ns, spread 1.272 ns (slow); 2.485 ns, 0.466 ns (fast) | own flat clock check, top-route-6 with q-route-9 |
+| insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | 5.177 ns, spread 0.892 ns at slow (top-route-9, final-stage report, extracted; the own flat clock check was not run on it); 6.146 ns, spread 1.272 ns (own flat check, top-route-6) | top-route-9 final stage |
 | top TopMetal2 spacing, shift-mode hold exceptions, clock pin slew | pass | pass | own checks, top-route-6 |
 | hold-buffer area | <= 10% per level | 1.05% quadrant (q-route-13), 3.76% top (top-route-6) | own area check |
 | top sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; slack, clocks (one clock pin's slew), ir (1.568%) fail, crossings on a stale row; lvs error (quadrant not signed off); levels fail; drc stopped at the command's 180-minute limit | top-route-6, commit 03a927d |
-| top timing after the shift-hold stage and trunk by shape | WNS >= 0, clock slew <= 150 ps | setup -1.782 ns, scan_out[7] -0.754 ns, shift hold -0.064 ns fast, 592 ps at five stream-skid clock pins | `signoff run --only timing`, top-route-7, commit 44b9647 |
+| top timing with register-group clock trees and the fitted wire RC | WNS >= 0 | setup -0.536 ns (18 endpoints), scan_out[5] -0.060 ns, hold passes in both modes at every corner; one placement buffer at 330.5 fF | top-signoff-9 on top-route-9, commit 1cfd009 |
 | top DRC, the kit's main and extra rules | 0 markers, within the command's limit | 0 markers, 862 rules in 38 min 27 s | `signoff run --only drc`, top-route-7, commit 44b9647 |
 | top static IR drop | <= 1.5% | 0.085% VDD, 0.097% VSS | `signoff run --only ir`, top-route-7, commit 44b9647 |
 
@@ -113,29 +121,25 @@ merger queues (1,178 each).
 
 Open items, largest first:
 
-- Extracted setup and the electrical limits in the quadrant: the configuration
-  registers and their fanout buffers drive up to 354 fF of routed wire. The ECO stage
-  that would repair on extracted parasitics is off: its incremental route now accepts
-  the first route's overflow and holds unchanged cells, but its reroute still found
-  98,198 faults in the first pass on q-route-11.
-- The quadrant on the frozen outline (55.05% starting utilization against 53%, since
-  the input stage came after freeze; the own area check reads 54.95% on q-route-15 and
-  fails). With the band at 35% its central region was
-  full and global routing did not converge (q-route-14); with the band at 45%
-  (q-route-15) global routing ends with one gcell over and setup at -0.748 ns, but
-  extracted setup reads -2.310 ns. Its setup paths, the 5 routing faults and 18 antenna
-  nets, its sign-off, and the top rebuilt on its views are next.
-- The top's clk_core trunk must be balanced on global-route parasitics, and the top
-  rebuilt on the current quadrant; 5.1 ns from the top port is out of reach while the
-  view of q-route-11 gives the quadrant's own tree 3.243 ns.
-- Hold at one quadrant endpoint (-0.003 ns) and 41 of the top's shift-mode endpoints
-  (-0.064 ns at fast), the stream-skid clock pins (one leaf cluster spans 734 um) and
-  19 quadrant antenna nets. The top's IR drop now passes (0.085% on VDD on
-  top-route-7, from 1.568%).
-- The skew table in doc/ is written from the final stage of q-route-13, whose outline
-  is not the frozen one; the skew check, which now also holds each bank against its own
-  read registers and write startpoints (a late bank clock is caught as a fault case),
-  passes on it at both corners. It must be written again from the final quadrant.
+- The quadrant's rows. With repair sized for real wire loads (fitted RC) the quadrant
+  fills its free rows to 89 to 93% at global route on the outline of RTL freeze, which
+  the die-area goal holds, and global routing overflows (68 gcells on q-route-17). The
+  setup paths that remain run between the band's RMW pipelines and the central
+  region's scheduler and hit queue through the west channel (-2.336 ns at global route
+  on q-route-17, -0.629 ns at sign-off on q-route-15 with the ECO stage). The own area
+  check reads a starting utilization of 54.95% against 53% and fails, since the input
+  stage came after freeze. A floorplan or RTL change (a register stage on those
+  crossings) is needed; neither is made.
+- The quadrant's sign-off after the ECO fix (q-eco-3), its electrical misses (bank
+  A_DIN slew, configuration input buffers up to 397 fF, which the ECO repair cannot
+  buffer: RSZ-0075) and 3 antenna nets.
+- The top: setup -0.536 ns on the event buffer's read pointer, where a hold delay cell
+  serves the SRAM address and the increment at once; scan_out[5] -0.060 ns; insertion
+  across the hierarchy 5.177 ns and spread 0.892 ns at slow (limits 5.1 and 0.8); no
+  ECO stage at the top yet (the quadrant's full reroute is not ported). Levels and lvs
+  wait for a signed-off quadrant; the top of this session is built on q-eco-2's views.
+- The skew table in doc/ is written from the final stage of q-route-13; it must be
+  written again from the final quadrant.
 
 ## Layout of the repository
 
