@@ -489,3 +489,28 @@ modes. The minimum-area faults come from the ECO stage itself: it saved the data
 after the extraction that reports its slack, and extraction drops the router's
 patches, which the final stage already avoids by saving first. The ECO stage now
 saves before it extracts (q-eco-3).
+
+ECO stage saved before extraction (q-eco-3, q-signoff-9)
+--------------------------------------------------------
+
+q-eco-3 is q-eco-2 again (q-route-15's routed database, 8 threads, build folder
+flow_q15f) with the stage saving its database before the extraction. Its repair made
+the same 209 resizes and 89 pin swaps; the reroute took 10 rounds at 8 threads
+(13,931, 3,150, 2,883 and then 4 faults, against 3,486 and 356 at 4 threads) and ended
+with none, and the antenna rounds took 50 nets to 9, 5 and 3. Extracted, the stage
+reads the same -0.682 ns as q-eco-2.
+
+Its sign-off (q-signoff-9, `signoff run -j 6`, not recorded): routing passes (q-signoff-8:
+9,719 minimum-area faults), lvs passes, and slack, antenna and electrical are as in
+q-signoff-8 (setup -0.629 ns on 48 endpoints, recovery -0.032 ns, 3 antenna nets).
+drc passes with the kit's extra rules (q-signoff-8: 25,925 markers)::
+
+    SIGNOFF FAIL dcc_quadrant (not signed off): 26 passed; failed: record; open:
+    antenna, slack, electrical
+
+Only the pending rows stay open, and the record check fails because the run was not
+recorded.
+
+q-route-16's detailed routing kept running for about four hours after its make was
+stopped (the router is a child of the log pipe, which the stop did not reach), on
+three of the machine's cores; later runs shared the machine with it.

@@ -44,3 +44,6 @@ q-route-16,dcc_quadrant,global_route,-5.476,-529.863,0.036,254,,471641,2026-12-2
 q-eco-2,dcc_quadrant,eco,-0.682,-13.795,0.055,,0,459811,2026-12-26,03f8cbc,"ECO stage on q-route-15's routed database: extracted setup -2.310 to -0.682 ns by 209 resizes and 89 pin swaps (buffering failed, RSZ-0075); full reroute on kept guides 3,486, 356, then 0 faults; antenna nets 9 to 3 in three rounds; 1 h 45 min at 4 threads"
 q-route-17,dcc_quadrant,global_route,-2.336,-544.2,,68,,438970,2026-12-26,f8a6520,"shared tie cells (3,214 tie-high to 452): 74.3% of the rows after the tree stage; first global route 68 gcells over; repair at global route -3.155 to -2.336 ns (hit queue count into the entry gates); stopped in the incremental route, no detailed routing"
 q-signoff-8,dcc_quadrant,signoff,-0.629,-9.397,,,9719,459811,2026-12-26,f8a6520,"signoff run on q-route-15 with q-eco-2: 24 passed; setup -0.629 ns (48 endpoints), recovery -0.032 ns; antenna 3 nets; electrical open; routing and drc fail on minimum-area faults from the ECO saving after extraction (fixed); not recorded"
+q-eco-3,dcc_quadrant,eco,-0.682,-13.795,0.055,,0,459811,2026-12-26,7d16e55,"ECO stage on q-route-15's routed database, saved before its extraction, 8 threads: same repair as q-eco-2; reroute 13,931 to 0 faults in 10 rounds; antenna nets 50 to 3"
+top-route-9,dcc_top,final,-0.462,-1.256,0.075,0,0,577409,2026-12-26,1cfd009,"register-group clock trees and fitted wire RC, on the views of q-eco-2: no overflow, no routing or antenna fault; clk_core across the hierarchy 4.285 to 5.177 ns at slow, spread 0.892"
+q-signoff-9,dcc_quadrant,signoff,-0.629,-9.397,,,0,459811,2026-12-26,7d16e55,"signoff run on q-route-15 with q-eco-3: 26 passed; routing, drc (extra rules) and lvs pass; record fails (not recorded); open: setup -0.629 ns, recovery -0.032 ns, antenna 3 nets, electrical"

@@ -44,7 +44,10 @@ runs/runs.csv lists every run with its commit.
   -0.629 ns (48 endpoints, from -2.415 ns), recovery -0.032 ns (from -0.584 ns), hold
   passes, antenna 3 nets (from 18); routing and drc failed on minimum-area faults,
   because the stage saved its database after the extraction that drops the router's
-  patches. It now saves first; q-eco-3 is the same ECO with that fix.
+  patches. It now saves first: q-eco-3, the same ECO with that fix, passes 26 checks
+  at sign-off (q-signoff-9, not recorded), routing, drc with the extra rules and lvs
+  among them; only setup (-0.629 ns), recovery (-0.032 ns), 3 antenna nets and the
+  electrical limits stay open.
 - Reset tree (commit 03f8cbc): the tree now starts at the port and reaches all 415
   reset pins (q-route-15's reached 110).
 - RTL change after freeze (commit 88b9415, reason from q-signoff-5 and q-signoff-3): the
@@ -97,13 +100,13 @@ column; the run table is runs/runs.csv.
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
 | quadrant global-route overflow | 0 | 103 gcells at the corner's top, none over a bank (q-route-10); 372 at the ports (q-route-9) | global route, 50 rounds |
 | quadrant detailed routing | 0 faults | none, before and after the antenna round; 10 antenna nets left (q-route-10); 395 over b3 on 15 nets (q-route-9) | detailed route stage |
-| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | -0.629 ns, 48 endpoints, recovery -0.032 ns (q-signoff-8, q-route-15 with the ECO stage); -2.415 ns, recovery -0.584 ns before the ECO (q-signoff-7) | sign-off slack |
+| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | -0.629 ns, 48 endpoints, recovery -0.032 ns (q-signoff-8 and q-signoff-9, q-route-15 with the ECO stage); -2.415 ns, recovery -0.584 ns before the ECO (q-signoff-7) | sign-off slack |
 | quadrant hold, routed | WNS >= 0 | passes at every corner (q-signoff-7, q-signoff-8) | sign-off slack |
-| quadrant routing, DRC and LVS | 0 | pass in q-signoff-7; in q-signoff-8 lvs passes, routing and drc fail on minimum-area faults of the ECO stage's save (fixed in commit 7d16e55) | sign-off routing, drc, lvs |
+| quadrant routing, DRC and LVS | 0 | pass (q-signoff-9, q-route-15 with q-eco-3); q-signoff-8 failed routing and drc on minimum-area faults of the ECO stage's save, fixed in commit 7d16e55 | sign-off routing, drc, lvs |
 | quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 2.468 ns, spread 0.387 ns (slow); 1.056 ns, 0.153 ns (fast); pass (q-route-15); 2.542 ns, 0.527 ns (q-route-13) | own clock-tree check, q-route-15, commit f079f32 |
 | quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from the final stage (offsets -0.221 to -0.846 ns); each bank -0.28 to -0.77 ns against its own registers | own skew check, q-route-13 |
 | quadrant scan shift, reset X propagation, clock pin slew, hold buffers | pass | pass (2 chains of 1,653 cells; hold buffers 2.70%) | own checks, q-route-9 |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; routing, drc, record fail; slack, antenna (3 nets), electrical open | q-signoff-8 on q-route-15 with q-eco-2, commit f8a6520 |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; record fails (not recorded); slack (setup -0.629 ns, recovery -0.032 ns), antenna (3 nets), electrical open | q-signoff-9 on q-route-15 with q-eco-3, commit 7d16e55 |
 | top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-6 |
 | top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup -1.461 ns (2,833 endpoints), hold -0.075 ns slow and -0.064 ns fast; shift hold -0.499 ns slow, -0.365 ns fast | own flat timing, top-route-6 with q-route-9 |
 | insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | 5.177 ns, spread 0.892 ns at slow (top-route-9, final-stage report, extracted; the own flat clock check was not run on it); 6.146 ns, spread 1.272 ns (own flat check, top-route-6) | top-route-9 final stage |
@@ -130,7 +133,7 @@ Open items, largest first:
   check reads a starting utilization of 54.95% against 53% and fails, since the input
   stage came after freeze. A floorplan or RTL change (a register stage on those
   crossings) is needed; neither is made.
-- The quadrant's sign-off after the ECO fix (q-eco-3), its electrical misses (bank
+- The quadrant's electrical misses (bank
   A_DIN slew, configuration input buffers up to 397 fF, which the ECO repair cannot
   buffer: RSZ-0075) and 3 antenna nets.
 - The top: setup -0.536 ns on the event buffer's read pointer, where a hold delay cell
