@@ -11,11 +11,11 @@ reaches the configuration and counters.
 
 ![routed quadrant](runs/dcc_quadrant_routed.png)
 
-The picture is the quadrant of run q-route-15 (commit f079f32) after detailed routing,
-on the outline of RTL freeze: the bank SRAMs flush with the east edge, the band between
-b0 and b1 for their RMW pipelines, b1 and b2 back to back, the central region between b2
-and b3, the routing channel west of b1 and b2 and the ports' corner west of b3 kept free
-of cells, and the ports on the south edge of that corner. No wire crosses a bank. The
+The picture is the quadrant of run q-route-15 after the ECO stage (q-eco-3, commit
+7d16e55), which routed the whole block again, on the outline of RTL freeze: the bank
+SRAMs flush with the east edge, the band between b0 and b1 for their RMW pipelines, b1
+and b2 back to back, the central region between b2 and b3, the routing channel west of
+b1 and b2 and the ports' corner west of b3 kept free of cells, and the ports on the south edge of that corner. No wire crosses a bank. The
 record is runs/dcc_quadrant_closure.rst, and the top's routed picture is
 runs/dcc_top_routed.png.
 
