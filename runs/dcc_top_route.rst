@@ -444,3 +444,32 @@ slow: the group trees have their own depths, and the east event-buffer SRAM pair
 clocked 0.30 ns after the west pair.
 
 .. image:: dcc_top_routed.png
+
+Its sign-off (top-signoff-9, `signoff run -j 4` on top-route-9 with the views of
+q-eco-2, not recorded) reported, by the time this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-signoff-9
+   * - setup, func, slow
+     - -0.536 ns, 18 of 9,214 endpoints (-1.714 ns in all), u_event_buffer/read_pointer[4]
+       into read_pointer[8]
+   * - output setup, func, slow
+     - -0.060 ns, u_quadrant_2/scan_out[1] to the port scan_out[5] (top-route-7: -0.754 ns)
+   * - hold, both modes, every corner
+     - pass (the shift-mode pending row is removed)
+   * - electrical
+     - place14718/X at 330.5 fF at slow, 301.9 fF at typical (limit 300)
+   * - routing, antenna, grid, placement, structure, crossings, equivalence, rtl
+     - pass
+   * - lvs
+     - 11 of 12: the quadrant's inside is not shown clean while its own sign-off fails
+
+The worst path starts at read_pointer[4], whose whole net passes a hold delay cell
+(sg13g2_dlygate4sd3_1, 1.11 ns) placed for the hold of the event buffer's SRAM address
+pins, so the pointer's increment carries it too; the delay belongs on the SRAM branch
+alone. The kit's DRC decks, the clock, IR, level, power and mutant checks had not
+reported when this record was written: the DRC decks with the extra rules ran for over
+75 minutes on a machine that a stray router shared (see the quadrant's record).

@@ -47,3 +47,4 @@ q-signoff-8,dcc_quadrant,signoff,-0.629,-9.397,,,9719,459811,2026-12-26,f8a6520,
 q-eco-3,dcc_quadrant,eco,-0.682,-13.795,0.055,,0,459811,2026-12-26,7d16e55,"ECO stage on q-route-15's routed database, saved before its extraction, 8 threads: same repair as q-eco-2; reroute 13,931 to 0 faults in 10 rounds; antenna nets 50 to 3"
 top-route-9,dcc_top,final,-0.462,-1.256,0.075,0,0,577409,2026-12-26,1cfd009,"register-group clock trees and fitted wire RC, on the views of q-eco-2: no overflow, no routing or antenna fault; clk_core across the hierarchy 4.285 to 5.177 ns at slow, spread 0.892"
 q-signoff-9,dcc_quadrant,signoff,-0.629,-9.397,,,0,459811,2026-12-26,7d16e55,"signoff run on q-route-15 with q-eco-3: 26 passed; routing, drc (extra rules) and lvs pass; record fails (not recorded); open: setup -0.629 ns, recovery -0.032 ns, antenna 3 nets, electrical"
+top-signoff-9,dcc_top,signoff,-0.536,-1.714,,,,577409,2026-12-26,1cfd009,"signoff run on top-route-9 (views of q-eco-2): setup -0.536 ns (18 endpoints, a hold delay cell on the event buffer read pointer), scan_out[5] -0.060 ns, hold passes, one buffer at 330.5 fF; routing and antenna pass; lvs open on the quadrant inside; drc, clocks, ir, levels not reported when recorded; not recorded"
