@@ -61,17 +61,19 @@ runs/runs.csv lists every run with its commit.
   corners (2.468 ns, spread 0.387 ns at slow; limits 2.7 and 0.6 ns).
 - Top (top-route-9, commit 1cfd009, on the views of q-eco-2): the tree stage gives the
   registers of the root and of every clock gate groups of at most 400 um, each with a
-  tree of its own, so the stream-skid leaf net that spanned 734 um is gone; with the
+  tree of its own, so the stream-skid leaf net that spanned 734 um is gone (the
+  sign-off clock check of top-route-9 had not reported when this was written); with the
   fitted RC, extracted setup is -0.462 ns (TNS -1.26 ns; top-route-7: -1.782 ns), hold
   passes at both corners (+0.075 ns fast), and routing ends with no overflow, fault or
-  antenna fault. clk_core across the hierarchy runs 4.285 to 5.177 ns at slow (limit
+  antenna fault. Its sign-off (top-signoff-9, not recorded) reads setup -0.536 ns, scan_out[5]
+  -0.060 ns and one buffer at 330.5 fF, with hold passing in both modes. clk_core across the hierarchy runs 4.285 to 5.177 ns at slow (limit
   5.1 ns, spread 0.892 ns against 0.8). The top's DRC with the extra rules finished in
   38 minutes with no marker and its static IR drop is 0.085% on VDD (top-route-7).
 - Hand-off (make handoff): GDS, LEF, Liberty a corner (each in a session of its own),
   netlist, SPEF, SDC of both modes and a manifest for both levels, held to their
   databases by an own check of 36 items that catches 17 bad inputs
   (make handoff-check-fault).
-- CI: a clean clone of commit f079f32 with an empty HOME printed "ci: 5 passed, 0
+- CI: a clean clone of commit abd67c4 with an empty HOME printed "ci: 5 passed, 0
   failed".
 
 Every miss stands in signoff/pending with its figure and cause.
