@@ -713,6 +713,53 @@ setup figure to +0.027 ns, and added 3 hold buffers::
     final |       0 |      11 |        0 |      0 |     8 |    +0.0% |    0.027 |      -15.6 |        0.0 |      1 | gen_rmw\[0\].u_rmw/inflight_implant$_DFF_PN0_/D
 
 75 nets changed, and the stage removed the wires of all 23,511 signal nets for the
-reroute on the kept guides (4,227 faults in the first round). The reroute, the stage's
-extraction after it, fill, final, views and the sign-off run had not finished when this
-was written, so the quadrant of record stays q-route-15 with q-eco-3 (q-signoff-9).
+reroute on the kept guides. The session that started it ended during the reroute; the
+stage was run again from q-route-25's routed database with the same scripts and 14
+threads, and repeated the same repair. Its reroute went 13,289, 3,035, 2,629, 125 and 0
+faults; three antenna rounds (28 nets, then 1) ended with no routing fault and no
+antenna violation. Extracted after the ECO, at the slow corner::
+
+    slow setup wns -0.711 tns -35.756
+    slow hold wns 0.181 tns 0.000
+    fast hold wns 0.048 tns 0.000
+
+Setup came out 0.74 ns below the repair's own figure. The worst path (see q-signoff-10)
+runs through fanout11741, an sg13g2_buf_1 that the stage's fanout repair put on
+u_hit_queue's window select: the repair timed its new net as free wire, since a net
+that the extracted parasitics do not cover gets no estimate unless one is in force, and
+as routed the buffer drives 171 fF with 1.08 ns of slew and 0.91 ns of delay. The
+register mean of the final stage's tree report is 2.092 ns at slow (1.901 to 2.302 ns,
+spread 0.401 ns) and 0.880 ns at fast.
+
+Fix (q-eco-5): the stage now sets the placement estimate before it reads the extracted
+parasitics, so that every net keeps its SPEF while the nets that the repair makes or
+changes are estimated. A scratch session on q-eco-4's database showed that the repair
+then starts from the extracted figure (-0.711 ns with the SPEF read over the estimate,
+-0.327 ns on the estimate alone).
+
+
+Sign-off of q-route-25 with q-eco-4 (q-signoff-10)
+--------------------------------------------------
+
+``signoff run signoff/dcc_quadrant.toml -D flow=build/flow_q25/dcc_quadrant -j 6
+--record`` on q-route-25 with its ECO stage (commit 21c186e with the flow of 1ddccf3)::
+
+    FAIL  antenna      1 of 2 items passed, 51 s
+            fail pending/*: nothing fails under the pending row dcc_quadrant:antenna: remove the row
+    FAIL  electrical   19 of 20 items passed, 416 s
+            fail pending/*: nothing fails under the pending row dcc_quadrant:electrical: remove the row
+    FAIL  slack        41 of 43 items passed, 416 s
+            fail pending/recovery/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+            fail setup/func/slow_1p08V_125C: -0.6513 ns (at least 0), cfg_quadrant[1] to
+              u_hit_queue/window[247]$_DFF_P_/D; 81 of 7153 endpoints miss, by 32.48 ns in all
+    PASS  clocks       10 of 10 items passed, 597 s
+    PASS  drc          3 of 3 items passed, 1135 s
+    PASS  mutants      2 of 2 items passed, 1136 s
+    SIGNOFF FAIL dcc_quadrant (not signed off): 26 passed; failed: antenna, slack, electrical;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+Antenna, electrical and recovery now pass, so their pending rows were removed; the
+only open class is setup, whose row now gives this run's figure and cause. Every other
+item passed, the kit's DRC decks with the extra rules among them (19 minutes), with
+hold +0.049 ns, lvs, equivalence, crossings, the benches (15 of 15) and the mutants.
+The run recorded its figures in runs/signoff.csv (hit port to event port 16 cycles).

@@ -54,4 +54,5 @@ q-route-22,dcc_quadrant,global_route,-0.208,-24.8,,63,,424517,2026-12-27,49db7f6
 q-route-23,dcc_quadrant,global_route,-0.331,-31.8,,47,,,2026-12-27,49db7f6,"flow of 49db7f6 without the incremental-route changes; band at 40% and Metal5 over the banks (TopMetal1 at no capacity): first global route 155 over (48 in 47 gcells, 48 nets at bank edges); repair -1.414 to -0.331 ns; GRT-0232 in the electrical repair after a 45-minute incremental route"
 q-route-24,dcc_quadrant,detail_route,-0.647,-13.762,0.078,39,,429129,2026-12-27,49db7f6,"q-route-23 with -allow_congestion on the incremental starts and 5 incremental rounds: stage in 19 min, 39 gcells over outside the bank edges, setup -0.647 ns on the global-route estimate, one port buffer at 0.32 pF; detailed routing 13,212 to 136 faults in 10 rounds (Metal4 shorts at the banks' edges), 264 after the antenna round; stopped"
 q-route-25,dcc_quadrant,detail_route,-0.720,-22.541,0.074,54,0,430693,2026-12-27,1ddccf3,"q-route-22's tree-stage database with the incremental-route changes and Metal5 as the top layer (ceiling off): stage 59 over in 54 gcells, 7 nets at bank edges; detailed routing 12,615 to 0 faults in 7 rounds at 14 threads"
-q-eco-4,dcc_quadrant,eco,-0.192,-0.906,0.028,,,431918,2026-12-27,1ddccf3,"ECO stage on q-route-25's routed database, 14 threads: extracted before the ECO -0.192 ns (27 endpoints), hold +0.081 slow +0.028 fast; repair 11 resizes, 8 pin swaps, 15 buffers on 10 nets over the fanout limit, 3 hold buffers, to +0.027 ns on extracted parasitics; full reroute started (4,227 faults in round 1), not finished when recorded"
+q-eco-4,dcc_quadrant,eco,-0.711,-35.756,0.048,,0,432308,2026-12-27,1ddccf3,"ECO stage on q-route-25's routed database, 14 threads: extracted before the ECO -0.192 ns (27 endpoints), hold +0.081 slow +0.028 fast; repair 11 resizes, 8 pin swaps, 15 buffers on 10 nets over the fanout limit, 3 hold buffers, to +0.027 ns on extracted parasitics; full reroute to 0 faults, three antenna rounds to none; extracted after it -0.711 ns: a new fanout buffer (sg13g2_buf_1) sized with no wire drives 171 fF as routed"
+q-signoff-10,dcc_quadrant,signoff,-0.651,-32.48,0.049,,0,432308,2026-12-27,21c186e,"signoff run on q-route-25 with q-eco-4, recorded: SIGNOFF FAIL, 26 passed; setup -0.651 ns (81 endpoints, cfg_quadrant[1] through the ECO's buf_1 into u_hit_queue/window); antenna, electrical and recovery pass (their pending rows removed); drc with extra rules, lvs, clocks, mutants, benches pass"

@@ -27,6 +27,13 @@ proc eco_extract {spef_dir stem} {
     read_spef -corner $corner $spef_dir/${stem}_$corner.spef
   }
 }
+# The placement estimate goes first, so that the nets that the repair makes
+# or changes get an estimate of their wire, while every other net keeps its
+# extracted parasitics from the SPEF read over it. With no estimate in force,
+# a new net is timed as free wire: q-eco-4's fanout repair put an
+# sg13g2_buf_1 on u_hit_queue's window select, which then drove 171 fF as
+# routed (0.91 ns), and setup fell from the predicted +0.027 to -0.711 ns.
+estimate_parasitics -placement
 eco_extract $spef_dir before
 stage_summary $::env(FLOW_REPORTS)/13_eco_before_summary.txt "extracted, before the ECO"
 
