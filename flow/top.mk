@@ -39,11 +39,12 @@ TOP_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUA
 # writes its own, and is redone when the stamp of its inputs changes: the
 # variables listed here, the files they name, its scripts and the previous
 # database.
-# TOP_ECO = 1 puts the ECO stage (repair on extracted parasitics, then an
-# incremental route) between detailed routing and fill. It stays off until its
-# route converges: on the interim top, the first pass of its detailed route
-# left 342,243 markers, most of them shorts on Metal3 to Metal5.
-TOP_ECO ?= 0
+# TOP_ECO = 1 (the default) puts the ECO stage between detailed routing and
+# fill: repair on extracted parasitics, then the whole top routed again on
+# the kept guides. Routing only the changed nets over the stored wires had
+# left 342,243 markers on the interim top, most of them shorts on Metal3 to
+# Metal5. TOP_ECO = 0 leaves the stage out.
+TOP_ECO ?= 1
 TOP_STAGES := floorplan scan power place stitch resize detail_place clock_tree repair_timing shift_hold \
   global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco) fill final
 
@@ -95,7 +96,7 @@ TOP_VARS_resize        := $(TOP_SESSION_VARS) PORT_BUFFER MAX_WIRE_LENGTH SLEW_M
 TOP_VARS_detail_place  := $(TOP_SESSION_VARS)
 TOP_VARS_clock_tree    := $(TOP_SESSION_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST \
   CTS_ROOT_BUF CLOCK_INSERTION_LIMIT CLOCK_BALANCE_BUFFER CTS_TRUNK_DISTANCE CLOCK_GATE_CELL QUADRANT_NAME
-TOP_VARS_repair_timing := $(TOP_SESSION_VARS) MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+TOP_VARS_repair_timing := $(TOP_SESSION_VARS) SRAM_NAME PORT_BUFFER TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT
 TOP_VARS_shift_hold    := $(TOP_SESSION_VARS) SHIFT_SDC_FILE SHIFT_HOLD_MARGIN HOLD_BUFFER_PERCENT
 TOP_VARS_global_route  := $(TOP_SESSION_VARS) QUADRANT_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -104,7 +105,7 @@ TOP_VARS_global_route  := $(TOP_SESSION_VARS) QUADRANT_NAME MIN_ROUTING_LAYER MA
 TOP_VARS_detail_route  := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL \
   ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS
 TOP_VARS_eco           := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_WIRE_LENGTH SLEW_MARGIN \
-  CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ROUNDS HOLD_BUFFER_PERCENT DIODE_CELL ANTENNA_RATIO_MARGIN \
+  CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT DIODE_CELL ANTENNA_RATIO_MARGIN \
   ANTENNA_ROUNDS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_fill          := FILL_CELLS FILL_GAP FILL_KEEP
 TOP_VARS_final         := $(TOP_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS

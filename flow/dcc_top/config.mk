@@ -168,7 +168,6 @@ export ANTENNA_ROUNDS       = 3
 # smaller than before routing, since the slack it guards is now extracted.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.03
-export ECO_ROUTE_ROUNDS = 3
 
 # FILL AND FINAL
 # No decap cells among the fill. Row stretches of more than FILL_GAP um

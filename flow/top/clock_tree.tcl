@@ -84,6 +84,7 @@ foreach pin [all_registers -clock_pins] {
 set span [flow_dbu $::env(CTS_TRUNK_DISTANCE)]
 set group_nets 0
 set group_buffers 0
+set register_groups {}
 foreach net [$block getNets] {
   set driver [cb_driver $net]
   if {$driver eq "" || ($net ne $core_net && [[[$driver getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL))} {
@@ -100,13 +101,29 @@ foreach net [$block getNets] {
   }
   set groups [cb_sink_groups $sinks $span]
   if {[llength $groups] < 2} {
+    # A clock gate's registers that form one group are balanced ahead of
+    # the gate's clock input (see GROUP BALANCE).
+    if {$net ne $core_net} {
+      set gate_input ""
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set gate_input [[$iterm getMTerm] getName]
+        }
+      }
+      if {$gate_input ne ""} {
+        lappend register_groups [list [[$driver getInst] getName] [lmap iterm $sinks {cb_pin_name $iterm}] \
+          $gate_input]
+      }
+    }
     continue
   }
   foreach group $groups {
     set xs [lmap iterm $group {lindex [cb_location $iterm] 0}]
     set ys [lmap iterm $group {lindex [cb_location $iterm] 1}]
-    cb_insert $group $::env(CLOCK_BALANCE_BUFFER) [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set group_buffer [cb_insert $group $::env(CLOCK_BALANCE_BUFFER) \
+      [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    lappend register_groups [list [$group_buffer getName] [lmap iterm $group {cb_pin_name $iterm}] ""]
   }
   incr group_nets
   incr group_buffers [llength $groups]
@@ -116,6 +133,12 @@ puts "Register groups: $group_buffers buffers on $group_nets nets"
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take
 # at most 8 sinks and the trunk is buffered every CTS_BUF_DISTANCE.
+# The tree builder's own latency balance stays on. It pads the shallow
+# branches to its estimate of the deepest gated one (196 delay buffers in
+# t21's tree stage, 17 in a row ahead of the event buffer's read pointer,
+# whose registers came latest at 5.158 ns at slow), but without it
+# (-no_insertion_delay, tried on t21's placement) the top's registers spread
+# over 1.148 ns after the balance passes, against 0.630 ns with it.
 set cluster [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 clock_tree_synthesis {*}$cluster -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) \
@@ -439,6 +462,54 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       set changed 1
     }
   }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# GROUP BALANCE
+# Each register group has a tree of its own below its buffer, and the trees'
+# depths differ: in top-route-9 the top's registers reached from 4.285 ns,
+# 0.89 ns ahead of the latest quadrant registers at the slow corner, while
+# their mean stood at the quadrants' midpoint. A group whose registers' mean
+# arrives a stage or more ahead of that midpoint gets delay stages ahead of
+# its buffer; a later group loses stages it has. Stages count from the
+# measured delay of one stage above.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed 0
+  set lifted 0
+  foreach unit $register_groups {
+    lassign $unit name pins pin_name
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      error "group balance: the group's cell $name is gone"
+    }
+    set input [$buffer findITerm [expr {$pin_name eq "" ? $cell_in : $pin_name}]]
+    set times {}
+    foreach pin $pins {
+      set time [cb_arrival $pin clk_core $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set now [cb_stages $input]
+    set want [expr {max(0, $now + round(($target - $group_mean) / $stage))}]
+    if {$want != $now} {
+      puts [format "  group %-28s %3d registers at %.3f, %d stages, now %d" $name [llength $times] $group_mean \
+        $now $want]
+      cb_set_stages $input $want $cell
+      set changed 1
+      incr lifted
+    }
+  }
+  puts [format "Group pass %d at %s: midpoint %.3f, stage %.3f ns, %d of %d groups changed" $pass $corner $target \
+    $stage $lifted [llength $register_groups]]
   if {!$changed} {
     break
   }

@@ -5,121 +5,74 @@ set block [ord::get_db_block]
 set eco_dir [file join [file dirname $::env(FLOW_OUTPUT)] eco]
 
 # EXTRACTED PARASITICS
+# The same extraction and corner scaling as the final stage, so that repair
+# sees the slack that sign-off will.
+# The placement estimate goes first, so that the nets that the repair makes
+# or changes get an estimate of their wire, while every other net keeps its
+# extracted parasitics from the SPEF read over it. With no estimate in force,
+# a new net is timed as free wire (the quadrant's q-eco-4: a fanout buffer
+# sg13g2_buf_1 that then drove 171 fF as routed).
+estimate_parasitics -placement
 top_extract $eco_dir/before
 top_reports eco_before "extracted, before the ECO"
 
-# Master, place and nets of every instance, to find what the repair touched.
-proc eco_instances {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets [$net getName]
-      }
-    }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  }
-  return $state
-}
-
 # REPAIR
-# New and resized cells are legalized around the others, which are locked.
-set before [eco_instances]
+# Electrical repair first and last. Setup is repaired by sizing and pin swaps
+# only, as in the quadrant's ECO: a buffer made here drives a new net without
+# extracted parasitics, which repair then times as free wire. Hold repair
+# adds delay cells.
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 global_route -start_incremental
 top_repair_design
-top_repair_timing $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  -match_cell_footprint -verbose
 top_repair_design
 
-set locked {}
+# Only new and resized cells may move in legalization.
+set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
+      && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend held $inst
   }
 }
+puts "ECO: [llength $held] unchanged cells held in place"
 detailed_placement
-foreach inst $locked {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# WIRES TO REDO
-# Every net of a new, changed or removed instance is routed again.
-set after [eco_instances]
-set changed {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    foreach net [lindex $state 3] {
-      dict set changed $net 1
-    }
-  }
-}
-dict for {name state} $before {
-  if {![dict exists $after $name] || [dict get $after $name] ne $state} {
-    foreach net [lindex $state 3] {
-      dict set changed $net 1
-    }
-  }
-}
-
-# The router misreads a wire that turns at a point with an extension, as
-# its access to the off-grid quadrant, SRAM and port pins does, and stops
-# with DRT-1010 on such nets though they are untouched. Their wires go too
-# and are routed again within their global-route guides.
-set decoder [odb::dbWireDecoder]
-set extended 0
+# ROUTE AGAIN
+# Every signal wire goes and the whole top is routed again on the kept
+# guides, the changed nets' guides from the incremental global route.
+# Routing only the changed nets over the stored wires left 390,997 faults
+# after one round on the first full pass, the stored wires' off-grid pin
+# patches read back as faults; the quadrant's ECO stage reroutes the same way.
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt -allow_congestion
+set destroyed 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $changed [$net getName]]} {
-    continue
-  }
-  $decoder begin $wire
-  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      dict set changed [$net getName] 1
-      incr extended
-      break
-    }
-  }
-}
-
-set rerouted 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  incr rerouted
 }
-puts "ECO: [expr {$rerouted - $extended}] touched nets and $extended nets with extended points to route again"
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt
+puts "ECO: wires of $destroyed nets removed for the reroute"
 
-# ROUTE
-# Should the router still stop on an old wire (DRT-1010, or DRT-1231 for a
-# pin without access), every signal wire goes and the whole top is routed
-# again along the kept guides.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -output_maze $::env(FLOW_REPORTS)/eco_maze.log \
   -drc_report_iter_step 10 -verbose 1]
-for {set round 1} {[catch {detailed_route {*}$route_args} message]} {incr round} {
-  if {$round >= $::env(ECO_ROUTE_ROUNDS) || ![regexp {DRT-(1010|1231)} $message]} {
-    error $message
-  }
-  puts "ECO: detailed route stopped ($message), all signal wires go"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
+detailed_route {*}$route_args
 top_antennas $route_args $::env(FLOW_REPORTS)/eco_antennas.txt
 
 # REPORT

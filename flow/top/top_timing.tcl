@@ -8,6 +8,68 @@ proc top_repair_design {} {
     -cap_margin [flow_env CAP_MARGIN 0] -match_cell_footprint
 }
 
+# A buffer on every signal net that drives SRAM input pins and other loads
+# too, driving the SRAM pins alone from beside them (their centroid). Returns
+# the number of buffers.
+proc top_sram_branches {cell} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ne $::env(SRAM_NAME)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      # The clock pins (A_CLK, B_CLK) are signal pins in the SRAM's LEF.
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}
+          || [string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      dict lappend nets [$net getName] $iterm
+    }
+  }
+  set count 0
+  dict for {name iterms} $nets {
+    set net [$block findNet $name]
+    set others 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $iterms $load] < 0} {
+        incr others
+      }
+    }
+    # Constants from tie cells need no branch.
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [[[$term getInst] getMaster] getName]
+      }
+    }
+    if {!$others || $driver in [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / [$block getDbUnitsPerMicron]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $cell -net $name -load_pins $pins -location [list $x $y] \
+      -buffer_name sram_branch_$count -net_name sram_branch_net_$count
+    incr count
+  }
+  puts "SRAM input branches: $count buffers"
+  return $count
+}
+
 # Setup at the slow corner and hold at the fast one, in one pass with both
 # corners loaded.
 proc top_repair_timing {setup_margin hold_margin} {
