@@ -763,3 +763,47 @@ only open class is setup, whose row now gives this run's figure and cause. Every
 item passed, the kit's DRC decks with the extra rules among them (19 minutes), with
 hold +0.049 ns, lvs, equivalence, crossings, the benches (15 of 15) and the mutants.
 The run recorded its figures in runs/signoff.csv (hit port to event port 16 cycles).
+
+
+ECO with estimated new nets (q-eco-5) and its sign-off (q-signoff-11)
+---------------------------------------------------------------------
+
+q-eco-5 is the ECO stage of commit e6330c7 (placement estimate under the extracted
+parasitics) on q-route-25's routed database, 8 threads (build folder flow_q26). Its
+repair resized 17 cells, swapped pins on 11 and added one hold buffer, and reached
++0.051 ns on its own figure; 79 nets changed, and the reroute ended with no fault after
+its antenna rounds. Extracted after it (the flow's R and C both at 1.1 for slow)::
+
+    slow setup wns -0.083 tns -0.394
+    slow hold wns 0.191 tns 0.000
+    fast hold wns 0.050 tns 0.000
+
+``signoff run`` on it (q-signoff-11, not recorded) failed setup only::
+
+    fail setup/func/slow_1p08V_125C: -0.15669 ns (at least 0),
+      u_sweep/reference[3]$_DFF_P_/Q to u_sweep/u_reference_gate/u_cell_far/GATE;
+      13 of 7153 endpoints miss, by 0.6981 ns in all
+
+The path is a clock gate's enable: reference[3] drives a fanout buffer that the ECO's
+electrical repair made (fanout11750, sg13g2_buf_1, 138.5 fF and 0.89 ns), then a chain
+of two-input gates, three of them sg13g2_nand2_1 or _2 driving 97 to 136 fF of wire,
+and the channel's repeaters to the band's copy of the gate. Sizing and pin swaps left it.
+
+Two causes of the gap between the repair's figure and sign-off's were read from the
+files:
+
+- The flow scaled resistance and capacitance by 1.1 at the slow corner. Sign-off's
+  parasitics folder holds the same nominal extraction three times, with ``*C_UNIT 1.12
+  PF`` (slow), ``1`` (typical) and ``0.88 PF`` (fast) and ``*R_UNIT 1 OHM``: capacitance
+  only is scaled, by 1.12 and 0.88. The sum of the nets' capacitance is 420.6 pF in both
+  nominal files. On q-eco-5's final database, in one session with the slow libraries
+  and the functional constraints, the flow's slow SPEF gave -0.395 ns and sign-off's
+  -0.417 ns on the same worst path. RC_CORNER_FACTORS is now the capacitance factor
+  (typ 1.0, slow 1.12, fast 0.88) with resistance nominal, at both levels.
+- The detailed reroute moves the figure by about 0.13 ns (+0.051 to -0.083 ns).
+  ECO_SETUP_MARGIN is now 0.15 ns, and the ECO's setup repair may buffer again, since its
+  new nets are now estimated.
+
+q-eco-6 (margin 0.15 ns, sizing only, 6 threads) reached +0.077 ns on its repair figure
+and was stopped in its reroute when the extraction factors were found. q-eco-7 runs
+with all three changes.

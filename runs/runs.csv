@@ -56,3 +56,6 @@ q-route-24,dcc_quadrant,detail_route,-0.647,-13.762,0.078,39,,429129,2026-12-27,
 q-route-25,dcc_quadrant,detail_route,-0.720,-22.541,0.074,54,0,430693,2026-12-27,1ddccf3,"q-route-22's tree-stage database with the incremental-route changes and Metal5 as the top layer (ceiling off): stage 59 over in 54 gcells, 7 nets at bank edges; detailed routing 12,615 to 0 faults in 7 rounds at 14 threads"
 q-eco-4,dcc_quadrant,eco,-0.711,-35.756,0.048,,0,432308,2026-12-27,1ddccf3,"ECO stage on q-route-25's routed database, 14 threads: extracted before the ECO -0.192 ns (27 endpoints), hold +0.081 slow +0.028 fast; repair 11 resizes, 8 pin swaps, 15 buffers on 10 nets over the fanout limit, 3 hold buffers, to +0.027 ns on extracted parasitics; full reroute to 0 faults, three antenna rounds to none; extracted after it -0.711 ns: a new fanout buffer (sg13g2_buf_1) sized with no wire drives 171 fF as routed"
 q-signoff-10,dcc_quadrant,signoff,-0.651,-32.48,0.049,,0,432308,2026-12-27,21c186e,"signoff run on q-route-25 with q-eco-4, recorded: SIGNOFF FAIL, 26 passed; setup -0.651 ns (81 endpoints, cfg_quadrant[1] through the ECO's buf_1 into u_hit_queue/window); antenna, electrical and recovery pass (their pending rows removed); drc with extra rules, lvs, clocks, mutants, benches pass"
+q-eco-5,dcc_quadrant,eco,-0.083,-0.394,0.050,,0,432352,2026-12-27,e6330c7,"ECO stage with the placement estimate under the SPEF, 8 threads: repair 17 resizes, 11 swaps, 1 hold buffer to +0.051 ns; full reroute to 0 faults after antenna rounds; extracted after it -0.083 ns (flow R and C at 1.1)"
+q-signoff-11,dcc_quadrant,signoff,-0.157,-0.698,,,0,432352,2026-12-27,e6330c7,"signoff run on q-route-25 with q-eco-5, not recorded: setup -0.157 ns, 13 endpoints, u_sweep/reference[3] through an ECO fanout buffer (buf_1, 138.5 fF) into the band's reference clock gate; sign-off scales capacitance only (1.12 slow, 0.88 fast)"
+q-eco-6,dcc_quadrant,eco,,,,,,,2026-12-27,e6330c7,"ECO_SETUP_MARGIN 0.15, sizing only, 6 threads: repair to +0.077 ns; stopped in the reroute when the extraction factors were found"

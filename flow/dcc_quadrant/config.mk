@@ -175,8 +175,10 @@ export ANTENNA_ROUNDS       = 3
 
 # ECO
 # The last violations are repaired on the routed database with extracted
-# parasitics, and the block is routed again on the kept guides.
-export ECO_SETUP_MARGIN = 0.05
+# parasitics, and the block is routed again on the kept guides. The setup
+# margin covers what the reroute changes: q-eco-5 repaired to +0.051 ns and
+# read -0.083 ns extracted after its reroute.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN  = 0.05
 # The reroute after the repair is a full detailed route on the kept guides,
 # with the first route's limit of rounds.
@@ -188,7 +190,11 @@ export ECO ?= 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 # Extraction at nominal RC, scaled to the corners' maximum and minimum.
-export RC_CORNER_FACTORS = typ 1.0 slow 1.1 fast 0.9
+# The factors scale capacitance only: sign-off writes the nominal extraction
+# with its capacitance unit at 1.12 (slow) and 0.88 (fast) and resistance
+# nominal. With R and C both at 1.1 the flow read q-eco-5 at -0.083 ns where
+# sign-off read -0.157 ns.
+export RC_CORNER_FACTORS = typ 1.0 slow 1.12 fast 0.88
 # Wire RC of the estimates, fitted to the routed and extracted q-route-15 by
 # flow/rc_fit.py and scaled by the same corner factors. With the platform's
 # values the global-route estimate of the worst path read -0.642 ns where

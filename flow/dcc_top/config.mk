@@ -175,7 +175,11 @@ export ECO_HOLD_MARGIN  = 0.03
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export FILL_GAP   = 20
 export FILL_KEEP  = 4
-export RC_CORNER_FACTORS = typ 1.0 slow 1.1 fast 0.9
+# The factors scale capacitance only: sign-off writes the nominal extraction
+# with its capacitance unit at 1.12 (slow) and 0.88 (fast) and resistance
+# nominal. With R and C both at 1.1 the flow read q-eco-5 at -0.083 ns where
+# sign-off read -0.157 ns.
+export RC_CORNER_FACTORS = typ 1.0 slow 1.12 fast 0.88
 # Wire RC of the estimates, fitted to the routed and extracted quadrant by
 # flow/rc_fit.py (the same layers and stack): the platform's Metal5 value is
 # 0.086 fF/um where the fit reads 0.197, and the routed trunk of top-route-7

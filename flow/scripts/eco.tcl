@@ -20,7 +20,7 @@ define_process_corner -ext_model_index 0 X
 proc eco_extract {spef_dir stem} {
   foreach {corner factor} $::env(RC_CORNER_FACTORS) {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $spef_dir/${stem}_$corner.spef
   }
   foreach corner $::env(CORNERS) {
@@ -64,10 +64,12 @@ foreach inst [$block getInsts] {
 # misses, so the electrical repair runs again after it.
 global_route -start_incremental
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
-# Setup is repaired by sizing and pin swaps only. A buffer made here drives a
-# new net without extracted parasitics, which repair then times as free wire,
-# and on the extracted nets q-eco-3 found no buffer to place (RSZ-0075).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal \
+# Setup repair may size, swap pins and buffer. Sizing and swaps alone left
+# q-eco-5 at -0.157 ns at sign-off, on long wires driven by small gates; the
+# buffers' new nets now get the placement estimate (above), which they
+# lacked when q-eco-3 found no buffer to place (RSZ-0075). Gate cloning and
+# buffer removal stay off.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
@@ -136,4 +138,4 @@ if {![design_is_routed]} {
 # saved after it, and sign-off found 9,719 minimum-area faults.
 flow_save
 eco_extract $spef_dir after
-stage_summary $::env(FLOW_REPORTS)/13_eco_summary.txt "extracted after the ECO, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
+stage_summary $::env(FLOW_REPORTS)/13_eco_summary.txt "extracted after the ECO, capacitance scaled by corner ($::env(RC_CORNER_FACTORS))"

@@ -13,18 +13,18 @@ write_def $final_dir/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/$::env(DESIGN_NAME).v
 
 # EXTRACTION
-# One nominal extraction, scaled to maximum RC for the slow corner and to
-# minimum RC for the fast one.
+# One nominal extraction, its capacitance scaled by corner (RC_CORNER_FACTORS)
+# and its resistance nominal, as sign-off's corner SPEFs are.
 define_process_corner -ext_model_index 0 X
 foreach {corner factor} $::env(RC_CORNER_FACTORS) {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $final_dir/$::env(DESIGN_NAME)_$corner.spef
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $final_dir/$::env(DESIGN_NAME)_$corner.spef
 }
-stage_summary $::env(FLOW_REPORTS)/15_final_summary.txt "extracted, RC scaled by corner ($::env(RC_CORNER_FACTORS))"
+stage_summary $::env(FLOW_REPORTS)/15_final_summary.txt "extracted, capacitance scaled by corner ($::env(RC_CORNER_FACTORS))"
 
 # CLOCKS
 set arrivals [register_arrival [register_clock_pins]]

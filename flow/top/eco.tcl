@@ -17,17 +17,16 @@ top_extract $eco_dir/before
 top_reports eco_before "extracted, before the ECO"
 
 # REPAIR
-# Electrical repair first and last. Setup is repaired by sizing and pin swaps
-# only, as in the quadrant's ECO: a buffer made here drives a new net without
-# extracted parasitics, which repair then times as free wire. Hold repair
-# adds delay cells.
+# Electrical repair first and last. Setup is repaired by sizing, pin swaps
+# and buffering, as in the quadrant's ECO, with the new nets estimated.
+# Hold repair adds delay cells.
 set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
 top_repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose

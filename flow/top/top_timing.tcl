@@ -78,15 +78,15 @@ proc top_repair_timing {setup_margin hold_margin} {
     -match_cell_footprint -verbose
 }
 
-# One nominal extraction, scaled to maximum RC for the slow corner and to
-# minimum RC for the fast one. Each corner's SPEF goes to DIR and is read back.
+# One nominal extraction, its capacitance scaled by corner (RC_CORNER_FACTORS)
+# and its resistance nominal, as sign-off's corner SPEFs are. Each corner's SPEF goes to DIR and is read back.
 proc top_extract {dir} {
   file mkdir $dir
   define_process_corner -ext_model_index 0 X
   foreach {corner factor} $::env(RC_CORNER_FACTORS) {
     set spef $dir/$::env(DESIGN_NAME)_$corner.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $spef
     if {$corner in $::env(CORNERS)} {
       read_spef -corner $corner $spef
