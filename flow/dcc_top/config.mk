@@ -168,6 +168,8 @@ export ANTENNA_ROUNDS       = 3
 # smaller than before routing, since the slack it guards is now extracted.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.03
+# Buffers that the ECO stage's repairs may not use (weak drivers on new nets).
+export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 
 # FILL AND FINAL
 # No decap cells among the fill. Row stretches of more than FILL_GAP um

@@ -62,7 +62,13 @@ foreach inst [$block getInsts] {
 }
 # Timing repair after the global route left fanout, slew and capacitance
 # misses, so the electrical repair runs again after it.
+# The repair may not use the ECO_DONT_USE buffers. Twice a fanout repair here
+# put an sg13g2_buf_1 on a net whose loads lie apart, which its estimate
+# read as short: fanout11741 in q-eco-4 drove 171 fF as routed, and
+# fanout11750 in q-eco-7 131 fF (0.87 ns), which turned the repair's +0.156
+# into -0.122 ns on the reference clock gate's enable.
 global_route -start_incremental
+set_dont_use [flow_env ECO_DONT_USE ""]
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
 # Setup repair may size, swap pins and buffer. Sizing and swaps alone left
 # q-eco-5 at -0.157 ns at sign-off, on long wires driven by small gates; the
@@ -73,6 +79,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
   -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
+unset_dont_use [flow_env ECO_DONT_USE ""]
 
 # Only new and resized cells may move in legalization. Moved neighbours took
 # their routed pins with them, and the first pass of the reroute found 88,455

@@ -24,13 +24,17 @@ set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The repair may not use the ECO_DONT_USE buffers (see the quadrant's ECO
+# stage: a fanout buffer sg13g2_buf_1 on loads far apart, twice).
 global_route -start_incremental
+set_dont_use [flow_env ECO_DONT_USE ""]
 top_repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose
 top_repair_design
+unset_dont_use [flow_env ECO_DONT_USE ""]
 
 # Only new and resized cells may move in legalization.
 set held {}
