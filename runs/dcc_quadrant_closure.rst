@@ -807,3 +807,29 @@ files:
 q-eco-6 (margin 0.15 ns, sizing only, 6 threads) reached +0.077 ns on its repair figure
 and was stopped in its reroute when the extraction factors were found. q-eco-7 runs
 with all three changes.
+
+
+ECO with sign-off's extraction factors and buffering (q-eco-7)
+--------------------------------------------------------------
+
+q-eco-7 is the ECO stage of commit 8fd0eec on q-route-25's routed database, 8 threads
+(build folder flow_q28): capacitance scaled by 1.12 for slow with resistance nominal,
+a setup margin of 0.15 ns, and setup repair that may buffer. Before the ECO the slow
+corner read -0.076 ns. The repair resized 36 cells, inserted 5 buffers and swapped pins
+on 13, reaching +0.156 ns on its own figure with u_sweep/u_reference_gate/u_cell_far as
+the worst endpoint, and added 2 hold buffers; 139 nets changed. The reroute went from
+13,708 faults to none, and three antenna rounds (34 nets first) to none. Extracted after
+it::
+
+    slow setup wns -0.122 tns -0.342
+    slow hold wns 0.173 tns 0.000
+    fast hold wns 0.049 tns 0.000
+
+In one session with the final netlist, the worst path (u_sweep/reference[3] into the
+band's copy of the reference clock gate) reads +0.203 ns on the wires from before the
+ECO and -0.122 ns on the rerouted ones. The difference is fanout11750, an sg13g2_buf_1
+that the ECO's fanout repair put on reference[3] (12 loads): its new net had only the
+placement estimate during the repair, and as routed it carries 131 fF, for 0.87 ns of
+delay and 0.83 ns of slew. q-eco-4's fanout11741 was the same case. The ECO stages of
+both levels now leave the two weakest buffers out of their repairs (ECO_DONT_USE =
+sg13g2_buf_1 sg13g2_buf_2, commit 3baf7d3); q-eco-8 runs with it.

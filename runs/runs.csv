@@ -59,3 +59,4 @@ q-signoff-10,dcc_quadrant,signoff,-0.651,-32.48,0.049,,0,432308,2026-12-27,21c18
 q-eco-5,dcc_quadrant,eco,-0.083,-0.394,0.050,,0,432352,2026-12-27,e6330c7,"ECO stage with the placement estimate under the SPEF, 8 threads: repair 17 resizes, 11 swaps, 1 hold buffer to +0.051 ns; full reroute to 0 faults after antenna rounds; extracted after it -0.083 ns (flow R and C at 1.1)"
 q-signoff-11,dcc_quadrant,signoff,-0.157,-0.698,,,0,432352,2026-12-27,e6330c7,"signoff run on q-route-25 with q-eco-5, not recorded: setup -0.157 ns, 13 endpoints, u_sweep/reference[3] through an ECO fanout buffer (buf_1, 138.5 fF) into the band's reference clock gate; sign-off scales capacitance only (1.12 slow, 0.88 fast)"
 q-eco-6,dcc_quadrant,eco,,,,,,,2026-12-27,e6330c7,"ECO_SETUP_MARGIN 0.15, sizing only, 6 threads: repair to +0.077 ns; stopped in the reroute when the extraction factors were found"
+q-eco-7,dcc_quadrant,eco,-0.122,-0.342,0.049,,0,432622,2026-12-27,8fd0eec,"ECO stage with sign-off's extraction factors (capacitance 1.12 slow), setup margin 0.15 ns and buffering, 8 threads, on q-route-25: repair to +0.156 ns (36 resizes, 5 buffers, 13 swaps, 2 hold buffers); reroute 13,708 to 0 faults, antenna rounds to none; extracted after it -0.122 ns, an ECO fanout buffer (sg13g2_buf_1) on u_sweep/reference[3] at 131 fF as routed"
