@@ -833,3 +833,8 @@ placement estimate during the repair, and as routed it carries 131 fF, for 0.87 
 delay and 0.83 ns of slew. q-eco-4's fanout11741 was the same case. The ECO stages of
 both levels now leave the two weakest buffers out of their repairs (ECO_DONT_USE =
 sg13g2_buf_1 sg13g2_buf_2, commit 3baf7d3); q-eco-8 runs with it.
+
+q-eco-8 (commit 3baf7d3, the same stage with ECO_DONT_USE) and q-signoff-12 (sign-off of
+q-eco-7) were running when the machine that held the build stopped; neither reported,
+and q-eco-7's databases were lost with it. The next quadrant run starts from synthesis
+at a later commit.

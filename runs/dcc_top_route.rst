@@ -473,3 +473,30 @@ pins, so the pointer's increment carries it too; the delay belongs on the SRAM b
 alone. The kit's DRC decks, the clock, IR, level, power and mutant checks had not
 reported when this record was written: the DRC decks with the extra rules ran for over
 75 minutes on a machine that a stray router shared (see the quadrant's record).
+
+
+SRAM input branches, register-group balance and the ECO stage (top-route-10)
+----------------------------------------------------------------------------
+
+top-route-10 ran the top of commit 9aad822's scripts before the extraction factors of
+commit 8fd0eec (build folder flow_t21, 7 threads) on the views of q-route-25. Its
+reports and logs were lost with the machine that ran it, before they were copied into
+runs/; the figures below are the ones read from them while it ran, and nothing else of
+it is kept.
+
+* Tree stage, placement estimate: clk_core registers of the top between 4.529 and
+  5.158 ns at slow (spread 0.630 ns) after the register-group balance; without the
+  tree builder's own latency balance (-no_insertion_delay) the spread was 1.148 ns,
+  and that setting was not kept.
+* Repair: 122 nets that drive SRAM inputs and other loads got a branch buffer for the
+  SRAM pins alone.
+* Global route stage: setup -0.407 ns (TNS -104.6 ns) at slow.
+* Extracted before the ECO stage: -0.519 ns at slow on 777 endpoints, the paths from
+  the stream-skid registers into the event merger.
+* ECO stage: the full reroute on the kept guides ended with no routing fault and no
+  antenna violation, the first top ECO to do so. The extracted slack after it had not
+  been read when the machine stopped.
+
+A second top (flow_t22, on the views of q-eco-7 with commit 3baf7d3's scripts) and the
+quadrant's q-eco-8 and q-signoff-12 were running when the machine stopped; none of them
+reported, and they are not counted.
