@@ -500,3 +500,39 @@ it is kept.
 A second top (flow_t22, on the views of q-eco-7 with commit 3baf7d3's scripts) and the
 quadrant's q-eco-8 and q-signoff-12 were running when the machine stopped; none of them
 reported, and they are not counted.
+
+
+Stream skids at the seam combiner, tried on interim views (ti1, ti2)
+--------------------------------------------------------------------
+
+ti1 ran the top of commit a0f2334 to global route on interim views cut from the
+quadrant's tree-stage database of the same commit (6 threads). At global route, slow
+corner::
+
+    slow setup wns -0.386 tns -131.314
+    slow hold wns 0.209 tns 0.000
+    fast hold wns 0.080 tns 0.000
+
+The repair at global route ended at -0.088 ns on its own estimate and read -0.386 ns
+after the incremental route. The worst paths run from the stream-skid registers through
+the seam combiner (about 5.5 ns of logic at slow) into the event merger's queue
+entries: -0.39, -0.33 and -0.12 ns from the skids of quadrants 0, 1 and 2, +0.02 ns
+from quadrant 3's. The placer put the seam combiner and the merger east of the event
+buffer's SRAMs (mean x = 2,123 and 2,140 um), so that quadrant 0's skid drives about
+1.7 mm to reach them (a buffer at 0.308 pF and 0.46 ns on the worst path), while the
+paths from each quadrant's event port into its skid, wire alone, kept +2.04 ns. Two
+further terms sit on the same paths: the last gate before the queue entry (a nand2_1 at
+0.587 ns of slew, 0.509 ns of setup time), and the clock: the skid registers are
+launched at 4.79 ns and the queue entries captured at 4.17 ns at global route, since
+both sit below their own clock gates and group trees, and the 5% derates act on the
+3 ns or so of clock path below the split at clkbuf_0_core_clk. At the tree stage, on
+the placement estimate, both groups stood within 0.07 ns of the balance's midpoint.
+
+ti2 packed each skid beside the loads of its outputs after the first placement and
+placed the rest again around it (held FIRM, then released). Placed again
+incrementally, the rest spread: wirelength rose from 2.4 to 3.7 m and setup after
+legalization, before any timing repair, went from -0.91 ns (ti1) to -3.42 ns. Placed
+again from the start with the skids packed at 80%, the rest was pushed east up to
+x = 3,150 um, wirelength after legalization was 3.1 m against 2.2 m, and setup -4.21 ns.
+The skids take room that the seam combiner and the merger need at the hub, so the
+change was dropped and nothing of it is in the flow.

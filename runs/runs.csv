@@ -61,3 +61,5 @@ q-signoff-11,dcc_quadrant,signoff,-0.157,-0.698,,,0,432352,2026-12-27,e6330c7,"s
 q-eco-6,dcc_quadrant,eco,,,,,,,2026-12-27,e6330c7,"ECO_SETUP_MARGIN 0.15, sizing only, 6 threads: repair to +0.077 ns; stopped in the reroute when the extraction factors were found"
 q-eco-7,dcc_quadrant,eco,-0.122,-0.342,0.049,,0,432622,2026-12-27,8fd0eec,"ECO stage with sign-off's extraction factors (capacitance 1.12 slow), setup margin 0.15 ns and buffering, 8 threads, on q-route-25: repair to +0.156 ns (36 resizes, 5 buffers, 13 swaps, 2 hold buffers); reroute 13,708 to 0 faults, antenna rounds to none; extracted after it -0.122 ns, an ECO fanout buffer (sg13g2_buf_1) on u_sweep/reference[3] at 131 fF as routed"
 top-route-10,dcc_top,detail_route,-0.519,,,,0,,2026-12-27,9aad822,"t21: register-group balance (clk_core registers 4.529 to 5.158 ns at slow, placement estimate), 122 SRAM input branches, ECO stage with a full reroute to no routing or antenna fault, on the views of q-route-25; global route stage -0.407 ns (TNS -104.6), extracted before the ECO -0.519 ns (777 endpoints, stream skid into the event merger); after the ECO not read; reports lost with the machine"
+ti1,dcc_top,global_route,-0.386,-131.314,0.080,,,580345,2026-12-27,a0f2334,"interim views from the quadrant tree stage of the same commit, 6 threads: repair at global route to -0.088 ns on its estimate, -0.386 ns after the incremental route; stream skids into the event merger through the seam combiner (-0.39, -0.33, -0.12, +0.02 ns from quadrants 0 to 3); skids launched 0.62 ns after the queue entries capture"
+ti2,dcc_top,detail_place,-4.207,-5032.5,,,,,2026-12-27,a0f2334,"ti1 with the stream skids packed beside their loads and the rest placed again around them: incremental placement spread the rest (wirelength 2.4 to 3.7 m, -3.42 ns after legalization); from the start with the skids at 80% the rest moved east to x = 3,150 um (3.1 m, -4.21 ns); dropped"

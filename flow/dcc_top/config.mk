@@ -166,7 +166,10 @@ export ANTENNA_ROUNDS       = 3
 # ECO
 # Repair on the routed top with extracted parasitics. The hold margin is
 # smaller than before routing, since the slack it guards is now extracted.
-export ECO_SETUP_MARGIN = 0.05
+# The setup margin covers what the full reroute changes, as in the quadrant,
+# whose ECO stage lost 0.13 ns (q-eco-5) and 0.28 ns (q-eco-7) between its
+# repair and the extraction after the reroute.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN  = 0.03
 # Buffers that the ECO stage's repairs may not use (weak drivers on new nets).
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
