@@ -182,6 +182,8 @@ export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN  = 0.05
 # Buffers that the ECO stage's repairs may not use (weak drivers on new nets).
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+# Delay cells, which only the ECO stage's hold repair may use.
+export ECO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # The reroute after the repair is a full detailed route on the kept guides,
 # with the first route's limit of rounds.
 export ECO_ROUTE_END_ITER ?= $(DETAIL_ROUTE_END_ITER)

@@ -173,6 +173,8 @@ export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN  = 0.03
 # Buffers that the ECO stage's repairs may not use (weak drivers on new nets).
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+# Delay cells, which only the ECO stage's hold repair may use.
+export ECO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # FILL AND FINAL
 # No decap cells among the fill. Row stretches of more than FILL_GAP um

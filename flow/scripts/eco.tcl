@@ -67,8 +67,13 @@ foreach inst [$block getInsts] {
 # read as short: fanout11741 in q-eco-4 drove 171 fF as routed, and
 # fanout11750 in q-eco-7 131 fF (0.87 ns), which turned the repair's +0.156
 # into -0.122 ns on the reference clock gate's enable.
+# With those two left out, the fanout repair took the delay cells for
+# buffers: in q-eco-9's run (flow of commit 3a0c79e) fanout11745 and
+# fanout11744, both sg13g2_dlygate4sd3_1, put 1.72 ns on u_sweep/reference[5]
+# and left -0.203 ns on the reference clock gate's enable. The delay cells
+# (ECO_DELAY_CELLS) are therefore left out of every repair but hold repair.
 global_route -start_incremental
-set_dont_use [flow_env ECO_DONT_USE ""]
+set_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
 # Setup repair may size, swap pins and buffer. Sizing and swaps alone left
 # q-eco-5 at -0.157 ns at sign-off, on long wires driven by small gates; the
@@ -77,9 +82,11 @@ repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MA
 # buffer removal stay off.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -verbose
+unset_dont_use [flow_env ECO_DELAY_CELLS ""]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+set_dont_use [flow_env ECO_DELAY_CELLS ""]
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
-unset_dont_use [flow_env ECO_DONT_USE ""]
+unset_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
 
 # Only new and resized cells may move in legalization. Moved neighbours took
 # their routed pins with them, and the first pass of the reroute found 88,455

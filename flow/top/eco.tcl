@@ -26,15 +26,20 @@ foreach inst [$block getInsts] {
 }
 # The repair may not use the ECO_DONT_USE buffers (see the quadrant's ECO
 # stage: a fanout buffer sg13g2_buf_1 on loads far apart, twice).
+# Nor may any repair but hold repair use the delay cells (ECO_DELAY_CELLS),
+# which the quadrant's fanout repair took for buffers once the two were left
+# out (q-eco-9: 1.72 ns of sg13g2_dlygate4sd3_1 on one net).
 global_route -start_incremental
-set_dont_use [flow_env ECO_DONT_USE ""]
+set_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
 top_repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -match_cell_footprint -verbose
+unset_dont_use [flow_env ECO_DELAY_CELLS ""]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose
+set_dont_use [flow_env ECO_DELAY_CELLS ""]
 top_repair_design
-unset_dont_use [flow_env ECO_DONT_USE ""]
+unset_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
 
 # Only new and resized cells may move in legalization.
 set held {}
