@@ -838,3 +838,58 @@ q-eco-8 (commit 3baf7d3, the same stage with ECO_DONT_USE) and q-signoff-12 (sig
 q-eco-7) were running when the machine that held the build stopped; neither reported,
 and q-eco-7's databases were lost with it. The next quadrant run starts from synthesis
 at a later commit.
+
+
+The quadrant from synthesis on a new machine (q-route-26, q-eco-9, q-signoff-13)
+--------------------------------------------------------------------------------
+
+q-route-26 is the whole quadrant flow of commit 3a0c79e from a clean clone, 8 threads,
+on the machine that replaced the one that stopped. Every stage up to global route
+repeated q-route-22 and q-route-25 to the last figure (tree stage +0.111 ns; global
+route stage -0.720 ns, TNS -22.541 ns, 430,693 um2). Detailed routing at 8 threads,
+where q-route-25 had 14, took other routes: no fault after its rounds, and extracted
+before the ECO::
+
+    slow setup wns -0.248 tns -1.556
+    slow hold wns 0.084 tns 0.000
+    fast hold wns 0.027 tns 0.000
+
+Its ECO stage (q-eco-9, with ECO_DONT_USE) buffered 10 nets over the fanout limit with
+15 buffers, resized 47 cells, inserted 4 buffers and swapped pins on 14 to +0.046 ns on
+its own figure, and added 2 hold buffers; 141 nets changed. The full reroute ended with
+no fault, and three antenna rounds (21 nets first) with none. Extracted after it::
+
+    slow setup wns -0.203 tns -0.516
+    slow hold wns 0.185 tns 0.000
+    fast hold wns 0.046 tns 0.000
+
+The worst path runs from u_sweep/reference[5] through fanout11746 (sg13g2_buf_4, 11
+loads), then fanout11745 and fanout11744, both sg13g2_dlygate4sd3_1 (0.893 and
+0.823 ns), into the band's reference clock gate (u_sweep/u_reference_gate/u_cell_far).
+With sg13g2_buf_1 and sg13g2_buf_2 left out, the fanout repair took the delay cells
+for buffers: the final netlist holds 86 of them, several named fanout*. Commit 2583711
+leaves the delay cells (ECO_DELAY_CELLS) out of every repair of the ECO stage but hold
+repair, at both levels.
+
+q-signoff-13 (`signoff run -j 4` in the clean clone, not recorded) on q-route-26 with
+q-eco-9: SIGNOFF FAIL, 27 passed. Only slack stays open (setup -0.203 ns, 5 of 7,153
+endpoints, -0.516 ns in all), and record fails because the figures differ from the
+recorded q-signoff-10. Every other item passes: drc (980 s), lvs, routing, antenna,
+electrical, clocks, ir, gatesim, bench, coverage and mutants among them. The lock was
+not compared there (the clone has no copy of it beside it). The quadrant's registers
+span 1.902 to 2.290 ns at slow (mean 2.099, spread 0.388) and 0.818 to 1.018 ns at
+fast in its final stage.
+
+The project's own checks on q-route-26 with q-eco-9 (`make signoff-checks` with the
+quadrant alone, CHECKS_BUILD checks_q26, 3 threads): 11 passed, 3 failed. Scan shift
+(chains of 1,716 and 1,717 cells), reset X propagation, hold buffers (0.33%), clock
+tree (insertion 2.430 ns and spread 0.416 ns at slow, 1.087 and 0.215 ns at fast;
+limits 2.7 and 0.6 ns) and clock slew at both corners in both modes pass. The misses:
+
+- starting utilization 54.64% against 53% within 0.3 points, as since the RTL changes
+  after freeze (the outline of the freeze is held);
+- flat setup at slow, the quadrant alone on the flow's extraction: -0.340 ns, 26
+  endpoints (sign-off's own extraction read -0.203 ns, 5 endpoints);
+- the skew table, then written from q-route-13: bank 1 at slow was 0.100 ns from the
+  table. `make skew-table` wrote it again from q-eco-9's final stage, and the skew
+  check then passed all 24 items, each offset within 0.001 ns of the layout.

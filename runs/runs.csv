@@ -63,3 +63,6 @@ q-eco-7,dcc_quadrant,eco,-0.122,-0.342,0.049,,0,432622,2026-12-27,8fd0eec,"ECO s
 top-route-10,dcc_top,detail_route,-0.519,,,,0,,2026-12-27,9aad822,"t21: register-group balance (clk_core registers 4.529 to 5.158 ns at slow, placement estimate), 122 SRAM input branches, ECO stage with a full reroute to no routing or antenna fault, on the views of q-route-25; global route stage -0.407 ns (TNS -104.6), extracted before the ECO -0.519 ns (777 endpoints, stream skid into the event merger); after the ECO not read; reports lost with the machine"
 ti1,dcc_top,global_route,-0.386,-131.314,0.080,,,580345,2026-12-27,a0f2334,"interim views from the quadrant tree stage of the same commit, 6 threads: repair at global route to -0.088 ns on its estimate, -0.386 ns after the incremental route; stream skids into the event merger through the seam combiner (-0.39, -0.33, -0.12, +0.02 ns from quadrants 0 to 3); skids launched 0.62 ns after the queue entries capture"
 ti2,dcc_top,detail_place,-4.207,-5032.5,,,,,2026-12-27,a0f2334,"ti1 with the stream skids packed beside their loads and the rest placed again around them: incremental placement spread the rest (wirelength 2.4 to 3.7 m, -3.42 ns after legalization); from the start with the skids at 80% the rest moved east to x = 3,150 um (3.1 m, -4.21 ns); dropped"
+q-route-26,dcc_quadrant,detail_route,-0.248,-1.556,0.027,,0,431918,2026-12-27,3a0c79e,"whole flow from a clean clone on the new machine, 8 threads: every stage to global route repeats q-route-25 (-0.720 ns at global route); detailed routing to no fault; extracted before the ECO -0.248 ns"
+q-eco-9,dcc_quadrant,eco,-0.203,-0.516,0.046,,0,432675,2026-12-27,3a0c79e,"ECO stage of q-route-26 with ECO_DONT_USE: 15 fanout buffers on 10 nets, 47 resizes, 4 buffers, 14 swaps, 2 hold buffers to +0.046 ns; reroute and antenna rounds to no fault; -0.203 ns extracted, two sg13g2_dlygate4sd3_1 used by the fanout repair as buffers on u_sweep/reference[5]"
+q-signoff-13,dcc_quadrant,signoff,-0.203,-0.516,,,0,432675,2026-12-27,3a0c79e,"signoff run on q-route-26 with q-eco-9 in the clean clone, not recorded: SIGNOFF FAIL, 27 passed; open only slack (setup -0.203 ns, 5 endpoints); record fails on the changed figures; drc, lvs, routing, antenna, electrical, clocks, mutants pass"
