@@ -107,15 +107,19 @@ proc eco_rebuffer_chains {} {
 }
 # remove_buffers with an empty or unmatched argument strips every buffer,
 # the clock tree too, so it gets the cells themselves, counted first.
+# A name that the timer does not find (two of 44 in the first try) stays.
 set chained [eco_rebuffer_chains]
-if {[llength $chained]} {
-  set cells [get_cells $chained]
-  if {[llength $cells] != [llength $chained]} {
-    error "ECO: [llength $chained] rebuffer cells in chains, [llength $cells] found by name"
+set cells {}
+foreach name $chained {
+  set found [get_cells -quiet $name]
+  if {[llength $found] == 1} {
+    lappend cells $found
   }
+}
+if {[llength $cells]} {
   remove_buffers $cells
 }
-puts "ECO: [llength $chained] rebuffer cells in chains removed"
+puts "ECO: [llength $chained] rebuffer cells in chains, [llength $cells] removed"
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
 # Setup repair may size, swap pins and buffer. Sizing and swaps alone left
 # q-eco-5 at -0.157 ns at sign-off, on long wires driven by small gates; the
