@@ -74,52 +74,6 @@ foreach inst [$block getInsts] {
 # (ECO_DELAY_CELLS) are therefore left out of every repair but hold repair.
 global_route -start_incremental
 set_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
-
-# Earlier repairs left chains of single-load rebuffer cells: in q-eco-10 the
-# worst path (u_event_queue/reserved[3] into gen_rmw[0].u_rmw/inflight_implant,
-# -0.164 ns) passed twelve sg13g2_buf_1 in a row (rebuffer11620 to 11631,
-# 1.3 ns) between two scheduler gates. Every rebuffer cell that drives one
-# load only, itself a rebuffer cell, or is driven by one that does, comes out
-# before the repair, which then buffers again where it needs to.
-proc eco_rebuffer_chains {} {
-  set chained {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {(^|/)rebuffer\d+$} [$inst getName]] || ![[$inst getMaster] isCore]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set loads {}
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [$load getInst]
-        }
-      }
-      if {[llength $loads] == 1 && [regexp {(^|/)rebuffer\d+$} [[lindex $loads 0] getName]]} {
-        dict set chained [$inst getName] 1
-        dict set chained [[lindex $loads 0] getName] 1
-      }
-    }
-  }
-  return [dict keys $chained]
-}
-# remove_buffers with an empty or unmatched argument strips every buffer,
-# the clock tree too, so it gets the cells themselves, counted first.
-# A name that the timer does not find (two of 44 in the first try) stays.
-set chained [eco_rebuffer_chains]
-set cells {}
-foreach name $chained {
-  set found [get_cells -quiet $name]
-  if {[llength $found] == 1} {
-    lappend cells $found
-  }
-}
-if {[llength $cells]} {
-  remove_buffers $cells
-}
-puts "ECO: [llength $chained] rebuffer cells in chains, [llength $cells] removed"
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
 # Setup repair may size, swap pins and buffer. Sizing and swaps alone left
 # q-eco-5 at -0.157 ns at sign-off, on long wires driven by small gates; the
