@@ -45,8 +45,11 @@ TOP_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUA
 # left 342,243 markers on the interim top, most of them shorts on Metal3 to
 # Metal5. TOP_ECO = 0 leaves the stage out.
 TOP_ECO ?= 1
+# TOP_ECO_ROUNDS = 2 adds a second ECO round (eco2) on the first one's
+# rerouted, extracted database.
+TOP_ECO_ROUNDS ?= 2
 TOP_STAGES := floorplan scan power place stitch resize detail_place clock_tree repair_timing shift_hold \
-  global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco) fill final
+  global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2)) fill final
 
 # Each stage reads the output of the one before it. A stage runs
 # flow/top/STAGE.tcl unless it is named here.
@@ -74,6 +77,7 @@ TOP_FILES_shift_hold    := $(TOP_TIMING)
 TOP_FILES_global_route  := $(TOP_TIMING) flow/top/top_objects.tcl
 TOP_FILES_detail_route  := $(TOP_TIMING)
 TOP_FILES_eco           := $(TOP_TIMING)
+TOP_FILES_eco2          := $(TOP_TIMING) flow/top/eco.tcl
 TOP_FILES_final         := $(TOP_TIMING) flow/top/save_image.tcl
 
 TOP_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE FLOW_SDC_FILE PLATFORM_DIR RC_TCL \
@@ -107,6 +111,7 @@ TOP_VARS_detail_route  := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYE
 TOP_VARS_eco           := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_WIRE_LENGTH SLEW_MARGIN \
   CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DONT_USE ECO_DELAY_CELLS HOLD_BUFFER_PERCENT DIODE_CELL ANTENNA_RATIO_MARGIN \
   ANTENNA_ROUNDS RCX_RULES RC_CORNER_FACTORS
+TOP_VARS_eco2          = $(TOP_VARS_eco)
 TOP_VARS_fill          := FILL_CELLS FILL_GAP FILL_KEEP
 TOP_VARS_final         := $(TOP_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_gds           := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \

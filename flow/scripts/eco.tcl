@@ -11,10 +11,17 @@ if {![flow_env ECO 1]} {
   exit
 }
 
+# A later round (eco2.tcl) sets ::eco_stage to its own stage name, which
+# names its reports and its folder of parasitics.
+if {![info exists ::eco_stage]} {
+  set ::eco_stage 13_eco
+}
+set stage $::eco_stage
+
 # EXTRACTED PARASITICS
 # The same extraction and corner scaling as the final stage, so that repair
 # sees the slack that sign-off will.
-set spef_dir [file join [file dirname $::env(FLOW_OUTPUT)] eco]
+set spef_dir [file join [file dirname $::env(FLOW_OUTPUT)] [regsub {^\d+_} $stage ""]]
 file mkdir $spef_dir
 define_process_corner -ext_model_index 0 X
 proc eco_extract {spef_dir stem} {
@@ -35,7 +42,7 @@ proc eco_extract {spef_dir stem} {
 # routed (0.91 ns), and setup fell from the predicted +0.027 to -0.711 ns.
 estimate_parasitics -placement
 eco_extract $spef_dir before
-stage_summary $::env(FLOW_REPORTS)/13_eco_before_summary.txt "extracted, before the ECO"
+stage_summary $::env(FLOW_REPORTS)/${stage}_before_summary.txt "extracted, before the ECO"
 
 # Pins of each signal net, to find the nets that the repair touches.
 proc net_pins {} {
@@ -121,7 +128,7 @@ dict for {name terms} $after {
     incr changed
   }
 }
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/13_eco_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/${stage}_congestion.rpt -allow_congestion
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -134,7 +141,7 @@ foreach net [$block getNets] {
 puts "ECO: $changed nets changed, wires of $destroyed nets removed for the reroute"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(FLOW_REPORTS)/13_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(FLOW_REPORTS)/${stage}_drc.rpt -verbose 1]
 if {[flow_env ECO_ROUTE_END_ITER] ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITER)
 }
@@ -143,7 +150,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {in
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(FLOW_REPORTS)/13_eco_antennas.txt
+check_antennas -report_file $::env(FLOW_REPORTS)/${stage}_antennas.txt
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
@@ -152,4 +159,4 @@ if {![design_is_routed]} {
 # saved after it, and sign-off found 9,719 minimum-area faults.
 flow_save
 eco_extract $spef_dir after
-stage_summary $::env(FLOW_REPORTS)/13_eco_summary.txt "extracted after the ECO, capacitance scaled by corner ($::env(RC_CORNER_FACTORS))"
+stage_summary $::env(FLOW_REPORTS)/${stage}_summary.txt "extracted after the ECO, capacitance scaled by corner ($::env(RC_CORNER_FACTORS))"

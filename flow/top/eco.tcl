@@ -2,7 +2,13 @@ source flow/top/top_timing.tcl
 set ::clock_tree_built 1
 top_open
 set block [ord::get_db_block]
-set eco_dir [file join [file dirname $::env(FLOW_OUTPUT)] eco]
+# A later round (eco2.tcl) sets ::eco_stage to its own stage name, which
+# names its reports and its folder of parasitics.
+if {![info exists ::eco_stage]} {
+  set ::eco_stage eco
+}
+set stage $::eco_stage
+set eco_dir [file join [file dirname $::env(FLOW_OUTPUT)] $stage]
 
 # EXTRACTED PARASITICS
 # The same extraction and corner scaling as the final stage, so that repair
@@ -14,7 +20,7 @@ set eco_dir [file join [file dirname $::env(FLOW_OUTPUT)] eco]
 # sg13g2_buf_1 that then drove 171 fF as routed).
 estimate_parasitics -placement
 top_extract $eco_dir/before
-top_reports eco_before "extracted, before the ECO"
+top_reports ${stage}_before "extracted, before the ECO"
 
 # REPAIR
 # Electrical repair first and last. Setup is repaired by sizing, pin swaps
@@ -64,7 +70,7 @@ check_placement -verbose
 # Routing only the changed nets over the stored wires left 390,997 faults
 # after one round on the first full pass, the stored wires' off-grid pin
 # patches read back as faults; the quadrant's ECO stage reroutes the same way.
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/${stage}_congestion.rpt -allow_congestion
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -78,13 +84,13 @@ foreach net [$block getNets] {
 puts "ECO: wires of $destroyed nets removed for the reroute"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -output_maze $::env(FLOW_REPORTS)/eco_maze.log \
+set route_args [list -output_drc $::env(FLOW_REPORTS)/${stage}_drc.rpt -output_maze $::env(FLOW_REPORTS)/${stage}_maze.log \
   -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
-top_antennas $route_args $::env(FLOW_REPORTS)/eco_antennas.txt
+top_antennas $route_args $::env(FLOW_REPORTS)/${stage}_antennas.txt
 
 # REPORT
 # The database is written first, since extraction drops the router's patches.
 flow_save
 top_extract $eco_dir/after
-top_reports eco "extracted, after the ECO"
+top_reports $stage "extracted, after the ECO"
