@@ -893,3 +893,50 @@ limits 2.7 and 0.6 ns) and clock slew at both corners in both modes pass. The mi
 - the skew table, then written from q-route-13: bank 1 at slow was 0.100 ns from the
   table. `make skew-table` wrote it again from q-eco-9's final stage, and the skew
   check then passed all 24 items, each offset within 0.001 ns of the layout.
+
+
+Delay cells out of the ECO's repairs (q-eco-10, q-signoff-14)
+-------------------------------------------------------------
+
+q-eco-10 is the ECO stage of commit 2583711 on q-route-26's routed database (3
+threads), with the delay cells left out of every repair but hold repair. The fanout
+repair now buffered the same 10 nets with sg13g2_buf_4 and larger; setup repair
+resized 35 cells, inserted 2 buffers and swapped pins on 15, to +0.064 ns on its own
+figure (166 endpoints under the 0.15 ns margin, against 263 in q-eco-9), and hold
+repair added 2 buffers; 139 nets changed. Reroute and antenna rounds ended with no
+fault. Extracted after it::
+
+    slow setup wns -0.164 tns -0.476
+    slow hold wns 0.181 tns 0.000
+    fast hold wns 0.040 tns 0.000
+
+The reference clock gate's path is gone from the misses. The worst path now runs from
+u_event_queue/reserved[3] through an sg13g2_o21ai_1 that drives 90 fF as routed
+(1.13 ns, 1.37 ns of slew), then twelve sg13g2_buf_1 in a row (rebuffer11620 to
+rebuffer11631, 1.3 ns, left by the repairs before routing) in u_scheduler, into
+gen_rmw[0].u_rmw/inflight_implant.
+
+q-eco-11 tried to take such chains out (every rebuffer cell that drives one load that
+is itself a rebuffer cell) before the repair, with remove_buffers inside the
+incremental global route. The first try found 42 of 44 cells by name and stopped on
+its own guard; passed as objects, remove_buffers stopped twice with GRT-0703 ("No
+segment was found in the routing that connects to the pin position"). The change was
+backed out (commit c50acad) and q-eco-10's databases kept.
+
+q-signoff-14 (`signoff run -j 4 --record` on q-route-26 with q-eco-10, from the
+repository, where the lock is compared):
+
+::
+
+    SIGNOFF OPEN dcc_quadrant (not signed off): 28 passed; open: slack; not applicable:
+    frozen, rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.16382 ns (at least 0),
+    u_event_queue/reserved[3]$_DFF_PN0_/Q to gen_rmw[0].u_rmw/inflight_implant$_DFF_PN0_/D;
+    7 of 7153 endpoints miss, by 0.4758 ns in all
+
+lock, drc (912 s), lvs, routing, antenna, electrical, clocks, ir, gatesim, bench,
+coverage and mutants pass; 16 figures went to runs/signoff.csv. The quadrant's
+setup pending row now names this run. The routed picture runs/dcc_quadrant_routed.png
+is q-eco-10's final database.
+
+.. image:: dcc_quadrant_routed.png

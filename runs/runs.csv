@@ -66,3 +66,6 @@ ti2,dcc_top,detail_place,-4.207,-5032.5,,,,,2026-12-27,a0f2334,"ti1 with the str
 q-route-26,dcc_quadrant,detail_route,-0.248,-1.556,0.027,,0,431918,2026-12-27,3a0c79e,"whole flow from a clean clone on the new machine, 8 threads: every stage to global route repeats q-route-25 (-0.720 ns at global route); detailed routing to no fault; extracted before the ECO -0.248 ns"
 q-eco-9,dcc_quadrant,eco,-0.203,-0.516,0.046,,0,432675,2026-12-27,3a0c79e,"ECO stage of q-route-26 with ECO_DONT_USE: 15 fanout buffers on 10 nets, 47 resizes, 4 buffers, 14 swaps, 2 hold buffers to +0.046 ns; reroute and antenna rounds to no fault; -0.203 ns extracted, two sg13g2_dlygate4sd3_1 used by the fanout repair as buffers on u_sweep/reference[5]"
 q-signoff-13,dcc_quadrant,signoff,-0.203,-0.516,,,0,432675,2026-12-27,3a0c79e,"signoff run on q-route-26 with q-eco-9 in the clean clone, not recorded: SIGNOFF FAIL, 27 passed; open only slack (setup -0.203 ns, 5 endpoints); record fails on the changed figures; drc, lvs, routing, antenna, electrical, clocks, mutants pass"
+q-eco-10,dcc_quadrant,eco,-0.164,-0.476,0.040,,0,,2026-12-27,2583711,"ECO stage on q-route-26 with the delay cells out of every repair but hold repair, 3 threads: fanout buffers sg13g2_buf_4 and up; 35 resizes, 2 buffers, 15 swaps, 2 hold buffers to +0.064 ns; reroute and antenna rounds to no fault; -0.164 ns extracted, through an o21ai_1 at 90 fF and twelve buf_1 rebuffer cells in a row"
+q-eco-11,dcc_quadrant,eco,,,,,,,2026-12-27,c261edf,"rebuffer chains (44 cells) removed before the ECO repair: remove_buffers inside the incremental global route stopped with GRT-0703 twice; backed out in c50acad"
+q-signoff-14,dcc_quadrant,signoff,-0.164,-0.476,0.047,,0,432704,2026-12-27,2583711,"signoff run --record on q-route-26 with q-eco-10: SIGNOFF OPEN, 28 passed; open only setup -0.164 ns (7 endpoints, the pending row); lock, drc, lvs, routing, antenna, electrical, clocks, mutants pass"
