@@ -46,8 +46,11 @@ TOP_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUA
 # Metal5. TOP_ECO = 0 leaves the stage out.
 TOP_ECO ?= 1
 # TOP_ECO_ROUNDS = 2 adds a second ECO round (eco2) on the first one's
-# rerouted, extracted database.
-TOP_ECO_ROUNDS ?= 2
+# rerouted, extracted database. It is off: on top-route-11 (top-route-12)
+# the second round's repair reached only -0.103 ns on its own figure, and its
+# full reroute moved the wires of nets it had not touched, so setup went from
+# -0.123 to -0.319 ns (TNS -1.3 to -18.2 ns).
+TOP_ECO_ROUNDS ?= 1
 TOP_STAGES := floorplan scan power place stitch resize detail_place clock_tree repair_timing shift_hold \
   global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2)) fill final
 

@@ -940,3 +940,23 @@ setup pending row now names this run. The routed picture runs/dcc_quadrant_route
 is q-eco-10's final database.
 
 .. image:: dcc_quadrant_routed.png
+
+
+A second ECO round (q-eco-12)
+-----------------------------
+
+q-eco-12 is the quadrant's ECO of commit 267c37e on q-route-26's routed database, 5
+threads, with two rounds (ECO_ROUNDS = 2). The first round repeated q-eco-10 to the
+last figure (-0.164 ns, TNS -0.476 ns). The second round (13_eco2) repaired on that
+round's rerouted, extracted database, where the first round's estimate no longer
+stood in for the new wires: 6 buffers on 5 nets over the fanout limit, 17 resizes, 1
+buffer and 12 pin swaps to +0.143 ns on its own figure, and 2 hold buffers; 78 nets
+changed. Its full reroute ended with no fault, one antenna round with none.
+Extracted after it::
+
+    slow setup wns 0.008 tns 0.000
+    slow hold wns 0.182 tns 0.000
+    fast hold wns 0.045 tns 0.000
+
+The second round stays on in the quadrant's flow. At the top the same round made
+setup worse (top-route-12, in the top's record), so it is off there.

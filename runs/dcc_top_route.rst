@@ -536,3 +536,78 @@ again from the start with the skids packed at 80%, the rest was pushed east up t
 x = 3,150 um, wirelength after legalization was 3.1 m against 2.2 m, and setup -4.21 ns.
 The skids take room that the seam combiner and the merger need at the hub, so the
 change was dropped and nothing of it is in the flow.
+
+
+The top on the clean clone's quadrant (top-route-11, top-signoff-10)
+--------------------------------------------------------------------
+
+top-route-11 (build folder flow_t23, commit 192034b, 8 threads) ran the whole top on
+the views of q-eco-9, the quadrant of the clean clone of commit 3a0c79e. Its figures at
+the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - note
+   * - tree stage, placement estimate
+     - 
+     - clk_core across the hierarchy 4.286 to 4.983 ns (spread 0.697 ns); pclk
+       registers 1.209 to 1.283 ns, and under scan_clk 4.461 to 4.535 ns
+   * - global route stage
+     - -0.697 ns (TNS -103.3 ns)
+     - stream skid of quadrant 0 into the event merger's queue entries
+   * - extracted, before the ECO
+     - -0.625 ns (TNS -86.4 ns)
+     - detailed routing ended with no fault
+   * - ECO stage
+     - -0.123 ns (TNS -1.28 ns)
+     - 119 buffers on 119 long or slewed nets, 64 resizes, 10 buffers and 51 pin swaps
+       for setup (+0.150 ns on its own figure); full reroute and antenna rounds to no
+       fault
+   * - final stage, extracted
+     - 
+     - clk_core across the hierarchy 4.249 to 5.131 ns at slow (spread 0.882 ns), 1.718
+       to 2.058 ns at fast
+
+The ECO stage recovered 0.50 ns, and its reroute took 0.27 ns back from its own figure,
+as in the quadrant. The paths that remain are the class of ti1: the stream skids of
+quadrants 0 and 1 through the seam combiner into the merger's queue entries.
+
+.. image:: dcc_top_routed.png
+
+Its sign-off, top-signoff-10 (`signoff run -j 4 --record` on a copy of the build
+folder, with the quadrant views of q-eco-9):
+
+- slack: setup -0.123 ns at slow, 24 of 9,214 endpoints (-1.251 ns in all); the output
+  setup of scan_out[5], open since top-route-7, now passes (its pending row removed);
+  hold passes in both modes at every corner;
+- electrical: passes (the pending row on a placement buffer at 330.5 fF removed);
+- clocks: passes but for the stale pending row on the stream-skid clock slew of
+  top-route-7 (removed);
+- lvs: 11 of 12; the quadrant's inside cannot be shown clean while the quadrant's own
+  sign-off is open;
+- routing, antenna, equiv, rtl, grid, crossings, placement, structure, macros,
+  exceptions, constrained, sdc, power and lock pass.
+
+A second ECO round (top-route-12)
+---------------------------------
+
+top-route-12 continued top-route-11's build folder at commit 267c37e (5 threads): the
+first ECO round again, now with the delay cells out of its repairs, which gave the
+same -0.123 ns, then the second round (eco2) on its rerouted, extracted database. The
+second round inserted 14 buffers on 25 nets for the electrical limits, resized 90
+cells, inserted 8 buffers and swapped pins on 73, and reached only -0.103 ns on its
+own figure (the stream skid's clock gate enable the worst). Its full reroute ended
+with no fault, and extracted after it::
+
+    slow setup wns -0.319 tns -18.174
+    slow hold wns 0.257 tns 0.000
+
+The reroute moves the wires of nets that the repair did not touch, by as much as the
+repair gains: each round starts from a new routing. The second round is off at the top
+(TOP_ECO_ROUNDS = 1), the run was stopped before its final stage, and top-route-11
+stays the top of record. A round that reroutes only the nets it changed, over the
+stored wires, would not move the rest; on the first full pass that left 390,997
+faults, and it has not been tried again since the stage saves before extraction.

@@ -69,3 +69,6 @@ q-signoff-13,dcc_quadrant,signoff,-0.203,-0.516,,,0,432675,2026-12-27,3a0c79e,"s
 q-eco-10,dcc_quadrant,eco,-0.164,-0.476,0.040,,0,,2026-12-27,2583711,"ECO stage on q-route-26 with the delay cells out of every repair but hold repair, 3 threads: fanout buffers sg13g2_buf_4 and up; 35 resizes, 2 buffers, 15 swaps, 2 hold buffers to +0.064 ns; reroute and antenna rounds to no fault; -0.164 ns extracted, through an o21ai_1 at 90 fF and twelve buf_1 rebuffer cells in a row"
 q-eco-11,dcc_quadrant,eco,,,,,,,2026-12-27,c261edf,"rebuffer chains (44 cells) removed before the ECO repair: remove_buffers inside the incremental global route stopped with GRT-0703 twice; backed out in c50acad"
 q-signoff-14,dcc_quadrant,signoff,-0.164,-0.476,0.047,,0,432704,2026-12-27,2583711,"signoff run --record on q-route-26 with q-eco-10: SIGNOFF OPEN, 28 passed; open only setup -0.164 ns (7 endpoints, the pending row); lock, drc, lvs, routing, antenna, electrical, clocks, mutants pass"
+top-route-11,dcc_top,eco,-0.123,-1.282,0.068,0,0,585795,2026-12-27,192034b,"t23: whole top on the views of q-eco-9, 8 threads: global route -0.697 ns, extracted before the ECO -0.625 ns, after the ECO -0.123 ns (repair to +0.150 ns, reroute and antenna rounds to no fault); clk_core across the hierarchy 4.249 to 5.131 ns at slow"
+top-route-12,dcc_top,eco,-0.319,-18.174,,,0,,2026-12-27,267c37e,"top-route-11 continued with two ECO rounds, 5 threads: round one again -0.123 ns; round two repaired to -0.103 ns on its figure and read -0.319 ns after its full reroute; second round switched off, stopped before the final stage"
+q-eco-12,dcc_quadrant,eco,0.008,0.000,0.045,,0,433115,2026-12-27,267c37e,"two ECO rounds on q-route-26, 5 threads: round one as q-eco-10 (-0.164 ns); round two on its rerouted, extracted database repaired to +0.143 ns (17 resizes, 1 buffer, 12 swaps, 6 fanout buffers, 2 hold buffers, 78 nets); reroute to no fault; +0.008 ns extracted"
