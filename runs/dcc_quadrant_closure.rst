@@ -960,3 +960,26 @@ Extracted after it::
 
 The second round stays on in the quadrant's flow. At the top the same round made
 setup worse (top-route-12, in the top's record), so it is off there.
+
+q-signoff-15 (`signoff run -j 8 --record` on q-route-26 with q-eco-12, from the
+repository, commit 309ef2d's flow; the quadrant's setup pending row taken out before
+the run)::
+
+    SIGNOFF PASS dcc_quadrant: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+slack passes all 42 items (setup +0.008 ns at slow, hold +0.053 ns the least), and
+lock, drc (721 s), lvs, routing, antenna, electrical, clocks, ir, gatesim, bench,
+coverage and mutants pass; 16 figures went to runs/signoff.csv.
+
+The project's own checks on q-eco-12 (`make signoff-checks` with the quadrant alone,
+CHECKS_BUILD checks_q12): 12 passed, 2 failed. The clock tree passes at both corners
+(2.445 ns and spread 0.433 ns at slow, 1.094 and 0.227 ns at fast), the skew table
+written from q-eco-9 holds within its tolerance, hold buffers are 0.30%, and scan
+shift, X propagation and clock slew pass. Failed: the starting utilization (54.64%),
+and the own flat timing at slow, -0.145 ns on 29 endpoints where sign-off and the
+flow's own extraction read +0.008 ns. The own check reads the kit's Liberty
+(libs.ref/sg13g2_stdcell), and the flow the copy in the ORFS platform; the two files
+differ (their checksums do), and the difference between the two figures was about
+0.14 ns in q-eco-9 too. Which of the two the difference comes from was not
+established; the miss stays listed.

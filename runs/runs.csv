@@ -72,3 +72,4 @@ q-signoff-14,dcc_quadrant,signoff,-0.164,-0.476,0.047,,0,432704,2026-12-27,25837
 top-route-11,dcc_top,eco,-0.123,-1.282,0.068,0,0,585795,2026-12-27,192034b,"t23: whole top on the views of q-eco-9, 8 threads: global route -0.697 ns, extracted before the ECO -0.625 ns, after the ECO -0.123 ns (repair to +0.150 ns, reroute and antenna rounds to no fault); clk_core across the hierarchy 4.249 to 5.131 ns at slow"
 top-route-12,dcc_top,eco,-0.319,-18.174,,,0,,2026-12-27,267c37e,"top-route-11 continued with two ECO rounds, 5 threads: round one again -0.123 ns; round two repaired to -0.103 ns on its figure and read -0.319 ns after its full reroute; second round switched off, stopped before the final stage"
 q-eco-12,dcc_quadrant,eco,0.008,0.000,0.045,,0,433115,2026-12-27,267c37e,"two ECO rounds on q-route-26, 5 threads: round one as q-eco-10 (-0.164 ns); round two on its rerouted, extracted database repaired to +0.143 ns (17 resizes, 1 buffer, 12 swaps, 6 fanout buffers, 2 hold buffers, 78 nets); reroute to no fault; +0.008 ns extracted"
+q-signoff-15,dcc_quadrant,signoff,0.008,0.000,0.053,,0,433115,2026-12-27,309ef2d,"signoff run --record on q-route-26 with q-eco-12: SIGNOFF PASS, 29 passed; setup +0.008 ns, hold +0.053 ns; drc, lvs, routing, antenna, electrical, clocks, mutants pass"

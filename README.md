@@ -9,101 +9,82 @@ implant in the window. The top merges the results into framed rounds and returns
 correlated pairs on a 128-bit valid/ready port through a 256-word event buffer. APB3
 reaches the configuration and counters.
 
-![routed quadrant](runs/dcc_quadrant_routed.png)
+![routed top](runs/dcc_top_routed.png)
 
-The picture is the quadrant of run q-route-15 after the ECO stage (q-eco-3, commit
-7d16e55), which routed the whole block again, on the outline of RTL freeze: the bank
-SRAMs flush with the east edge, the band between b0 and b1 for their RMW pipelines, b1
-and b2 back to back, the central region between b2 and b3, the routing channel west of
-b1 and b2 and the ports' corner west of b3 kept free of cells, and the ports on the south edge of that corner. No wire crosses a bank. The
-record is runs/dcc_quadrant_closure.rst, and the top's routed picture is
-runs/dcc_top_routed.png.
+The picture is the routed top of run top-route-11 (commit 192034b) on the quadrant views
+of q-eco-9: the four hardened quadrants along the north edge, the strip south of them
+with the event buffer's four SRAM pairs, the event merger and seam combiner east of
+them, and the ports on the west edge. The quadrant's own routed picture is
+runs/dcc_quadrant_routed.png (q-eco-10). The records are runs/dcc_quadrant_closure.rst
+and runs/dcc_top_route.rst; runs/runs.csv lists every run with its commit.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model and both Murphi
-protocol models are complete at full size and pass. Both levels have been through the
-whole flow to a routed GDS and `signoff run`, on the quadrant floorplan of one band and
-a central region with signals on Metal1 to Metal5. The figures below name their runs;
-runs/runs.csv lists every run with its commit.
+The design is **not signed off**. The quadrant passes its sign-off; the top does not:
+its setup misses by 0.123 ns at sign-off, its clock tree misses the insertion and
+spread targets, and it is built on the views of an earlier ECO of the quadrant, so
+levels and the quadrant's inside in its lvs are open. RTL, testbench, reference model and both Murphi protocol
+models are complete at full size and pass. Both levels run from synthesis to a routed
+GDS by `make`, and every figure below was measured on the machine that this session
+ran on, from a clean clone or from the repository, as named.
 
-- RTL change after freeze (commit 250baf8, reason from q-signoff-9's worst path, the
-  hit queue's count into the band's yield register): the RMW pipeline forms its yield
-  in stage A from stage registers, and the hit queue keeps its occupancy as a
-  thermometer register. `make proofs` proves the pipeline equal to the previous one
-  (yosys induction), and `make cosim` runs both hit queues for 4,000,000 cycles with
-  no difference; each has a fault case that must fail, and both are in CI. A bench
-  group for due sweeps catches the quadrant mutant that survived the change, and the
-  quadrant's mutant draw is now caught in full (30 of 30, 20 of 20).
-- Quadrant global route (commits 49db7f6 and 1ddccf3): the band at 40%
-  (144.90 um), whose west end every net to the channel crosses, and incremental
-  routes that allow the overflow left by the first route. The first route's overflow
-  outside the banks' edges went from 111 (q-route-20, band at 45%) to 73, and
-  q-route-25 routed in detail with no fault in seven rounds, with setup -0.720 ns on
-  the global-route estimate (q-route-17: 68 over, -2.336 ns). Two attempts were
-  dropped: fencing the band east of the channel (q-route-21, 1,899 overflow in the
-  channel), and Metal5 over the banks at global route (q-route-24), which took 48
-  nets into the banks' edges, where detailed routing stalled at 136 shorts. The ECO
-  stage now repairs setup by sizing and pin swaps only.
-- q-route-25 extracted before its ECO: setup -0.192 ns (27 endpoints), hold +0.081 ns
-  slow and +0.028 ns fast (q-route-15: -2.310 ns). The ECO stage's repair on those
-  parasitics reached +0.027 ns by 11 resizes and 8 pin swaps and buffered 10 nets over
-  the fanout limit; its full reroute, the final stage and the sign-off run had not
-  finished when this was written (q-eco-4), so the quadrant of record is still
-  q-route-15 with q-eco-3.
-- CI: a clean clone of commit 49db7f6 with an empty HOME and a bare PATH printed
-  "ci: 7 passed, 0 failed" (13 minutes).
-- Wire RC of the estimates (commit 03f8cbc). The platform's wire values put the
-  quadrant's worst path at -0.642 ns at global route where extraction read -2.415 ns.
-  flow/rc_fit.py fits per-layer resistance and capacitance to a routed, extracted block
-  (13,282 nets of q-route-15, median error 8.3%); with the fit the same path reads
-  -2.464 ns at global route. Both levels use it. The fit exposed that the quadrant's
-  rows are nearly full once repair sizes for real loads: q-route-16 filled 93% of the
-  free rows at global route and was stopped there, and q-route-17, with one tie cell
-  serving up to eight pins (3,214 tie-high cells became 452), still ended global-route
-  repair at -2.336 ns with 68 gcells over, on paths from the band's RMW pipelines
-  through the scheduler to the hit queue. Neither was routed in detail.
-- ECO stage (commit 7d16e55). After its repair on extracted parasitics the stage routes
-  the whole block again on the kept guides, and it is on in the flow. On q-route-15's
-  routed database (q-eco-2) setup went from -2.310 to -0.682 ns extracted and routing
-  ended with no fault. Its sign-off (q-signoff-8, not recorded) passes 24 checks: setup
-  -0.629 ns (48 endpoints, from -2.415 ns), recovery -0.032 ns (from -0.584 ns), hold
-  passes, antenna 3 nets (from 18); routing and drc failed on minimum-area faults,
-  because the stage saved its database after the extraction that drops the router's
-  patches. It now saves first: q-eco-3, the same ECO with that fix, passes 26 checks
-  at sign-off (q-signoff-9, not recorded), routing, drc with the extra rules and lvs
-  among them; only setup (-0.629 ns), recovery (-0.032 ns), 3 antenna nets and the
-  electrical limits stay open.
-- Reset tree (commit 03f8cbc): the tree now starts at the port and reaches all 415
-  reset pins (q-route-15's reached 110).
-- RTL change after freeze (commit 88b9415, reason from q-signoff-5 and q-signoff-3): the
-  quadrant takes hits through a two-entry input stage whose clock gates are enabled from
-  flops, and event_ready no longer reaches a clock gate. Hit port to event port is now
-  16 cycles (limit 16). The bench catches every mutant of the quadrant's draw (30 of 30,
-  20 of 20) and of the top's control draw (20 of 20); two of the top's 30 survive, with
-  their reasons beside the related checks.
-- Quadrant clock tree (commit 5fbb746): a designed trunk with one tap per zone and
-  balanced leaf trees. On q-route-15 (frozen outline) the own clock check passes at both
-  corners (2.468 ns, spread 0.387 ns at slow; limits 2.7 and 0.6 ns).
-- Top (top-route-9, commit 1cfd009, on the views of q-eco-2): the tree stage gives the
-  registers of the root and of every clock gate groups of at most 400 um, each with a
-  tree of its own, so the stream-skid leaf net that spanned 734 um is gone (the
-  sign-off clock check of top-route-9 had not reported when this was written); with the
-  fitted RC, extracted setup is -0.462 ns (TNS -1.26 ns; top-route-7: -1.782 ns), hold
-  passes at both corners (+0.075 ns fast), and routing ends with no overflow, fault or
-  antenna fault. Its sign-off (top-signoff-9, not recorded) reads setup -0.536 ns, scan_out[5]
-  -0.060 ns and one buffer at 330.5 fF, with hold passing in both modes. clk_core across the hierarchy runs 4.285 to 5.177 ns at slow (limit
-  5.1 ns, spread 0.892 ns against 0.8). The top's DRC with the extra rules finished in
-  38 minutes with no marker and its static IR drop is 0.085% on VDD (top-route-7).
-- Hand-off (make handoff): GDS, LEF, Liberty a corner (each in a session of its own),
-  netlist, SPEF, SDC of both modes and a manifest for both levels, held to their
-  databases by an own check of 36 items that catches 17 bad inputs
-  (make handoff-check-fault).
+- Quadrant (q-route-26 from a clean clone of commit 3a0c79e, 8 threads; its ECO stage
+  of commit 267c37e, two rounds, q-eco-12): `signoff run --record` (q-signoff-15)
+  gives **SIGNOFF PASS dcc_quadrant: 29 passed** in the func and shift modes at every
+  corner: setup +0.008 ns at slow, hold +0.053 ns the least, drc with the kit's extra
+  rules, lvs, routing, antenna, electrical, clocks, IR, gate-level simulation, bench,
+  coverage and mutants. The ECO's second round, on the first round's rerouted and
+  extracted database, took setup from -0.164 ns (q-eco-10, q-signoff-14) to +0.008 ns.
+  The attempts before it on the same class: q-eco-7 -0.122 ns (an ECO fanout buffer
+  sg13g2_buf_1 at 131 fF), q-eco-9 -0.203 ns (delay cells taken as buffers), q-eco-10
+  -0.164 ns; each cause was fixed in the flow before the next.
+- Top (top-route-11, commit 192034b, on the views of q-eco-9, the quadrant of the
+  same clean clone before the delay-cell fix): its ECO stage took setup from -0.625 to
+  -0.123 ns extracted, with no routing or antenna fault. Its sign-off (top-signoff-10,
+  `signoff run --record`) reads setup -0.123 ns at slow on 24 of 9,214 endpoints,
+  the stream skids of the west quadrants through the seam combiner into the event
+  merger (pending row with its cause); hold in both modes at every corner, the output
+  setup of scan_out[5], the electrical limits, clocks, IR, routing, antenna, equiv,
+  rtl, crossings, grid, bench, coverage and gate-level simulation pass; lvs passes 11
+  of 12, the twelfth being the quadrant's inside. Its drc, mutants and levels items had
+  not reported when this was written.
+- Own checks (`make signoff-checks` on top-route-11 with q-eco-9, CHECKS_BUILD
+  checks_t23): 24 passed, 4 failed. Scan shift on all ten top chains and both
+  quadrant chains, reset X propagation, clock slew, shift-mode hold exceptions,
+  TopMetal2 spacing, hold buffers (0.33% quadrant, 0.96% top) and the skew table pass.
+  Failed: the quadrant's starting utilization (54.64% against 53%, since the RTL
+  changes after freeze on the held outline), flat setup at slow (-0.340 ns, 399
+  endpoints, on the flow's extraction), and the top's clock tree at slow: the latest
+  clk_core register 5.424 ns from the port (limit 5.1 ns) and a spread of 0.929 ns
+  (limit 0.8 ns flat, 0.6 ns for the top's own registers), between the event merger's
+  queue entries (4.495 ns) and the event buffer's write word (5.424 ns).
+- The second ECO round (commit 267c37e) is on in the quadrant (ECO_ROUNDS = 2) and
+  off at the top (TOP_ECO_ROUNDS = 1): on top-route-11 it reached only -0.103 ns on its
+  own figure and its full reroute moved untouched wires, so setup went from -0.123 to
+  -0.319 ns (top-route-12, stopped before its final stage).
+- Own checks on the quadrant of record (q-eco-12, checks_q12): 12 passed, 2 failed,
+  the starting utilization and the own flat timing at slow (-0.145 ns on 29 endpoints
+  where sign-off reads +0.008 ns). The own checks read the kit's Liberty and the flow
+  reads the ORFS platform's copy, and the two files differ; the difference between the
+  two figures (about 0.14 ns on q-eco-9 too) has not been traced to it or to anything
+  else.
+- The skew table (doc/skew_table.rst) is written by flow/skew_table.py from q-eco-9's
+  final stage, and the own skew check holds the routed tree to it within 0.001 ns at
+  both corners.
+- CI: clean clones of commits 3a0c79e and d61a5be with an empty HOME and a bare PATH
+  printed "ci: 7 passed, 0 failed" (7.5 minutes) on this machine.
 
 Every miss stands in signoff/pending with its figure and cause.
 
-**RTL freeze** was declared at commit 1e211b1. Commit 88b9415 changed the RTL after it,
-for the reason named above, and the outline of the freeze is kept. The die outline is
+**RTL freeze** was declared at commit 1e211b1. Two commits changed the RTL after it,
+each for a reason from a sign-off report, and the outline of the freeze is kept:
+88b9415 (from q-signoff-5 and q-signoff-3) takes hits through a two-entry input stage
+whose clock gates are enabled from flops, so that no port reaches a clock gate's enable
+through logic, and brings hit port to event port to 16 cycles; 250baf8 (from
+q-signoff-9's worst path) forms the RMW pipeline's yield from stage registers and keeps
+the hit queue's occupancy as a thermometer register. `make proofs` proves the new
+pipeline equal to the previous one and `make cosim` runs both hit queues for 4,000,000
+cycles with no difference, each with a fault case that must fail, both in CI. The die outline is
 3,447.36 x 1,723.68 um (2.0000:1) with the quadrant at 839.52 x 1,205.82 um, and the
 quadrant's starting utilization is 52.90%, all measured by the area check on the
 floorplans of commit b36face (q-route-10 and a top floorplan on its quadrant). The
@@ -124,24 +105,24 @@ column; the run table is runs/runs.csv.
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
 | partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); **54.64%**, above the target, on the same outline after the two RTL changes (floorplan check of q-route-20, within its 2 points); 54.95% after the input stage (q-route-15) | own floorplan and area checks |
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
-| quadrant global-route overflow | 0 | **54 gcells** at the band's west end and the channel's west edge, and 7 nets at the banks' edges, which detailed routing takes round (q-route-25); 103 gcells (q-route-10) | global route, 50 rounds |
-| quadrant detailed routing | 0 faults | none after seven rounds (q-route-25, before its antenna rounds); none (q-route-10) | detailed route stage |
-| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | -0.192 ns, 27 endpoints, before the ECO stage on the current RTL (q-route-25, flow's extraction; +0.027 ns on the ECO's repair estimate, reroute unfinished); -0.629 ns, 48 endpoints, recovery -0.032 ns at sign-off (q-signoff-8 and q-signoff-9, q-route-15 with the ECO stage); -2.415 ns, recovery -0.584 ns before the ECO (q-signoff-7) | sign-off slack |
-| quadrant hold, routed | WNS >= 0 | passes at every corner (q-signoff-7, q-signoff-8) | sign-off slack |
-| quadrant routing, DRC and LVS | 0 | pass (q-signoff-9, q-route-15 with q-eco-3); q-signoff-8 failed routing and drc on minimum-area faults of the ECO stage's save, fixed in commit 7d16e55 | sign-off routing, drc, lvs |
-| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 2.468 ns, spread 0.387 ns (slow); 1.056 ns, 0.153 ns (fast); pass (q-route-15); 2.542 ns, 0.527 ns (q-route-13) | own clock-tree check, q-route-15, commit f079f32 |
-| quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from the final stage (offsets -0.221 to -0.846 ns); each bank -0.28 to -0.77 ns against its own registers | own skew check, q-route-13 |
-| quadrant scan shift, reset X propagation, clock pin slew, hold buffers | pass | pass (2 chains of 1,653 cells; hold buffers 2.70%) | own checks, q-route-9 |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; record fails (not recorded); slack (setup -0.629 ns, recovery -0.032 ns), antenna (3 nets), electrical open | q-signoff-9 on q-route-15 with q-eco-3, commit 7d16e55 |
-| top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-6 |
-| top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup -1.461 ns (2,833 endpoints), hold -0.075 ns slow and -0.064 ns fast; shift hold -0.499 ns slow, -0.365 ns fast | own flat timing, top-route-6 with q-route-9 |
-| insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | 5.177 ns, spread 0.892 ns at slow (top-route-9, final-stage report, extracted; the own flat clock check was not run on it); 6.146 ns, spread 1.272 ns (own flat check, top-route-6) | top-route-9 final stage |
-| top TopMetal2 spacing, shift-mode hold exceptions, clock pin slew | pass | pass | own checks, top-route-6 |
-| hold-buffer area | <= 10% per level | 1.05% quadrant (q-route-13), 3.76% top (top-route-6) | own area check |
-| top sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; slack, clocks (one clock pin's slew), ir (1.568%) fail, crossings on a stale row; lvs error (quadrant not signed off); levels fail; drc stopped at the command's 180-minute limit | top-route-6, commit 03a927d |
-| top timing with register-group clock trees and the fitted wire RC | WNS >= 0 | setup -0.536 ns (18 endpoints), scan_out[5] -0.060 ns, hold passes in both modes at every corner; one placement buffer at 330.5 fF | top-signoff-9 on top-route-9, commit 1cfd009 |
+| quadrant global-route overflow | 0 | **54 gcells** at the band's west end and the channel's west edge, and 7 nets at the banks' edges, which detailed routing takes round (q-route-25; q-route-26 repeats its global route to the last figure) | global route, 50 rounds |
+| quadrant detailed routing | 0 faults | none after its rounds, and none after each ECO round's reroute and antenna rounds (q-route-26, q-eco-12) | detailed route and ECO stages |
+| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | +0.008 ns (q-signoff-15, q-route-26 with q-eco-12, commit 309ef2d); -0.164 ns after one ECO round (q-signoff-14); -0.248 ns before the ECO | sign-off slack |
+| quadrant hold, routed | WNS >= 0 | passes at every corner, +0.053 ns the least (q-signoff-15) | sign-off slack |
+| quadrant routing, DRC and LVS | 0 | pass, DRC with the kit's extra rules (q-signoff-15) | sign-off routing, drc, lvs |
+| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 2.445 ns, spread 0.433 ns (slow); 1.094 ns, 0.227 ns (fast); pass | own clock-tree check, q-eco-12 (checks_q12) |
+| quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from q-eco-9's final stage (offsets -0.650 to -0.766 ns at slow); each bank -0.66 to -0.72 ns against its own read and write registers (limit 1.2 ns) | own skew check, q-eco-9 |
+| quadrant scan shift, reset X propagation, clock pin slew, hold buffers | pass | pass (2 chains of 1,716 and 1,717 cells; hold buffers 0.30%) | own checks, q-eco-12 |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | q-signoff-15 on q-route-26 with q-eco-12, commit 309ef2d |
+| top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-11 |
+| top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup **-0.340 ns** (399 endpoints); hold and the shift mode pass at both corners | own flat timing, top-route-11 with q-eco-9 (checks_t23) |
+| insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | **5.424 ns**, spread **0.929 ns** at slow (the merger's queue entries at 4.495 ns to the event buffer's write word at 5.424 ns); fast passes | own flat clock check, top-route-11 with q-eco-9 |
+| top TopMetal2 spacing, shift-mode hold exceptions, clock pin slew | pass | pass | own checks, top-route-11 |
+| hold-buffer area | <= 10% per level | 0.33% quadrant (q-eco-9), 0.96% top (top-route-11) | own area check |
+| top sign-off, both modes, three corners | SIGNOFF PASS | not passed: setup -0.123 ns (pending), lvs 11 of 12 (the quadrant's inside, pending), levels pending; drc, mutants and levels had not reported when this was written | top-signoff-10 on top-route-11, commit 192034b |
+| top timing with register-group clock trees and the fitted wire RC | WNS >= 0 | setup **-0.123 ns** (24 endpoints, stream skids into the event merger); scan_out[5] output setup, hold in both modes at every corner and the electrical limits pass | top-signoff-10 on top-route-11, commit 192034b |
 | top DRC, the kit's main and extra rules | 0 markers, within the command's limit | 0 markers, 862 rules in 38 min 27 s | `signoff run --only drc`, top-route-7, commit 44b9647 |
-| top static IR drop | <= 1.5% | 0.085% VDD, 0.097% VSS | `signoff run --only ir`, top-route-7, commit 44b9647 |
+| top static IR drop | <= 1.5% | passes (top-signoff-10); 0.085% VDD, 0.097% VSS (top-route-7) | `signoff run` ir |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
 16,337 at 9 and 17,216 at 10, and 10 lies nearest the estimate of 17,000. The top's own
@@ -150,25 +131,31 @@ merger queues (1,178 each).
 
 Open items, largest first:
 
-- The quadrant's rows. With repair sized for real wire loads (fitted RC) the quadrant
-  fills its free rows to 89 to 93% at global route on the outline of RTL freeze, which
-  the die-area goal holds, and global routing overflows (68 gcells on q-route-17). The
-  setup paths that remain run between the band's RMW pipelines and the central
-  region's scheduler and hit queue through the west channel (-2.336 ns at global route
-  on q-route-17, -0.629 ns at sign-off on q-route-15 with the ECO stage). The own area
-  check reads a starting utilization of 54.95% against 53% and fails, since the input
-  stage came after freeze. A floorplan or RTL change (a register stage on those
-  crossings) is needed; neither is made.
-- The quadrant's electrical misses (bank
-  A_DIN slew, configuration input buffers up to 397 fF, which the ECO repair cannot
-  buffer: RSZ-0075) and 3 antenna nets.
-- The top: setup -0.536 ns on the event buffer's read pointer, where a hold delay cell
-  serves the SRAM address and the increment at once; scan_out[5] -0.060 ns; insertion
-  across the hierarchy 5.177 ns and spread 0.892 ns at slow (limits 5.1 and 0.8); no
-  ECO stage at the top yet (the quadrant's full reroute is not ported). Levels and lvs
-  wait for a signed-off quadrant; the top of this session is built on q-eco-2's views.
-- The skew table in doc/ is written from the final stage of q-route-13; it must be
-  written again from the final quadrant.
+- Top setup (-0.123 ns at sign-off, -0.340 ns in the own flat timing) on the paths
+  from the stream skids of the west quadrants through the seam combiner into the event
+  merger's queue entries. The placer puts the seam combiner and the merger east of the
+  event buffer's SRAM pairs, up to 1.7 mm from those skids; the skids and the queue
+  entries both sit below clock gates and group trees, so the 5% derates act on about
+  3 ns of unshared clock path (0.62 ns between launch and capture at global route on
+  ti1). Packing the skids beside the seam combiner (ti2) pushed the rest of the hub
+  east and was dropped, and a second ECO round made it worse (top-route-12). Not yet
+  tried: a floorplan that puts the hub at the strip's centre by moving the event
+  buffer's SRAM pairs, and a clock tree whose launch and capture share more of their
+  path. A register stage would take the hit-to-event latency past its limit of 16
+  cycles (it is 16 now).
+- The top's clock tree at slow: latest clk_core register 5.424 ns from the port
+  (limit 5.1 ns) and spread 0.929 ns (limit 0.8 ns), between the merger's queue
+  entries and the event buffer's write word. The delay stages that balance the top's
+  register groups to the quadrants' 4.3 ns also make the tree deep.
+- The quadrant's starting utilization is 54.64% against the specification's 53% on
+  the outline of RTL freeze, since the two RTL changes after freeze; the outline is
+  held as the die-area goal requires.
+- Levels and the quadrant's inside in the top's lvs: the top of record is built on
+  q-eco-9's views, and the quadrant that passes its sign-off is q-eco-12, the same
+  routed block after two ECO rounds. The top must be built again on q-eco-12's views
+  (top-route-13 was started for that) and signed off.
+- The own flat timing reads 0.14 to 0.15 ns worse than sign-off on the same quadrant
+  (kit's Liberty in the checks, the ORFS platform's copy in the flow); not traced.
 
 ## Layout of the repository
 
