@@ -195,13 +195,17 @@ of the hierarchy.
 Known limits
 ------------
 
-- The hand-off set is that of run top-route-9, which was placed and routed on the views
-  of q-eco-2 (q-route-15 with the ECO stage), and dcc_top.gds holds that quadrant. Both
-  levels miss setup at sign-off (the README's status names the figures), and q-eco-2's
-  own GDS carries the minimum-area faults of the ECO stage's save, which q-eco-3 fixes.
-- The latest clk_core arrival from the port at the slow corner, 5.178 ns, is above the
-  5.1 ns of the design plan (Timing budget at the slow corner), and the spread across
-  the hierarchy is 0.892 ns against 0.8 ns.
+- The hand-off views are built by `make handoff` from the final databases in the
+  build folder. The quadrant of record is q-route-26 with two ECO rounds (q-eco-12),
+  which passes its sign-off (q-signoff-15). The top of record, top-route-11, was
+  placed and routed on the views of q-eco-9 (the same routed quadrant after one ECO
+  round, before the fix that keeps delay cells out of the ECO's repairs), so its GDS
+  holds that quadrant; the top misses setup by 0.123 ns at sign-off (top-signoff-10)
+  and has not passed its sign-off. The README's status names every figure.
+- The latest clk_core arrival from the port at the slow corner is 5.424 ns in the
+  own flat clock check of top-route-11, above the 5.1 ns of the design plan (Timing
+  budget at the slow corner), and the spread across the hierarchy is 0.929 ns against
+  0.8 ns.
 - The Liberty views have no scan_clk, since they are written under the functional
   constraints. Shift-mode timing needs the netlist, the SPEF and the shift constraints.
 - No constraints cover capture (test_mode = 1, scan_en = 0). In that state the APB
