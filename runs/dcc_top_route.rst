@@ -611,3 +611,28 @@ repair gains: each round starts from a new routing. The second round is off at t
 stays the top of record. A round that reroutes only the nets it changed, over the
 stored wires, would not move the rest; on the first full pass that left 390,997
 faults, and it has not been tried again since the stage saves before extraction.
+
+top-signoff-10 ended (111 minutes, the kit's decks on a loaded machine)::
+
+    SIGNOFF FAIL dcc_top (not signed off): 24 passed; failed: drc, slack, clocks,
+    electrical; open: lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+clocks and electrical failed only on their stale pending rows, and slack on the output
+setup row besides setup itself; those rows are gone. mutants pass (survivors 5 and 12
+of the full draw are noted by the command: a seam-head bit stuck at 1 and test_mode
+stuck at 0 in the APB reset synchronizer's gate). levels: "no run of its own has judged
+this GDS", since q-eco-9's sign-off (q-signoff-13) ran in the clean clone and was not
+recorded. drc fails in the back-end deck:
+
+- M2.b (Metal2 space 0.21 um): 3,877 markers, all at y = 1,329.86 to 1,329.91 um from
+  x = 260 to 3,421 um, which is the seam where each quadrant's banks b1 (MX) and b2
+  (R0) stand back to back with no gap. The SRAMs' Metal2 near those edges meets across
+  the seam. The quadrant's own DRC holds the SRAM as a black box and cannot see it.
+- metal1_pin off the 5 nm grid: 12,288 markers inside the kit's 1P SRAM layout, at
+  y = 599 to 1,628 um in all four quadrants. The quadrant's own run lists that SRAM
+  as a black box "(the kit's)"; the top's run lists only the 2P SRAM, which stands at
+  its own level, and checks the 1P SRAMs inside the quadrant.
+
+The first needs a gap between b1 and b2 in the quadrant's floorplan; neither is fixed
+in this session, and both stand in the top's drc pending row. 17 figures went to
+runs/signoff.csv.

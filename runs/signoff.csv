@@ -17,18 +17,18 @@ dcc_quadrant,timed_endpoints,15404
 dcc_quadrant,wire_length_um,2.1993e+06
 dcc_top,bench_decay_interval,4
 dcc_top,bench_event_rate,0.8888
-dcc_top,bench_hit_to_event_cycles,15
+dcc_top,bench_hit_to_event_cycles,16
 dcc_top,bench_insert_rate,0.9983
-dcc_top,cell_area_um2,579104
+dcc_top,cell_area_um2,585795
 dcc_top,core_area_um2,5.85722e+06
 dcc_top,die_area_um2,5.94215e+06
-dcc_top,excepted_endpoints,423
+dcc_top,excepted_endpoints,415
 dcc_top,exceptions,20
-dcc_top,hold_slack_ns,-0.375939
+dcc_top,hold_slack_ns,0.065994
 dcc_top,max_delays_ns,7.299
 dcc_top,period_ns,7.299
-dcc_top,power_mw,60.0338
-dcc_top,setup_slack_ns,-1.35301
+dcc_top,power_mw,10.1959
+dcc_top,setup_slack_ns,-0.123171
 dcc_top,synth_cells,14957
-dcc_top,timed_endpoints,19284
-dcc_top,wire_length_um,2.74191e+06
+dcc_top,timed_endpoints,19280
+dcc_top,wire_length_um,2.73686e+06

@@ -21,7 +21,8 @@ and runs/dcc_top_route.rst; runs/runs.csv lists every run with its commit.
 ## Status
 
 The design is **not signed off**. The quadrant passes its sign-off; the top does not:
-its setup misses by 0.123 ns at sign-off, its clock tree misses the insertion and
+its setup misses by 0.123 ns at sign-off, its DRC fails on the seam between two
+back-to-back banks inside every quadrant, its clock tree misses the insertion and
 spread targets, and it is built on the views of an earlier ECO of the quadrant, so
 levels and the quadrant's inside in its lvs are open. RTL, testbench, reference model and both Murphi protocol
 models are complete at full size and pass. Both levels run from synthesis to a routed
@@ -46,8 +47,13 @@ ran on, from a clean clone or from the repository, as named.
   merger (pending row with its cause); hold in both modes at every corner, the output
   setup of scan_out[5], the electrical limits, clocks, IR, routing, antenna, equiv,
   rtl, crossings, grid, bench, coverage and gate-level simulation pass; lvs passes 11
-  of 12, the twelfth being the quadrant's inside. Its drc, mutants and levels items had
-  not reported when this was written.
+  of 12, the twelfth being the quadrant's inside; mutants pass (two survivors of the
+  full draw, noted by the command). Its verdict is SIGNOFF FAIL, 24 passed: drc fails
+  on Metal2 spacing along the seam where each quadrant's banks b1 and b2 stand back to
+  back, and on off-grid pin shapes inside the kit's SRAM, which the quadrant's own
+  check holds as a black box (pending row; the fix is a gap between b1 and b2 in the
+  quadrant's floorplan); levels is open, since q-eco-9's GDS has no recorded sign-off
+  of its own.
 - Own checks (`make signoff-checks` on top-route-11 with q-eco-9, CHECKS_BUILD
   checks_t23): 24 passed, 4 failed. Scan shift on all ten top chains and both
   quadrant chains, reset X propagation, clock slew, shift-mode hold exceptions,
@@ -119,9 +125,9 @@ column; the run table is runs/runs.csv.
 | insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | **5.424 ns**, spread **0.929 ns** at slow (the merger's queue entries at 4.495 ns to the event buffer's write word at 5.424 ns); fast passes | own flat clock check, top-route-11 with q-eco-9 |
 | top TopMetal2 spacing, shift-mode hold exceptions, clock pin slew | pass | pass | own checks, top-route-11 |
 | hold-buffer area | <= 10% per level | 0.33% quadrant (q-eco-9), 0.96% top (top-route-11) | own area check |
-| top sign-off, both modes, three corners | SIGNOFF PASS | not passed: setup -0.123 ns (pending), lvs 11 of 12 (the quadrant's inside, pending), levels pending; drc, mutants and levels had not reported when this was written | top-signoff-10 on top-route-11, commit 192034b |
+| top sign-off, both modes, three corners | SIGNOFF PASS | **SIGNOFF FAIL**, 24 passed: drc (see below), setup -0.123 ns (pending), lvs 11 of 12 and levels (the quadrant of an earlier ECO, pending); electrical, clocks and output setup failed only on stale pending rows, since removed | top-signoff-10 on top-route-11, commit 192034b |
 | top timing with register-group clock trees and the fitted wire RC | WNS >= 0 | setup **-0.123 ns** (24 endpoints, stream skids into the event merger); scan_out[5] output setup, hold in both modes at every corner and the electrical limits pass | top-signoff-10 on top-route-11, commit 192034b |
-| top DRC, the kit's main and extra rules | 0 markers, within the command's limit | 0 markers, 862 rules in 38 min 27 s | `signoff run --only drc`, top-route-7, commit 44b9647 |
+| top DRC, the kit's main and extra rules | 0 markers, within the command's limit | **fail**: M2.b at 3,877 places on the seam of each quadrant's back-to-back banks b1 and b2, and 12,288 off-grid metal1_pin shapes inside the kit's SRAM, which the quadrant's own check holds as a black box (pending row); 111 minutes under load | top-signoff-10 on top-route-11 |
 | top static IR drop | <= 1.5% | passes (top-signoff-10); 0.085% VDD, 0.097% VSS (top-route-7) | `signoff run` ir |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
@@ -147,6 +153,10 @@ Open items, largest first:
   (limit 5.1 ns) and spread 0.929 ns (limit 0.8 ns), between the merger's queue
   entries and the event buffer's write word. The delay stages that balance the top's
   register groups to the quadrants' 4.3 ns also make the tree deep.
+- Top DRC: Metal2 spacing (M2.b) along the seam of each quadrant's back-to-back banks
+  b1 and b2, which the quadrant's own DRC cannot see with the SRAMs as black boxes;
+  the quadrant's floorplan needs a gap between them. The kit's SRAM also carries
+  off-grid metal1_pin shapes that the top's run checks inside the quadrant.
 - The quadrant's starting utilization is 54.64% against the specification's 53% on
   the outline of RTL freeze, since the two RTL changes after freeze; the outline is
   held as the die-area goal requires.
