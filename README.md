@@ -38,7 +38,11 @@ ran on, from a clean clone or from the repository, as named.
   extracted database, took setup from -0.164 ns (q-eco-10, q-signoff-14) to +0.008 ns.
   The attempts before it on the same class: q-eco-7 -0.122 ns (an ECO fanout buffer
   sg13g2_buf_1 at 131 fF), q-eco-9 -0.203 ns (delay cells taken as buffers), q-eco-10
-  -0.164 ns; each cause was fixed in the flow before the next.
+  -0.164 ns; each cause was fixed in the flow before the next. The pass does not
+  cover the seam between banks b1 and b2, which stand back to back: the quadrant's
+  DRC holds the kit's SRAM as a black box, and the top's DRC finds Metal2 spacing
+  faults along that seam (see the top below), so the quadrant's floorplan still needs
+  a gap there.
 - Top (top-route-11, commit 192034b, on the views of q-eco-9, the quadrant of the
   same clean clone before the delay-cell fix): its ECO stage took setup from -0.625 to
   -0.123 ns extracted, with no routing or antenna fault. Its sign-off (top-signoff-10,
