@@ -15,7 +15,7 @@ The picture is the routed top of run top-route-11 (commit 192034b) on the quadra
 of q-eco-9: the four hardened quadrants along the north edge, the strip south of them
 with the event buffer's four SRAM pairs, the event merger and seam combiner east of
 them, and the ports on the west edge. The quadrant's own routed picture is
-runs/dcc_quadrant_routed.png (q-eco-10). The records are runs/dcc_quadrant_closure.rst
+runs/dcc_quadrant_routed.png (q-eco-12). The records are runs/dcc_quadrant_closure.rst
 and runs/dcc_top_route.rst; runs/runs.csv lists every run with its commit.
 
 ## Status
