@@ -636,3 +636,14 @@ recorded. drc fails in the back-end deck:
 The first needs a gap between b1 and b2 in the quadrant's floorplan; neither is fixed
 in this session, and both stand in the top's drc pending row. 17 figures went to
 runs/signoff.csv.
+
+The top on the views of the signed-off quadrant (top-route-13, stopped)
+-----------------------------------------------------------------------
+
+top-route-13 (build folder flow_t24, commit 309ef2d, 10 threads) started the whole top
+on the views of q-eco-12, the quadrant that passes its sign-off, so that levels and
+lvs would judge one GDS. Its tree stage put clk_core across the hierarchy at 4.213 to
+4.932 ns at slow (spread 0.719 ns) on the placement estimate, and its repair after the
+tree ended at -0.100 ns. Global route read -3.573 ns before its repair, and the repair
+stood at -0.343 ns after 1,580 iterations when the run was stopped to end the session.
+Nothing of it is counted; the top of record stays top-route-11.

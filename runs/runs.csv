@@ -74,3 +74,4 @@ top-route-12,dcc_top,eco,-0.319,-18.174,,,0,,2026-12-27,267c37e,"top-route-11 co
 q-eco-12,dcc_quadrant,eco,0.008,0.000,0.045,,0,433115,2026-12-27,267c37e,"two ECO rounds on q-route-26, 5 threads: round one as q-eco-10 (-0.164 ns); round two on its rerouted, extracted database repaired to +0.143 ns (17 resizes, 1 buffer, 12 swaps, 6 fanout buffers, 2 hold buffers, 78 nets); reroute to no fault; +0.008 ns extracted"
 q-signoff-15,dcc_quadrant,signoff,0.008,0.000,0.053,,0,433115,2026-12-27,309ef2d,"signoff run --record on q-route-26 with q-eco-12: SIGNOFF PASS, 29 passed; setup +0.008 ns, hold +0.053 ns; drc, lvs, routing, antenna, electrical, clocks, mutants pass"
 top-signoff-10,dcc_top,signoff,-0.123,-1.251,,,,585795,2026-12-27,192034b,"signoff run --record on top-route-11 with the views of q-eco-9: SIGNOFF FAIL, 24 passed; setup -0.123 ns (24 endpoints); drc: M2.b 3,877 on the b1/b2 bank seam in every quadrant, 12,288 off-grid metal1_pin inside the kit SRAM; lvs 11 of 12 and levels open; electrical, clocks, output setup pass (stale rows removed)"
+top-route-13,dcc_top,global_route,-0.343,,,,,,2026-12-27,309ef2d,"top on the views of q-eco-12 (signed off), 10 threads: tree stage clk_core 4.213 to 4.932 ns at slow; repair at global route at -0.343 ns after 1,580 iterations when stopped at the end of the session; not counted"

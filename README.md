@@ -167,7 +167,8 @@ Open items, largest first:
 - Levels and the quadrant's inside in the top's lvs: the top of record is built on
   q-eco-9's views, and the quadrant that passes its sign-off is q-eco-12, the same
   routed block after two ECO rounds. The top must be built again on q-eco-12's views
-  (top-route-13 was started for that) and signed off.
+  and signed off; top-route-13 started that and was stopped at its global-route stage
+  when the session ended.
 - The own flat timing reads 0.14 to 0.15 ns worse than sign-off on the same quadrant
   (kit's Liberty in the checks, the ORFS platform's copy in the flow); not traced.
 
