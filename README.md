@@ -81,7 +81,7 @@ ran on, from a clean clone or from the repository, as named.
 - The skew table (doc/skew_table.rst) is written by flow/skew_table.py from q-eco-9's
   final stage, and the own skew check holds the routed tree to it within 0.001 ns at
   both corners.
-- CI: clean clones of commits 3a0c79e and d61a5be with an empty HOME and a bare PATH
+- CI: clean clones of commits 3a0c79e, d61a5be and b9cba14 with an empty HOME and a bare PATH
   printed "ci: 7 passed, 0 failed" (7.5 minutes) on this machine.
 
 Every miss stands in signoff/pending with its figure and cause.
