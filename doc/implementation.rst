@@ -62,8 +62,12 @@ Floorplan
 ~~~~~~~~~
 
 The banks stand flush with the east edge of the core. From north to south: b0
-in R0 at the north edge, the band, b1 in MX and b2 in R0 back to back, the
-central region, and b3 in MX on the south edge. The SRAM pins lie on the bottom
+in R0 at the north edge, the band, b1 in MX, one row, b2 in R0, the central
+region, and b3 in MX on the south edge. b1 is mirrored, so its top edge faces
+b2's top edge. The kit's LEF has the SRAM's Metal2 within 0.025 um of that
+edge, so two abutting banks put Metal2 0.05 um apart along the seam, against a
+Metal2 space of 0.21 um; the row between them, inside both halos, holds no
+cells. The SRAM pins lie on the bottom
 edge in R0, so b0 and b1 face the band, and b2 and b3 face the central region.
 The band holds the RMW pipelines of b0 and b1. The central region holds those of
 b2 and b3 with the scheduler, the evaluator and the queues, and the ports sit

@@ -614,8 +614,10 @@ south quadrants.
   edge: clocks, resets, test_mode, scan_en, scan ports and APB.
 - Quadrant. About 830 x 1,230 um at 53% starting utilization. The bank SRAMs
   (596.48 x 118.78 um, pins on the bottom edge) stand flush to the east edge: b0 R0 at
-  the north edge, a band, b1 MX, b2 R0 back to back with b1, the central region, and
-  b3 MX on the south edge. The band holds the RMW pipelines of b0 and b1. The central
+  the north edge, a band, b1 MX, one row, b2 R0, the central region, and b3 MX on the
+  south edge. The row between b1 and b2 keeps the Metal2 that the SRAM has within
+  0.025 um of its top edge clear of Metal2 spacing across the seam, where the two top
+  edges face each other. The band holds the RMW pipelines of b0 and b1. The central
   region holds those of b2 and b3 next to the scheduler, evaluator and queues, and the
   south ports enter it west of b3. The banks pass no vertical wire below TopMetal1, so
   the nets between the band and the central region take the west channel, which is kept

@@ -261,14 +261,17 @@ foreach index {0 1 2 3} orient $bank_orients {
     [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
 }
 
-# From north to south: b0 at the north edge, the band, b1 and b2 back to back,
-# the central region, b3 on the south edge. Bottom-edge pins in R0 then face
+# From north to south: b0 at the north edge, the band, b1, one row, b2, the
+# central region, b3 on the south edge. The row keeps the Metal2 that the kit's
+# SRAM has within 0.025 um of its top edge apart where b1 (MX) faces b2 (R0). Bottom-edge pins in R0 then face
 # the band (b0, b1) and the central region (b2, b3).
 if {[dict size $banks] == 4} {
   lassign [lmap index {0 1 2 3} {[dict get $banks $index] getBBox}] b0 b1 b2 b3
   verdict stack.north_edge [expr {[$b0 yMax] == [$core yMax]}] [format "b0 top %.3f, core %.3f" [um [$b0 yMax]] [um [$core yMax]]]
   verdict stack.band_0_1 [expr {[$b0 yMin] - [$b1 yMax] > 2 * $halo_dbu}] [format "%.2f um" [um [expr {[$b0 yMin] - [$b1 yMax]}]]]
-  verdict stack.back_to_back [expr {[$b1 yMin] == [$b2 yMax]}] [format "b1 bottom %.3f, b2 top %.3f" [um [$b1 yMin]] [um [$b2 yMax]]]
+  set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+  verdict stack.seam_row [expr {[$b1 yMin] - [$b2 yMax] == $row_dbu}] \
+    [format "b1 bottom %.3f, b2 top %.3f, row %.2f um" [um [$b1 yMin]] [um [$b2 yMax]] [um $row_dbu]]
   verdict stack.central_region [expr {[$b2 yMin] - [$b3 yMax] > [$b0 yMin] - [$b1 yMax]}] \
     [format "%.2f um between b2 and b3" [um [expr {[$b2 yMin] - [$b3 yMax]}]]]
   verdict stack.south_edge [expr {[$b3 yMin] == [$core yMin]}] [format "b3 bottom %.3f, core %.3f" [um [$b3 yMin]] [um [$core yMin]]]

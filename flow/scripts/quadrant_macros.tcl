@@ -44,8 +44,12 @@ proc quadrant_band_height {} {
 }
 
 # BANK STACK
-# From north to south: b0 R0, the band, b1 MX and b2 R0 back to back, the
-# central region, b3 MX on the south edge. The SRAM pins lie on the bottom edge
+# From north to south: b0 R0, the band, b1 MX, one row, b2 R0, the
+# central region, b3 MX on the south edge. b1 is mirrored, so its top edge faces
+# b2's top edge across the row; the kit's LEF has the SRAM's Metal2 within
+# 0.025 um of that edge, and with the two banks abutting, Metal2 of the two
+# stood 0.05 um apart (M2.b, Metal2 space 0.21 um) all along the seam. The row
+# lies inside both halos and holds no cells. The SRAM pins lie on the bottom edge
 # in R0, so b0 and b1 face the band, and b2 and b3 face the central region,
 # which holds their RMW pipelines beside the scheduler, the evaluator and the
 # queues. No bank lets a vertical wire through below TopMetal1 (Metal4 runs
@@ -59,9 +63,10 @@ proc floorplan_place_macros {} {
   puts [format "Band height %.2f um" $band_height]
   set band [flow_dbu $band_height]
   set halo [flow_dbu $::env(MACRO_HALO)]
+  set seam [[flow_site] getHeight]
   set banks [quadrant_banks]
   set top [$core yMax]
-  foreach index {0 1 2 3} orient {R0 MX R0 MX} gap [list 0 $band 0 {}] {
+  foreach index {0 1 2 3} orient {R0 MX R0 MX} gap [list 0 $band $seam {}] {
     set macro [dict get $banks $index]
     set master [$macro getMaster]
     if {$gap eq {}} {
