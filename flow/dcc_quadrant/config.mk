@@ -188,6 +188,11 @@ export ECO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygat
 # with the first route's limit of rounds.
 export ECO_ROUTE_END_ITER ?= $(DETAIL_ROUTE_END_ITER)
 export ECO ?= 1
+# The third ECO round's clock gate skew (flow/scripts/gate_skew.tcl): the
+# scan data pins, whose hold is left to the hold repair, and the most delay
+# buffers ahead of one gate.
+export GATE_SKEW_SCAN_PINS = SCD
+export GATE_SKEW_MAX_STEPS = 8
 
 # FILL AND FINAL
 # No decap cells among the fill.

@@ -80,6 +80,12 @@ foreach inst [$block getInsts] {
 # and left -0.203 ns on the reference clock gate's enable. The delay cells
 # (ECO_DELAY_CELLS) are therefore left out of every repair but hold repair.
 global_route -start_incremental
+# The third round first holds back the clock of clock gates whose enables
+# miss setup (eco3.tcl, flow/scripts/gate_skew.tcl).
+if {[info exists ::eco_gate_skew]} {
+  eco_gate_skew [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)] [[ord::get_db] findMaster $::env(CLOCK_FEED_BUFFER)] \
+    $::env(CLOCK_DELAY_STEP) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(GATE_SKEW_MAX_STEPS)
+}
 set_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
 # Setup repair may size, swap pins and buffer. Sizing and swaps alone left

@@ -1,0 +1,11 @@
+# THIRD ECO ROUND
+# The clock gate skew (flow/scripts/gate_skew.tcl), then the same repair and
+# full reroute as the ECO stage, on the second round's rerouted, extracted
+# database. In q-eco-13 the second round's repair stopped at -0.403 ns on the
+# hit queue's entry gates, whose enables take their clock ahead of the
+# registers. ECO_ROUNDS = 3 adds it.
+source flow/scripts/clock_trunk.tcl
+source flow/scripts/gate_skew.tcl
+set ::eco_gate_skew 1
+set ::eco_stage 13_eco3
+source flow/scripts/eco.tcl
