@@ -193,6 +193,12 @@ export ECO ?= 1
 # buffers ahead of one gate.
 export GATE_SKEW_SCAN_PINS = SCD
 export GATE_SKEW_MAX_STEPS = 8
+# A gated register on a port path stays within this much of the mean arrival
+# of those registers (sign-off's bar is 0.5 ns with macros), and the fast
+# corner's room counts at the ratio of the tree's delays there (1.094 against
+# 2.445 ns in q-eco-12).
+export GATE_SKEW_PORT_SKEW = 0.4
+export GATE_SKEW_FAST_SCALE = 0.45
 
 # FILL AND FINAL
 # No decap cells among the fill.

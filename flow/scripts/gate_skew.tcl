@@ -79,6 +79,47 @@ proc eco_gate_skew_limits {inst movable} {
   return [list [get_property $enable slack_max] $launch_setup $capture_hold]
 }
 
+# Mean clock arrival of the registers on port paths, as {corner ns}.
+proc eco_gate_skew_port_means {} {
+  set sums {}
+  set count 0
+  foreach register [dict keys $::eco_gate_skew_ports] {
+    set clock [get_pins -quiet $register/CLK]
+    if {$clock eq ""} {
+      continue
+    }
+    incr count
+    dict for {corner value} [clock_arrival [get_full_name $clock]] {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / max(1, $count)}}]
+}
+
+# How much later a gate's port registers may take their clock, in ns: the
+# least room under GATE_SKEW_PORT_SKEW from the mean of the pass, scaled at
+# each corner by the corner's share of the slow step.
+proc eco_gate_skew_port_room {inst} {
+  set room 1e9
+  foreach sink [trunk_sinks $inst] {
+    set register [string map {\\ ""} [file dirname $sink]]
+    if {![dict exists $::eco_gate_skew_ports $register]} {
+      continue
+    }
+    dict for {corner value} [clock_arrival [string map {\\ ""} $sink]] {
+      if {![dict exists $::eco_gate_skew_means $corner]} {
+        continue
+      }
+      set scale [expr {$corner eq [lindex $::env(CORNERS) 0] ? 1.0 : $::env(GATE_SKEW_FAST_SCALE)}]
+      set room [expr {min($room, ($::env(GATE_SKEW_PORT_SKEW) - ($value - [dict get $::eco_gate_skew_means $corner])) / $scale)}]
+    }
+  }
+  return $room
+}
+
 proc eco_gate_skew {gate_master feed_master step setup_margin hold_margin max_steps} {
   set block [ord::get_db_block]
   set gates {}
@@ -99,14 +140,39 @@ proc eco_gate_skew {gate_master feed_master step setup_margin hold_margin max_st
       dict set movable [get_full_name $enable] 1
     }
   }
+  # Registers on port paths: sign-off holds their clock within a bar of their
+  # mean arrival (0.5 ns with macros), and q-eco-20's third round, without
+  # this limit, put the hit queue's entry registers 0.944 ns after it
+  # (q-signoff-17). A step may not take a gated port register further than
+  # GATE_SKEW_PORT_SKEW from the mean, at any corner.
+  set ::eco_gate_skew_ports {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    # Data inputs only: the flow's constraints leave scan_en, test_mode and the
+    # scan inputs free, and their paths reach every register.
+    set end [get_property $path endpoint]
+    if {[get_property $end lib_pin_name] eq "D"} {
+      dict set ::eco_gate_skew_ports [get_full_name [get_cells -of_objects $end]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100000] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_register_clock]} {
+      dict set ::eco_gate_skew_ports [get_full_name [get_cells -of_objects $start]] 1
+    }
+  }
+  puts "Gate skew: [dict size $::eco_gate_skew_ports] registers on port paths"
   set inserted 0
   for {set pass 1} {$pass <= $max_steps} {incr pass} {
+    set ::eco_gate_skew_means [eco_gate_skew_port_means]
     set moved 0
     dict for {name entry} $gates {
       lassign $entry inst input steps
       lassign [eco_gate_skew_limits $inst $movable] enable_setup launch_setup capture_hold
       if {$enable_setup eq "INF" || $enable_setup >= $setup_margin || $steps >= $max_steps
-          || $launch_setup - $step <= $enable_setup || $capture_hold - $step < $hold_margin} {
+          || $launch_setup - $step <= $enable_setup || $capture_hold - $step < $hold_margin
+          || [eco_gate_skew_port_room $inst] < $step} {
         continue
       }
       # Through the resizer, so that its parasitics stay in step (buffers
