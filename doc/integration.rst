@@ -196,12 +196,14 @@ Known limits
 ------------
 
 - The hand-off views are built by `make handoff` from the final databases in the
-  build folder. The quadrant of record is q-route-26 with two ECO rounds (q-eco-12),
-  which passes its sign-off (q-signoff-15). The top of record, top-route-11, was
-  placed and routed on the views of q-eco-9 (the same routed quadrant after one ECO
-  round, before the fix that keeps delay cells out of the ECO's repairs), so its GDS
-  holds that quadrant; the top misses setup by 0.123 ns at sign-off (top-signoff-10)
-  and has not passed its sign-off. The README's status names every figure.
+  build folder. Neither level passes its sign-off at this commit. The quadrant's
+  floorplan has one row between banks b1 and b2; built on it (q-route-27), the
+  quadrant misses setup (-0.388 ns after two ECO rounds, q-signoff-16), and its later
+  ECO rounds are recorded in the quadrant's closure record. The last quadrant that
+  passed (q-signoff-15) had b1 and b2 back to back, with Metal2 spacing faults along
+  their seam. The top of record for timing, top-route-11, misses setup by 0.123 ns
+  (top-signoff-10) and holds that earlier quadrant. The README's status names every
+  figure.
 - The latest clk_core arrival from the port at the slow corner is 5.424 ns in the
   own flat clock check of top-route-11, above the 5.1 ns of the design plan (Timing
   budget at the slow corner), and the spread across the hierarchy is 0.929 ns against

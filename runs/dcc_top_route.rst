@@ -647,3 +647,68 @@ lvs would judge one GDS. Its tree stage put clk_core across the hierarchy at 4.2
 tree ended at -0.100 ns. Global route read -3.573 ns before its repair, and the repair
 stood at -0.343 ns after 1,580 iterations when the run was stopped to end the session.
 Nothing of it is counted; the top of record stays top-route-11.
+
+The top on the quadrant with one row between b1 and b2 (top-route-14)
+---------------------------------------------------------------------
+
+top-route-14 (build folder flow_t25, commit eadb16d, 8 threads) is the whole top on a
+copy of q-eco-13's views: the quadrant with one row between banks b1 and b2, after two
+ECO rounds, which does not pass its own sign-off (q-signoff-16, setup -0.388 ns). It
+was built to check the seam at the top's DRC, where the quadrant's SRAMs are checked
+inside, and to see the top's timing on the new views.
+
+- clock tree at slow: clk_core registers 4.555 to 5.218 ns (mean 4.724, spread
+  0.662 ns) on the placement estimate;
+- global route: -0.714 ns before its repair, -0.438 ns after (TNS -15.198 ns; top-route-11
+  -0.697 ns);
+- detailed routing: no fault, no antenna fault; extracted before the ECO -0.395 ns
+  (TNS -19.521 ns; top-route-11 -0.625 ns), a stream skid's data into a merger queue
+  entry;
+- ECO: the repair reached -0.120 ns on its own figure, the full reroute ended with no
+  fault and the antenna rounds took 3 nets to none. The stage then stopped with a Tcl
+  error after its final extraction ("Error: eco.tcl, 106 extra characters after
+  close-quote"), so its database was not taken. The same extraction and reports, run
+  in a session of their own on the database that the stage had saved before
+  extracting, ran without error and read::
+
+      slow setup wns -0.308 tns -15.043
+      slow hold wns 0.297 tns 0.000
+      fast hold wns 0.083 tns 0.000
+
+  The worst path is g_stream[0]'s skid valid through the seam combiner back to that
+  skid's own clock gate enable (u_main_gate/u_cell/GATE), a clock gate enable as in
+  the quadrant's hit queue. The error was not traced.
+
+fill, final and gds were then made in the same folder with TOP_ECO = 0, from the
+detail-routed database, for a sign-off of the layout (top-signoff-11, below); its
+setup is therefore the -0.395 ns before the ECO.
+
+Its sign-off, top-signoff-11 (`signoff run -j 6`, not recorded, on top-route-14's GDS
+made without its ECO, with the views of q-eco-13)::
+
+    SIGNOFF FAIL dcc_top (not signed off): 26 passed; failed: drc, lvs, record;
+    open: slack, levels; not applicable: frozen, rebuilt, faults
+
+- drc and lvs found nothing and failed only on their pending rows from top-signoff-10
+  ("nothing fails under the pending row"); the rows are removed. This time the command
+  held the quadrant as a black box, since q-signoff-16 had passed drc and lvs on the
+  same GDS, so the top's run did not look inside it: neither the seam between b1 and
+  b2 nor the kit SRAM's off-grid metal1_pin shapes were checked at this level. The row
+  between b1 and b2 stands on the floorplan check (stack.seam_row) and the kit's LEF
+  (Metal2 within 0.025 um of the edge, now 3.73 um or more apart); the off-grid pin
+  shapes would be checked again whenever the quadrant's GDS has no passing drc of its
+  own.
+- slack: setup -0.395 ns at slow on 241 endpoints (-19.47 ns in all), the stream skids
+  into the merger's queue entries, as the pending row says; hold passes (+0.081 ns).
+- levels: q-signoff-16, the quadrant's run on that GDS, fails.
+- record: setup, wire length and power differ from top-signoff-10's recorded figures,
+  since this run was not recorded. Power reads 67.6 mW, of which 57.3 mW in macros,
+  against 10.2 mW (0.0006 mW in macros) in top-signoff-10, on the same workload; the
+  difference lies in the macros' power and was not traced.
+- electrical, clocks, routing, antenna, equiv, rtl, crossings, grid, bench, coverage,
+  gatesim, ir, mutants and the rest pass.
+
+top-route-14's routed picture (final stage, from the detail-routed database without
+its ECO):
+
+.. image:: dcc_top_t14_routed.png

@@ -75,3 +75,17 @@ q-eco-12,dcc_quadrant,eco,0.008,0.000,0.045,,0,433115,2026-12-27,267c37e,"two EC
 q-signoff-15,dcc_quadrant,signoff,0.008,0.000,0.053,,0,433115,2026-12-27,309ef2d,"signoff run --record on q-route-26 with q-eco-12: SIGNOFF PASS, 29 passed; setup +0.008 ns, hold +0.053 ns; drc, lvs, routing, antenna, electrical, clocks, mutants pass"
 top-signoff-10,dcc_top,signoff,-0.123,-1.251,,,,585795,2026-12-27,192034b,"signoff run --record on top-route-11 with the views of q-eco-9: SIGNOFF FAIL, 24 passed; setup -0.123 ns (24 endpoints); drc: M2.b 3,877 on the b1/b2 bank seam in every quadrant, 12,288 off-grid metal1_pin inside the kit SRAM; lvs 11 of 12 and levels open; electrical, clocks, output setup pass (stale rows removed)"
 top-route-13,dcc_top,global_route,-0.343,,,,,,2026-12-27,309ef2d,"top on the views of q-eco-12 (signed off), 10 threads: tree stage clk_core 4.213 to 4.932 ns at slow; repair at global route at -0.343 ns after 1,580 iterations when stopped at the end of the session; not counted"
+q-route-27,dcc_quadrant,detail_route,-0.655,-12.840,0.111,,0,436447,2026-12-27,eadb16d,"one row between banks b1 and b2, from the floorplan on, 8 threads: clock tree registers 2.182 ns mean at slow (q-route-26 1.970); global route -0.802 ns with 567 hold buffers; detailed routing to no fault; extracted before the ECO -0.655 ns (scan_en through sg13g2_buf_1 fanout to the event queue)"
+q-eco-13,dcc_quadrant,eco,-0.389,-3.108,0.177,,0,438272,2026-12-27,eadb16d,"two ECO rounds on q-route-27, 8 threads, scripts a working copy of eadb16d with a reroute option at its default: round 1 -0.426 ns, round 2 repair stopped at -0.403 ns on its figure, -0.389 ns extracted; band RMW inflight registers through the west channel and scheduler into the hit queue's entry gate enables"
+q-signoff-16,dcc_quadrant,signoff,-0.388,-3.106,,,,438272,2026-12-27,eadb16d,"signoff run --record on q-route-27 with q-eco-13: SIGNOFF FAIL, 27 passed; setup -0.388 ns (13 endpoints); antenna request_timestamp[5] ratio 318.16 on Metal2; drc with the extra rules, lvs and the rest pass"
+q-eco-14,dcc_quadrant,eco,-0.289,-2.507,0.138,,0,432562,2026-12-27,eadb16d,"trial on q-route-26's routed database, 6 threads: only the changed nets routed again over the stored wires, extraction before the repair in a child process; 139 nets, no fault after four iterations; -0.289 ns against -0.164 ns after the full reroute of the same repair; second such round stopped with DRT-0206; dropped, its scripts not committed"
+q-eco-15,dcc_quadrant,eco,,,,,,,2026-12-27,eadb16d,"trial on q-route-26's routed database: global-route estimate for the repaired nets; RSZ-0074 on the stored guides and again after a fresh global route; dropped, its scripts not committed"
+q-eco-16,dcc_quadrant,eco,,,,,,,2026-12-27,eadb16d,"trial third round with buffer removal on q-eco-13's database, 4 threads: no buffer removed, repair stopped at -0.331 ns on its figure; stopped before its reroute"
+q-eco-17,dcc_quadrant,eco,,,,,,,2026-12-27,eadb16d,"trial third round with clock gate skew on q-eco-13's database, launch side all paths: 28 delay buffers, repair to -0.237 ns on its figure; stopped in its reroute; an earlier gate_skew.tcl, not committed"
+q-eco-18,dcc_quadrant,eco,,,,,,,2026-12-27,eadb16d,"trial as q-eco-17 without the paths into other gates that may move: 45 delay buffers, repair to -0.120 ns on its figure; stopped in its reroute; an earlier gate_skew.tcl, not committed"
+q-eco-19,dcc_quadrant,eco,,,,,,,2026-12-27,eadb16d,"trial as q-eco-18 with inputs whose setup and hold slack leave the hold repair room left out of the hold limit: 81 delay buffers, repair to +0.041 ns on its figure, 31 hold delay cells; stopped in its reroute; the flow of ff02fa6"
+top-route-14,dcc_top,eco,-0.308,-15.043,0.083,0,0,587889,2026-12-27,eadb16d,"whole top on a copy of q-eco-13's views (one row between b1 and b2), 8 threads: clk_core registers 4.555 to 5.218 ns at slow; global route -0.438 ns; extracted before the ECO -0.395 ns; ECO repair to -0.120 ns on its figure, reroute and antenna rounds to no fault; the stage stopped on a Tcl error after its final extraction (not traced), its figures read apart -0.308 ns (skid valid to its own clock gate enable); fill, final and gds then made from the detail-routed database with TOP_ECO = 0"
+top-signoff-11,dcc_top,signoff,-0.395,-19.47,0.081,,,582660,2026-12-27,ff02fa6,"signoff run -j 6 (not recorded) on top-route-14 without its ECO, quadrant views of q-eco-13: SIGNOFF FAIL, 26 passed; drc and lvs pass with the quadrant held as a black box on q-signoff-16's drc and lvs, and failed only on their stale pending rows (removed); setup -0.395 ns open; levels open (q-signoff-16 fails); power 67.6 mW, of which 57.3 mW in macros, against 10.2 mW in top-signoff-10, not traced"
+q-eco-20,dcc_quadrant,eco,-0.169,-0.474,-0.156,,0,445421,2026-12-27,ff02fa6,"three ECO rounds on q-route-27, 8 threads, through make: rounds 1 and 2 repeat q-eco-13 (-0.426, -0.389 ns); round 3 clock gate skew (81 delay buffers ahead of 19 gates), repair to +0.041 ns on its figure, 31 hold delay cells; extracted setup -0.169 ns, hold -0.156 ns at slow and -0.082 ns at fast on the hit queue's entry registers (scan data inputs)"
+q-signoff-17,dcc_quadrant,signoff,-0.169,-0.474,-0.156,,,445421,2026-12-27,ff02fa6,"signoff run -j 4 (not recorded) on a copy of the build folder after q-eco-20: SIGNOFF FAIL, 27 passed; setup -0.169 ns, hold -0.156 ns (scan data inputs of the hit queue's entries), clocks: port registers 0.944 ns from their mean (bar 0.5 ns) after the gate skew; antenna, drc and lvs pass"
+q-eco-21,dcc_quadrant,eco,,,,,,,2026-12-27,5bfe995,"fourth ECO round on q-eco-20, 8 threads: repair to -0.050 ns on its figure, hold +0.050 ns; stopped in its reroute once q-signoff-17 showed the port registers' clock skew, which it could not undo"

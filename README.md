@@ -15,49 +15,58 @@ The picture is the routed top of run top-route-11 (commit 192034b) on the quadra
 of q-eco-9: the four hardened quadrants along the north edge, the strip south of them
 with the event buffer's four SRAM pairs, the event merger and seam combiner east of
 them, and the ports on the west edge. The quadrant's own routed picture is
-runs/dcc_quadrant_routed.png (q-eco-12). The records are runs/dcc_quadrant_closure.rst
-and runs/dcc_top_route.rst; runs/runs.csv lists every run with its commit.
+runs/dcc_quadrant_routed.png (q-eco-12, banks b1 and b2 back to back), and the top on
+the quadrant with one row between them is runs/dcc_top_t14_routed.png (top-route-14).
+The records are runs/dcc_quadrant_closure.rst and runs/dcc_top_route.rst; runs/runs.csv
+lists every run with its commit.
 
 ## Status
 
-The design is **not signed off**. The quadrant passes its sign-off; the top does not:
-its setup misses by 0.123 ns at sign-off, its DRC fails on the seam between two
-back-to-back banks inside every quadrant, its clock tree misses the insertion and
-spread targets, and it is built on the views of an earlier ECO of the quadrant, so
-levels and the quadrant's inside in its lvs are open. RTL, testbench, reference model and both Murphi protocol
-models are complete at full size and pass. Both levels run from synthesis to a routed
-GDS by `make`, and every figure below was measured on the machine that this session
-ran on, from a clean clone or from the repository, as named.
+The design is **not signed off** at either level. The quadrant's floorplan now puts
+one row between banks b1 and b2 (commit eadb16d), which the top's DRC asked for, and
+the quadrant rebuilt on it does not yet pass its own sign-off; the quadrant that did
+pass (q-signoff-15) had b1 and b2 back to back, with Metal2 spacing faults along their
+seam that its own DRC could not see. The top misses setup, and is built on a quadrant
+that does not pass. RTL, testbench, reference model and both Murphi protocol models
+are complete at full size and pass. Both levels run from synthesis to a routed GDS by
+`make`, and every figure below was measured on the machine that this session ran on,
+from the repository or a clean clone, as named.
 
-- Quadrant (q-route-26 from a clean clone of commit 3a0c79e, 8 threads; its ECO stage
-  of commit 267c37e, two rounds, q-eco-12): `signoff run --record` (q-signoff-15)
-  gives **SIGNOFF PASS dcc_quadrant: 29 passed** in the func and shift modes at every
-  corner: setup +0.008 ns at slow, hold +0.053 ns the least, drc with the kit's extra
-  rules, lvs, routing, antenna, electrical, clocks, IR, gate-level simulation, bench,
-  coverage and mutants. The ECO's second round, on the first round's rerouted and
-  extracted database, took setup from -0.164 ns (q-eco-10, q-signoff-14) to +0.008 ns.
-  The attempts before it on the same class: q-eco-7 -0.122 ns (an ECO fanout buffer
-  sg13g2_buf_1 at 131 fF), q-eco-9 -0.203 ns (delay cells taken as buffers), q-eco-10
-  -0.164 ns; each cause was fixed in the flow before the next. The pass does not
-  cover the seam between banks b1 and b2, which stand back to back: the quadrant's
-  DRC holds the kit's SRAM as a black box, and the top's DRC finds Metal2 spacing
-  faults along that seam (see the top below), so the quadrant's floorplan still needs
-  a gap there.
-- Top (top-route-11, commit 192034b, on the views of q-eco-9, the quadrant of the
-  same clean clone before the delay-cell fix): its ECO stage took setup from -0.625 to
-  -0.123 ns extracted, with no routing or antenna fault. Its sign-off (top-signoff-10,
-  `signoff run --record`) reads setup -0.123 ns at slow on 24 of 9,214 endpoints,
-  the stream skids of the west quadrants through the seam combiner into the event
-  merger (pending row with its cause); hold in both modes at every corner, the output
-  setup of scan_out[5], the electrical limits, clocks, IR, routing, antenna, equiv,
-  rtl, crossings, grid, bench, coverage and gate-level simulation pass; lvs passes 11
-  of 12, the twelfth being the quadrant's inside; mutants pass (two survivors of the
-  full draw, noted by the command). Its verdict is SIGNOFF FAIL, 24 passed: drc fails
-  on Metal2 spacing along the seam where each quadrant's banks b1 and b2 stand back to
-  back, and on off-grid pin shapes inside the kit's SRAM, which the quadrant's own
-  check holds as a black box (pending row; the fix is a gap between b1 and b2 in the
-  quadrant's floorplan); levels is open, since q-eco-9's GDS has no recorded sign-off
-  of its own.
+- Quadrant with one row between b1 and b2 (q-route-27, commit eadb16d, 8 threads):
+  the placement and clock tree came out differently from q-route-26's (registers at
+  2.182 ns mean at slow against 1.970 ns, 567 hold buffers at global route against
+  74), and setup after detailed routing read -0.655 ns (q-route-26: -0.248 ns). Two
+  ECO rounds (q-eco-13) reached -0.389 ns; q-signoff-16 (`--record`) gives SIGNOFF
+  FAIL, 27 passed: setup -0.388 ns on 13 endpoints, from the band's RMW pipelines down
+  the west channel and through the scheduler into the hit queue's entry gate enables,
+  and one antenna net (ratio 318 against 200); drc with the extra rules, lvs and the
+  rest pass.
+- Clock gate skew (commits ff02fa6, fe43693): a third ECO round delays the clock of
+  the clock gates whose enables miss setup, within the slack of the paths their
+  registers launch and the hold of their inputs (flow/scripts/gate_skew.tcl). On
+  q-eco-13 it took setup from -0.389 to -0.169 ns (q-eco-20), but left hold at
+  -0.156 ns on scan data inputs and moved the hit queue's port registers 0.944 ns from
+  their mean clock arrival, past sign-off's 0.5 ns (q-signoff-17: 27 passed; slack and
+  clocks fail). Commit fe43693 keeps those registers within 0.4 ns of their mean, and
+  a fourth round (commit 5bfe995) repairs on the third's routed database; that build
+  (q-eco-22) was running when this status was written (see the end of the quadrant's
+  record).
+- Top (top-route-14, commit eadb16d, on q-eco-13's views): global route -0.438 ns,
+  extracted before its ECO -0.395 ns; its ECO repaired to -0.308 ns (read apart), but
+  the stage stopped on a Tcl error after its final extraction, not traced, and the
+  GDS was made without it. Its sign-off (top-signoff-11, not recorded) gives SIGNOFF
+  FAIL, 26 passed: setup -0.395 ns and levels open (pending rows), and drc and lvs
+  failing only on their stale pending rows, since removed. The command held the
+  quadrant as a black box there, on q-signoff-16's passing drc and lvs, so the top's
+  run did not look inside the quadrant: the seam between b1 and b2 stands on the
+  floorplan check (stack.seam_row) and the kit's LEF, not on a DRC run. The top of
+  record for timing remains top-route-11 (commit 192034b, on q-eco-9's views, b1 and
+  b2 back to back): setup -0.123 ns at sign-off (top-signoff-10).
+- The last sign-off pass of the quadrant, q-signoff-15 (q-route-26 with two ECO rounds,
+  q-eco-12, commit 309ef2d: setup +0.008 ns, hold +0.053 ns, 29 passed), was on the
+  floorplan with b1 and b2 back to back, which the top's DRC found faulty along the
+  seam (top-signoff-10: M2.b at 3,877 places, plus 12,288 off-grid metal1_pin shapes
+  inside the kit's SRAM when the quadrant is checked nested).
 - Own checks (`make signoff-checks` on top-route-11 with q-eco-9, CHECKS_BUILD
   checks_t23): 24 passed, 4 failed. Scan shift on all ten top chains and both
   quadrant chains, reset X propagation, clock slew, shift-mode hold exceptions,
@@ -68,11 +77,11 @@ ran on, from a clean clone or from the repository, as named.
   clk_core register 5.424 ns from the port (limit 5.1 ns) and a spread of 0.929 ns
   (limit 0.8 ns flat, 0.6 ns for the top's own registers), between the event merger's
   queue entries (4.495 ns) and the event buffer's write word (5.424 ns).
-- The second ECO round (commit 267c37e) is on in the quadrant (ECO_ROUNDS = 2) and
-  off at the top (TOP_ECO_ROUNDS = 1): on top-route-11 it reached only -0.103 ns on its
-  own figure and its full reroute moved untouched wires, so setup went from -0.123 to
-  -0.319 ns (top-route-12, stopped before its final stage).
-- Own checks on the quadrant of record (q-eco-12, checks_q12): 12 passed, 2 failed,
+- The quadrant's ECO now has four rounds (ECO_ROUNDS = 4: two plain rounds, the
+  clock gate skew round, a plain round); the top's has one (TOP_ECO_ROUNDS = 1): on
+  top-route-11 a second full-reroute round took setup from -0.123 to -0.319 ns
+  (top-route-12).
+- Own checks on the quadrant of q-eco-12 (checks_q12, b1 and b2 back to back): 12 passed, 2 failed,
   the starting utilization and the own flat timing at slow (-0.145 ns on 29 endpoints
   where sign-off reads +0.008 ns). The own checks read the kit's Liberty and the flow
   reads the ORFS platform's copy, and the two files differ; the difference between the
@@ -117,21 +126,21 @@ column; the run table is runs/runs.csv.
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
 | quadrant global-route overflow | 0 | **54 gcells** at the band's west end and the channel's west edge, and 7 nets at the banks' edges, which detailed routing takes round (q-route-25; q-route-26 repeats its global route to the last figure) | global route, 50 rounds |
 | quadrant detailed routing | 0 faults | none after its rounds, and none after each ECO round's reroute and antenna rounds (q-route-26, q-eco-12) | detailed route and ECO stages |
-| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | +0.008 ns (q-signoff-15, q-route-26 with q-eco-12, commit 309ef2d); -0.164 ns after one ECO round (q-signoff-14); -0.248 ns before the ECO | sign-off slack |
-| quadrant hold, routed | WNS >= 0 | passes at every corner, +0.053 ns the least (q-signoff-15) | sign-off slack |
-| quadrant routing, DRC and LVS | 0 | pass, DRC with the kit's extra rules (q-signoff-15) | sign-off routing, drc, lvs |
+| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | **-0.388 ns** with one row between b1 and b2 (q-signoff-16, q-route-27 with q-eco-13, commit eadb16d); -0.169 ns after the clock gate skew round (q-signoff-17, q-eco-20); +0.008 ns with b1 and b2 back to back (q-signoff-15, commit 309ef2d) | sign-off slack |
+| quadrant hold, routed | WNS >= 0 | passes at every corner in q-signoff-16; **-0.156 ns** after the unbounded gate skew (q-signoff-17) | sign-off slack |
+| quadrant routing, DRC and LVS | 0 | pass, DRC with the kit's extra rules (q-signoff-16, q-signoff-17); antenna one net at ratio 318 (q-signoff-16), none in q-signoff-17 | sign-off routing, drc, lvs, antenna |
 | quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 2.445 ns, spread 0.433 ns (slow); 1.094 ns, 0.227 ns (fast); pass | own clock-tree check, q-eco-12 (checks_q12) |
 | quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from q-eco-9's final stage (offsets -0.650 to -0.766 ns at slow); each bank -0.66 to -0.72 ns against its own read and write registers (limit 1.2 ns) | own skew check, q-eco-9 |
 | quadrant scan shift, reset X propagation, clock pin slew, hold buffers | pass | pass (2 chains of 1,716 and 1,717 cells; hold buffers 0.30%) | own checks, q-eco-12 |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | q-signoff-15 on q-route-26 with q-eco-12, commit 309ef2d |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed (q-signoff-16: slack, antenna; q-signoff-17: slack, clocks); SIGNOFF PASS, 29 passed, only on the floorplan with b1 and b2 back to back (q-signoff-15) | q-signoff-16, q-signoff-17, q-signoff-15 |
 | top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-11 |
 | top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup **-0.340 ns** (399 endpoints); hold and the shift mode pass at both corners | own flat timing, top-route-11 with q-eco-9 (checks_t23) |
 | insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | **5.424 ns**, spread **0.929 ns** at slow (the merger's queue entries at 4.495 ns to the event buffer's write word at 5.424 ns); fast passes | own flat clock check, top-route-11 with q-eco-9 |
 | top TopMetal2 spacing, shift-mode hold exceptions, clock pin slew | pass | pass | own checks, top-route-11 |
 | hold-buffer area | <= 10% per level | 0.33% quadrant (q-eco-9), 0.96% top (top-route-11) | own area check |
-| top sign-off, both modes, three corners | SIGNOFF PASS | **SIGNOFF FAIL**, 24 passed: drc (see below), setup -0.123 ns (pending), lvs 11 of 12 and levels (the quadrant of an earlier ECO, pending); electrical, clocks and output setup failed only on stale pending rows, since removed | top-signoff-10 on top-route-11, commit 192034b |
+| top sign-off, both modes, three corners | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed: setup -0.395 ns and levels open; drc and lvs failed only on stale pending rows (removed), with the quadrant held as a black box | top-signoff-11 on top-route-14 without its ECO, commit ff02fa6 |
 | top timing with register-group clock trees and the fitted wire RC | WNS >= 0 | setup **-0.123 ns** (24 endpoints, stream skids into the event merger); scan_out[5] output setup, hold in both modes at every corner and the electrical limits pass | top-signoff-10 on top-route-11, commit 192034b |
-| top DRC, the kit's main and extra rules | 0 markers, within the command's limit | **fail**: M2.b at 3,877 places on the seam of each quadrant's back-to-back banks b1 and b2, and 12,288 off-grid metal1_pin shapes inside the kit's SRAM, which the quadrant's own check holds as a black box (pending row); 111 minutes under load | top-signoff-10 on top-route-11 |
+| top DRC, the kit's main and extra rules | 0 markers, within the command's limit | nothing found in top-signoff-11, with the quadrant a black box on q-signoff-16's drc; with the quadrant checked nested (top-signoff-10, b1 and b2 back to back) M2.b at 3,877 places on the b1/b2 seam and 12,288 off-grid metal1_pin shapes inside the kit's SRAM | top-signoff-11, top-signoff-10 |
 | top static IR drop | <= 1.5% | passes (top-signoff-10); 0.085% VDD, 0.097% VSS (top-route-7) | `signoff run` ir |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
@@ -141,34 +150,43 @@ merger queues (1,178 each).
 
 Open items, largest first:
 
-- Top setup (-0.123 ns at sign-off, -0.340 ns in the own flat timing) on the paths
-  from the stream skids of the west quadrants through the seam combiner into the event
-  merger's queue entries. The placer puts the seam combiner and the merger east of the
-  event buffer's SRAM pairs, up to 1.7 mm from those skids; the skids and the queue
-  entries both sit below clock gates and group trees, so the 5% derates act on about
-  3 ns of unshared clock path (0.62 ns between launch and capture at global route on
-  ti1). Packing the skids beside the seam combiner (ti2) pushed the rest of the hub
-  east and was dropped, and a second ECO round made it worse (top-route-12). Not yet
-  tried: a floorplan that puts the hub at the strip's centre by moving the event
-  buffer's SRAM pairs, and a clock tree whose launch and capture share more of their
-  path. A register stage would take the hit-to-event latency past its limit of 16
-  cycles (it is 16 now).
+- Quadrant setup with one row between b1 and b2: -0.388 ns after two ECO rounds
+  (q-signoff-16), on paths from the band's RMW pipelines down the west channel and
+  through the scheduler into the hit queue's entry gate enables, whose clock arrives
+  about 1 ns ahead of the launching registers. The placement with the row came out
+  worse than q-route-26's from the clock tree on. The clock gate skew round took it
+  to -0.169 ns but broke the port registers' clock bar and hold (q-signoff-17); its
+  bounded form with a fourth round (q-eco-22) is the attempt in progress.
+- Quadrant antenna: one net (request_timestamp[5], ratio 318 against 200 on Metal2)
+  that three antenna rounds left in q-eco-13; none in q-eco-20.
+- Top setup (-0.123 ns at sign-off on top-route-11; -0.395 ns on top-route-14 without
+  its ECO, -0.308 ns with it, read apart) on the paths from the stream skids of the
+  west quadrants through the seam combiner into the event merger's queue entries, and
+  after the ECO into a skid's own clock gate enable. The placer puts the seam
+  combiner and the merger east of the event buffer's SRAM pairs, up to 1.7 mm from
+  those skids; the skids and the queue entries both sit below clock gates and group
+  trees, so the 5% derates act on about 3 ns of unshared clock path. Packing the
+  skids beside the seam combiner (ti2) pushed the rest of the hub east and was
+  dropped, and a second full-reroute ECO round made it worse (top-route-12). Not yet
+  tried: the clock gate skew round at the top, a floorplan that puts the hub at the
+  strip's centre, and a clock tree whose launch and capture share more of their path.
+  A register stage would take the hit-to-event latency past its limit of 16 cycles (it
+  is 16 now).
+- Top ECO stage: top-route-14's stopped on a Tcl error ("extra characters after
+  close-quote") after its final extraction; the same extraction and reports in a
+  session of their own ran clean. Not traced.
 - The top's clock tree at slow: latest clk_core register 5.424 ns from the port
-  (limit 5.1 ns) and spread 0.929 ns (limit 0.8 ns), between the merger's queue
-  entries and the event buffer's write word. The delay stages that balance the top's
-  register groups to the quadrants' 4.3 ns also make the tree deep.
-- Top DRC: Metal2 spacing (M2.b) along the seam of each quadrant's back-to-back banks
-  b1 and b2, which the quadrant's own DRC cannot see with the SRAMs as black boxes;
-  the quadrant's floorplan needs a gap between them. The kit's SRAM also carries
-  off-grid metal1_pin shapes that the top's run checks inside the quadrant.
+  (limit 5.1 ns) and spread 0.929 ns (limit 0.8 ns) in the own flat check of
+  top-route-11; top-route-14's tree stage put clk_core at 4.555 to 5.218 ns on the
+  placement estimate.
+- Levels and the quadrant's inside: the top must be built on the views of a quadrant
+  that passes its own sign-off; with the quadrant checked nested, the top's DRC also
+  checks the kit SRAM's off-grid metal1_pin shapes (12,288 in top-signoff-10).
+- Top power read 67.6 mW in top-signoff-11, 57.3 mW of it in macros, against 10.2 mW
+  (0.0006 mW in macros) in top-signoff-10 on the same workload; not traced.
 - The quadrant's starting utilization is 54.64% against the specification's 53% on
   the outline of RTL freeze, since the two RTL changes after freeze; the outline is
   held as the die-area goal requires.
-- Levels and the quadrant's inside in the top's lvs: the top of record is built on
-  q-eco-9's views, and the quadrant that passes its sign-off is q-eco-12, the same
-  routed block after two ECO rounds. The top must be built again on q-eco-12's views
-  and signed off; top-route-13 started that and was stopped at its global-route stage
-  when the session ended.
 - The own flat timing reads 0.14 to 0.15 ns worse than sign-off on the same quadrant
   (kit's Liberty in the checks, the ORFS platform's copy in the flow); not traced.
 
