@@ -48,9 +48,11 @@ from the repository or a clean clone, as named.
   -0.156 ns on scan data inputs and moved the hit queue's port registers 0.944 ns from
   their mean clock arrival, past sign-off's 0.5 ns (q-signoff-17: 27 passed; slack and
   clocks fail). Commit fe43693 keeps those registers within 0.4 ns of their mean, and
-  a fourth round (commit 5bfe995) repairs on the third's routed database; that build
-  (q-eco-22) was running when this status was written (see the end of the quadrant's
-  record).
+  a fourth round (commit 5bfe995) repairs on the third's routed database. With the
+  bound (q-eco-22) the third round reads setup -0.132 ns and hold -0.025 ns at slow,
+  -0.040 ns at fast; the fourth round had repaired to -0.034 ns on its own figure and
+  was still rerouting when this status was written, so the quadrant is not signed off
+  at this commit.
 - Top (top-route-14, commit eadb16d, on q-eco-13's views): global route -0.438 ns,
   extracted before its ECO -0.395 ns; its ECO repaired to -0.308 ns (read apart), but
   the stage stopped on a Tcl error after its final extraction, not traced, and the
@@ -90,8 +92,8 @@ from the repository or a clean clone, as named.
 - The skew table (doc/skew_table.rst) is written by flow/skew_table.py from q-eco-9's
   final stage, and the own skew check holds the routed tree to it within 0.001 ns at
   both corners.
-- CI: clean clones of commits 3a0c79e, d61a5be and b9cba14 with an empty HOME and a bare PATH
-  printed "ci: 7 passed, 0 failed" (7.5 minutes) on this machine.
+- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14 and 8227ba7 with an empty HOME and a
+  bare PATH printed "ci: 7 passed, 0 failed" (about 8 minutes) on this machine.
 
 Every miss stands in signoff/pending with its figure and cause.
 
@@ -156,7 +158,10 @@ Open items, largest first:
   about 1 ns ahead of the launching registers. The placement with the row came out
   worse than q-route-26's from the clock tree on. The clock gate skew round took it
   to -0.169 ns but broke the port registers' clock bar and hold (q-signoff-17); its
-  bounded form with a fourth round (q-eco-22) is the attempt in progress.
+  bounded form reads -0.132 ns (q-eco-22's third round), and a fourth round's repair
+  reached only -0.034 ns on its own figure. The repair stops on the same gate
+  enables; the next step is to let the skew and the repair act in one round, or to
+  shorten the enable logic's path from the band.
 - Quadrant antenna: one net (request_timestamp[5], ratio 318 against 200 on Metal2)
   that three antenna rounds left in q-eco-13; none in q-eco-20.
 - Top setup (-0.123 ns at sign-off on top-route-11; -0.395 ns on top-route-14 without
