@@ -89,4 +89,4 @@ top-signoff-11,dcc_top,signoff,-0.395,-19.47,0.081,,,582660,2026-12-27,ff02fa6,"
 q-eco-20,dcc_quadrant,eco,-0.169,-0.474,-0.156,,0,445421,2026-12-27,ff02fa6,"three ECO rounds on q-route-27, 8 threads, through make: rounds 1 and 2 repeat q-eco-13 (-0.426, -0.389 ns); round 3 clock gate skew (81 delay buffers ahead of 19 gates), repair to +0.041 ns on its figure, 31 hold delay cells; extracted setup -0.169 ns, hold -0.156 ns at slow and -0.082 ns at fast on the hit queue's entry registers (scan data inputs)"
 q-signoff-17,dcc_quadrant,signoff,-0.169,-0.474,-0.156,,,445421,2026-12-27,ff02fa6,"signoff run -j 4 (not recorded) on a copy of the build folder after q-eco-20: SIGNOFF FAIL, 27 passed; setup -0.169 ns, hold -0.156 ns (scan data inputs of the hit queue's entries), clocks: port registers 0.944 ns from their mean (bar 0.5 ns) after the gate skew; antenna, drc and lvs pass"
 q-eco-21,dcc_quadrant,eco,,,,,,,2026-12-27,5bfe995,"fourth ECO round on q-eco-20, 8 threads: repair to -0.050 ns on its figure, hold +0.050 ns; stopped in its reroute once q-signoff-17 showed the port registers' clock skew, which it could not undo"
-q-eco-22,dcc_quadrant,eco,-0.132,-0.210,-0.025,,0,,2026-12-27,fe43693,"bounded clock gate skew round on q-eco-20's second round, 8 threads, through make: 509 port registers kept within 0.4 ns of their mean, 60 delay buffers, repair to +0.027 ns on its figure, 28 hold delay cells; extracted setup -0.132 ns, hold -0.025 ns at slow, -0.040 ns at fast; fourth round repaired to -0.034 ns on its figure and was still routing when recorded"
+q-eco-22,dcc_quadrant,eco,-0.037,-0.037,0.039,,0,,2026-12-27,fe43693,"bounded clock gate skew round on q-eco-20's second round, 8 threads, through make: 509 port registers kept within 0.4 ns of their mean, 60 delay buffers, repair to +0.027 ns on its figure, 28 hold delay cells; after round 3 setup -0.132 ns, hold -0.025 ns at slow, -0.040 ns at fast; round 4 repair to -0.034 ns on its figure, 7 hold delay cells, reroute and antenna rounds to no fault; extracted after round 4 setup -0.037 ns (one endpoint), hold +0.173 ns slow, +0.039 ns fast"

@@ -50,9 +50,10 @@ from the repository or a clean clone, as named.
   clocks fail). Commit fe43693 keeps those registers within 0.4 ns of their mean, and
   a fourth round (commit 5bfe995) repairs on the third's routed database. With the
   bound (q-eco-22) the third round reads setup -0.132 ns and hold -0.025 ns at slow,
-  -0.040 ns at fast; the fourth round had repaired to -0.034 ns on its own figure and
-  was still rerouting when this status was written, so the quadrant is not signed off
-  at this commit.
+  -0.040 ns at fast, and after the fourth round setup -0.037 ns on one endpoint with
+  hold passing at both corners (the flow's extraction). Its sign-off (q-signoff-18)
+  was started at the end of the session; the quadrant is not signed off at this
+  commit.
 - Top (top-route-14, commit eadb16d, on q-eco-13's views): global route -0.438 ns,
   extracted before its ECO -0.395 ns; its ECO repaired to -0.308 ns (read apart), but
   the stage stopped on a Tcl error after its final extraction, not traced, and the
@@ -158,8 +159,8 @@ Open items, largest first:
   about 1 ns ahead of the launching registers. The placement with the row came out
   worse than q-route-26's from the clock tree on. The clock gate skew round took it
   to -0.169 ns but broke the port registers' clock bar and hold (q-signoff-17); its
-  bounded form reads -0.132 ns (q-eco-22's third round), and a fourth round's repair
-  reached only -0.034 ns on its own figure. The repair stops on the same gate
+  bounded form reads -0.132 ns (q-eco-22's third round) and -0.037 ns on one endpoint
+  after a fourth round, by the flow's extraction. The repair stops on the same gate
   enables; the next step is to let the skew and the repair act in one round, or to
   shorten the enable logic's path from the band.
 - Quadrant antenna: one net (request_timestamp[5], ratio 318 against 200 on Metal2)
