@@ -90,3 +90,4 @@ q-eco-20,dcc_quadrant,eco,-0.169,-0.474,-0.156,,0,445421,2026-12-27,ff02fa6,"thr
 q-signoff-17,dcc_quadrant,signoff,-0.169,-0.474,-0.156,,,445421,2026-12-27,ff02fa6,"signoff run -j 4 (not recorded) on a copy of the build folder after q-eco-20: SIGNOFF FAIL, 27 passed; setup -0.169 ns, hold -0.156 ns (scan data inputs of the hit queue's entries), clocks: port registers 0.944 ns from their mean (bar 0.5 ns) after the gate skew; antenna, drc and lvs pass"
 q-eco-21,dcc_quadrant,eco,,,,,,,2026-12-27,5bfe995,"fourth ECO round on q-eco-20, 8 threads: repair to -0.050 ns on its figure, hold +0.050 ns; stopped in its reroute once q-signoff-17 showed the port registers' clock skew, which it could not undo"
 q-eco-22,dcc_quadrant,eco,-0.037,-0.037,0.039,,0,,2026-12-27,fe43693,"bounded clock gate skew round on q-eco-20's second round, 8 threads, through make: 509 port registers kept within 0.4 ns of their mean, 60 delay buffers, repair to +0.027 ns on its figure, 28 hold delay cells; after round 3 setup -0.132 ns, hold -0.025 ns at slow, -0.040 ns at fast; round 4 repair to -0.034 ns on its figure, 7 hold delay cells, reroute and antenna rounds to no fault; extracted after round 4 setup -0.037 ns (one endpoint), hold +0.173 ns slow, +0.039 ns fast"
+q-signoff-18,dcc_quadrant,signoff,-0.037,-0.037,,,,444034,2026-12-27,7316505,"signoff run -j 8 (not recorded) on the build folder after q-eco-22, verdict not read at the end of the session (drc still running): setup -0.037 ns (1 endpoint), capacitance 331.2 fF on u_evaluator/request[12] (limit 300), port registers 0.579 ns from their mean (bar 0.5, 14 of 902); lvs, antenna, hold and the rest judged pass"

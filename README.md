@@ -51,9 +51,11 @@ from the repository or a clean clone, as named.
   a fourth round (commit 5bfe995) repairs on the third's routed database. With the
   bound (q-eco-22) the third round reads setup -0.132 ns and hold -0.025 ns at slow,
   -0.040 ns at fast, and after the fourth round setup -0.037 ns on one endpoint with
-  hold passing at both corners (the flow's extraction). Its sign-off (q-signoff-18)
-  was started at the end of the session; the quadrant is not signed off at this
-  commit.
+  hold passing at both corners (the flow's extraction). Its sign-off (q-signoff-18,
+  drc unfinished at the end of the session) fails on that setup (-0.037 ns), one
+  pin at 331 fF (limit 300) and the port registers' clock bar (0.579 ns against
+  0.5: the skew's bound used its own 509 port registers, sign-off counts 902); the
+  quadrant is not signed off at this commit.
 - Top (top-route-14, commit eadb16d, on q-eco-13's views): global route -0.438 ns,
   extracted before its ECO -0.395 ns; its ECO repaired to -0.308 ns (read apart), but
   the stage stopped on a Tcl error after its final extraction, not traced, and the
