@@ -12,11 +12,14 @@ SIGNOFF      ?= signoff
 # rerouted, extracted database, and ECO_ROUNDS = 3 a third (13_eco3) on the
 # second's, which first holds back the clock of clock gates whose enables miss
 # setup (flow/scripts/gate_skew.tcl); ECO_ROUNDS = 4 a fourth (13_eco4), a
-# round as the second, on the third's.
-ECO_ROUNDS ?= 4
+# round as the second, on the third's, and ECO_ROUNDS = 5 a fifth (13_eco5)
+# on the fourth's, which first gives back gate skew past sign-off's bar and
+# splits nets that still break an antenna rule (flow/scripts/eco5.tcl).
+ECO_ROUNDS ?= 5
 FLOW_STAGES := 2_floorplan 3_scan_replace 4_power_grid 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
-  9_clock_tree 10_repair_timing 11_global_route 12_detail_route 13_eco $(if $(filter 2 3 4,$(ECO_ROUNDS)),13_eco2) \
-  $(if $(filter 3 4,$(ECO_ROUNDS)),13_eco3) $(if $(filter 4,$(ECO_ROUNDS)),13_eco4) 14_fill 15_final
+  9_clock_tree 10_repair_timing 11_global_route 12_detail_route 13_eco $(if $(filter 2 3 4 5,$(ECO_ROUNDS)),13_eco2) \
+  $(if $(filter 3 4 5,$(ECO_ROUNDS)),13_eco3) $(if $(filter 4 5,$(ECO_ROUNDS)),13_eco4) \
+  $(if $(filter 5,$(ECO_ROUNDS)),13_eco5) 14_fill 15_final
 
 # A stage runs the script of its name without the number, on the database of
 # the stage before.
@@ -36,8 +39,11 @@ FLOW_FILES_11_global_route  := flow/scripts/timing_util.tcl flow/scripts/band_re
 FLOW_FILES_12_detail_route  := flow/scripts/timing_util.tcl
 FLOW_FILES_13_eco           := flow/scripts/timing_util.tcl
 FLOW_FILES_13_eco2          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl
-FLOW_FILES_13_eco3          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl
-FLOW_FILES_13_eco4          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl
+FLOW_FILES_13_eco3          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl \
+  flow/scripts/eco_cap.tcl
+FLOW_FILES_13_eco4          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/eco_cap.tcl
+FLOW_FILES_13_eco5          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl \
+  flow/scripts/eco_cap.tcl flow/scripts/eco_corrections.tcl
 FLOW_FILES_15_final         := flow/scripts/timing_util.tcl
 
 FLOW_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE PLATFORM_DIR RC_TCL
@@ -75,8 +81,9 @@ FLOW_VARS_13_eco           := $(FLOW_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING
   ECO_ROUTE_END_ITER ECO ECO_DONT_USE ECO_DELAY_CELLS
 FLOW_VARS_13_eco2          = $(FLOW_VARS_13_eco)
 FLOW_VARS_13_eco4          = $(FLOW_VARS_13_eco)
+FLOW_VARS_13_eco5          = $(FLOW_VARS_13_eco3) GATE_SKEW_PORT_BAR ANTENNA_SPLIT_BUFFER
 FLOW_VARS_13_eco3          = $(FLOW_VARS_13_eco) CLOCK_GATE_CELL CLOCK_FEED_BUFFER CLOCK_DELAY_STEP GATE_SKEW_SCAN_PINS \
-  GATE_SKEW_MAX_STEPS GATE_SKEW_PORT_SKEW GATE_SKEW_FAST_SCALE
+  GATE_SKEW_MAX_STEPS GATE_SKEW_PORT_SKEW GATE_SKEW_FAST_SCALE SCAN_ENABLE
 FLOW_VARS_14_fill          := FILL_CELLS
 FLOW_VARS_15_final         := $(FLOW_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
 FLOW_VARS_gds   := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \

@@ -194,11 +194,18 @@ export ECO ?= 1
 export GATE_SKEW_SCAN_PINS = SCD
 export GATE_SKEW_MAX_STEPS = 8
 # A gated register on a port path stays within this much of the mean arrival
-# of those registers (sign-off's bar is 0.5 ns with macros), and the fast
+# of all registers (sign-off's bar is 0.5 ns with macros), and the fast
 # corner's room counts at the ratio of the tree's delays there (1.094 against
 # 2.445 ns in q-eco-12).
 export GATE_SKEW_PORT_SKEW = 0.4
 export GATE_SKEW_FAST_SCALE = 0.45
+# The fifth round's corrections (flow/scripts/eco_corrections.tcl): a gate
+# whose gated port registers lie further than GATE_SKEW_PORT_BAR from the
+# registers' mean on the routed database gives back delay buffers (sign-off's
+# bar is 0.5 ns), and a net that still breaks an antenna rule is split by an
+# ANTENNA_SPLIT_BUFFER halfway.
+export GATE_SKEW_PORT_BAR = 0.46
+export ANTENNA_SPLIT_BUFFER = sg13g2_buf_4
 
 # FILL AND FINAL
 # No decap cells among the fill.

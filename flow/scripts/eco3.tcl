@@ -6,6 +6,9 @@
 # registers. ECO_ROUNDS = 3 adds it.
 source flow/scripts/clock_trunk.tcl
 source flow/scripts/gate_skew.tcl
+# A driver that repair_design leaves over its capacitance limit takes the
+# next drive strength (flow/scripts/eco_cap.tcl).
+source flow/scripts/eco_cap.tcl
 set ::eco_gate_skew 1
 set ::eco_stage 13_eco3
 source flow/scripts/eco.tcl

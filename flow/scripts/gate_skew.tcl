@@ -79,29 +79,18 @@ proc eco_gate_skew_limits {inst movable} {
   return [list [get_property $enable slack_max] $launch_setup $capture_hold]
 }
 
-# Mean clock arrival of the registers on port paths, as {corner ns}.
+# Mean clock arrival of all registers (macros and clock gates left out), as
+# {corner ns}: sign-off holds the registers on port paths to this mean, the
+# one that the port budgets count from. The mean of the port registers alone,
+# which q-eco-22 took, lay above it, and q-signoff-18 found the hit queue's
+# entry registers 0.579 ns after the mean of all (bar 0.5).
 proc eco_gate_skew_port_means {} {
-  set sums {}
-  set count 0
-  foreach register [dict keys $::eco_gate_skew_ports] {
-    set clock [get_pins -quiet $register/CLK]
-    if {$clock eq ""} {
-      continue
-    }
-    incr count
-    dict for {corner value} [clock_arrival [get_full_name $clock]] {
-      if {![dict exists $sums $corner]} {
-        dict set sums $corner 0.0
-      }
-      dict set sums $corner [expr {[dict get $sums $corner] + $value}]
-    }
-  }
-  return [dict map {corner sum} $sums {expr {$sum / max(1, $count)}}]
+  return [dict map {corner entry} [register_arrival [register_clock_pins]] {lindex $entry 0}]
 }
 
 # How much later a gate's port registers may take their clock, in ns: the
-# least room under GATE_SKEW_PORT_SKEW from the mean of the pass, scaled at
-# each corner by the corner's share of the slow step.
+# least room under GATE_SKEW_PORT_SKEW from the mean of all registers in the
+# pass, scaled at each corner by the corner's share of the slow step.
 proc eco_gate_skew_port_room {inst} {
   set room 1e9
   foreach sink [trunk_sinks $inst] {
@@ -140,20 +129,32 @@ proc eco_gate_skew {gate_master feed_master step setup_margin hold_margin max_st
       dict set movable [get_full_name $enable] 1
     }
   }
-  # Registers on port paths: sign-off holds their clock within a bar of their
-  # mean arrival (0.5 ns with macros), and q-eco-20's third round, without
-  # this limit, put the hit queue's entry registers 0.944 ns after it
-  # (q-signoff-17). A step may not take a gated port register further than
+  # Registers on port paths: sign-off holds their clock within a bar of the
+  # mean arrival of all registers (0.5 ns with macros), and q-eco-20's third
+  # round, without this limit, put the hit queue's entry registers 0.944 ns
+  # after it (q-signoff-17). A step may not take a gated port register further than
   # GATE_SKEW_PORT_SKEW from the mean, at any corner.
+  # The set is every register with a timed path from a data input (its data,
+  # scan and reset pins alike: sign-off counts the recovery paths from
+  # rst_core_n) or to an output. q-eco-22 took only data pins reached from
+  # the inputs and found 509 registers, where q-signoff-18 counted 902. The
+  # scan enable (SCAN_ENABLE) is left out: the flow's constraints leave it
+  # free, its paths reach every register, and sign-off holds it constant in
+  # each mode.
   set ::eco_gate_skew_ports {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    # Data inputs only: the flow's constraints leave scan_en, test_mode and the
-    # scan inputs free, and their paths reach every register.
-    set end [get_property $path endpoint]
-    if {[get_property $end lib_pin_name] eq "D"} {
-      dict set ::eco_gate_skew_ports [get_full_name [get_cells -of_objects $end]] 1
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne $::env(SCAN_ENABLE)} {
+      lappend inputs $port
     }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} {
+      continue
+    }
+    dict set ::eco_gate_skew_ports [get_full_name [get_cells -of_objects $end]] 1
   }
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
       -endpoint_path_count 100000] {
