@@ -154,6 +154,9 @@ export SHIFT_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
 # rows, so the router gets more of each layer than the budget assumes.
 export GRT_LAYER_ADJUSTMENTS  = Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.15
 export GRT_SETUP_SLACK_MARGIN = 0.05
+# Repair buffers in a row, each driving only the next, that the global-route
+# stage takes out again (flow/top/buffer_chains.tcl).
+export BUFFER_CHAIN_LIMIT = 4
 
 # ANTENNAS
 # The quadrant's abstract has no antenna values, so every net across its

@@ -112,7 +112,7 @@ foreach net [$block getNets] {
       }
       if {$gate_input ne ""} {
         lappend register_groups [list [[$driver getInst] getName] [lmap iterm $sinks {cb_pin_name $iterm}] \
-          $gate_input]
+          $gate_input ""]
       }
     }
     continue
@@ -123,7 +123,9 @@ foreach net [$block getNets] {
     set group_buffer [cb_insert $group $::env(CLOCK_BALANCE_BUFFER) \
       [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-    lappend register_groups [list [$group_buffer getName] [lmap iterm $group {cb_pin_name $iterm}] ""]
+    # The clock gate that drives the groups, if any (see GATE LIFT).
+    lappend register_groups [list [$group_buffer getName] [lmap iterm $group {cb_pin_name $iterm}] "" \
+      [expr {$net eq $core_net ? "" : [[$driver getInst] getName]}]]
   }
   incr group_nets
   incr group_buffers [llength $groups]
@@ -477,6 +479,54 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 # arrives a stage or more ahead of that midpoint gets delay stages ahead of
 # its buffer; a later group loses stages it has. Stages count from the
 # measured delay of one stage above.
+#
+# GATE LIFT
+# A clock gate whose registers form several groups takes its clock ahead of
+# their group buffers' delay stages too. In top-route-14 the stream skid's
+# gate of g_stream[0] took its clock 2.7 ns before its registers at the slow
+# corner, six stages of it ahead of the group buffers, and its enable, which
+# the skid's own out_valid drives through the seam combiner, was the top's
+# worst path after the ECO (-0.308 ns). After each group pass, the stages
+# that all of a gate's groups have in common go ahead of the gate's clock
+# input instead: the registers keep their arrival, and the gate and its
+# enable's setup check move later by as much. The next pass corrects what
+# the move changed.
+set gate_groups {}
+foreach unit $register_groups {
+  set gate [lindex $unit 3]
+  if {$gate ne ""} {
+    dict lappend gate_groups $gate [lindex $unit 0]
+  }
+}
+proc gate_lift {gate_groups cell cell_in} {
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {gate names} $gate_groups {
+    set inputs [lmap name $names {[$block findInst $name] findITerm $cell_in}]
+    set common [tcl::mathfunc::min {*}[lmap input $inputs {cb_stages $input}]]
+    if {$common == 0} {
+      continue
+    }
+    set gate_input ""
+    foreach iterm [[$block findInst $gate] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set gate_input $iterm
+      }
+    }
+    if {$gate_input eq ""} {
+      error "gate lift: no clock input on $gate"
+    }
+    foreach input $inputs {
+      cb_set_stages $input [expr {[cb_stages $input] - $common}] $cell
+    }
+    set now [cb_stages $gate_input]
+    cb_set_stages $gate_input [expr {$now + $common}] $cell
+    puts [format "  gate %-40s %d groups, %d common stages ahead of its clock, now %d" $gate [llength $names] \
+      $common [expr {$now + $common}]]
+    incr moved
+  }
+  return $moved
+}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set changed 0
   set lifted 0
@@ -510,7 +560,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   puts [format "Group pass %d at %s: midpoint %.3f, stage %.3f ns, %d of %d groups changed" $pass $corner $target \
     $stage $lifted [llength $register_groups]]
-  if {!$changed} {
+  set gates [gate_lift $gate_groups $cell $cell_in]
+  puts [format "Gate lift pass %d: %d clock gates" $pass $gates]
+  if {!$changed && !$gates} {
     break
   }
   detailed_placement

@@ -1,5 +1,6 @@
 source flow/top/top_timing.tcl
 source flow/top/top_objects.tcl
+source flow/top/buffer_chains.tcl
 set ::clock_tree_built 1
 top_open
 set block [ord::get_db_block]
@@ -70,8 +71,20 @@ estimate_parasitics -global_routing
 top_reports global_route_before_repair "global route estimate"
 
 # REPAIR ON ROUTED PARASITICS
+# A chain of repair buffers is taken out and the repair runs once more; a
+# chain that the second repair strings again is taken out too, and the
+# electrical and hold repairs mend what that leaves (flow/top/buffer_chains.tcl).
 top_repair_design
 top_repair_timing $::env(GRT_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
+if {[top_remove_buffer_chains $::env(BUFFER_CHAIN_LIMIT)]} {
+  top_repair_design
+  top_repair_timing $::env(GRT_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
+  if {[top_remove_buffer_chains $::env(BUFFER_CHAIN_LIMIT)]} {
+    top_repair_design
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+      -match_cell_footprint -verbose
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
