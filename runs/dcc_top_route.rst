@@ -712,3 +712,42 @@ top-route-14's routed picture (final stage, from the detail-routed database with
 its ECO):
 
 .. image:: dcc_top_t14_routed.png
+
+Top power read apart (top-signoff-10 and top-signoff-11)
+--------------------------------------------------------
+
+The power check of top-signoff-11 notes "each dcc_quadrant counts with the 14.32 mW
+of its own run", that is, q-signoff-16's recorded power of the quadrant, four times
+(57.3 mW); its standard cells sum to 10.3 mW in its instance table, as in
+top-signoff-10 (10.2 mW), where the quadrant counted only with what its Liberty view
+states (0.0006 mW). The 67.6 mW is the whole chip's estimate on the workload at the
+typical corner; the cells of the top did not change.
+
+Stream skid gates and repair-buffer chains (top-route-15, stopped)
+------------------------------------------------------------------
+
+After top-route-14's ECO the worst top path ran from g_stream[0]'s skid registers
+(out_valid) through the seam combiner into the skid's own clock gate enable
+(u_main_gate, -0.308 ns read apart): the gate took its clock at 2.25 ns at slow and
+its registers at 4.96 ns, since their register groups hang on the gate through the
+tree builder's tree, six balance stages and the group buffers. Read apart on that
+database, setup into the skid registers keeps 1.275 ns or more, setup from them
+misses by 0.200 to 0.308 ns (into the merger's queue entries and into the gate
+enables), and hold into them keeps 0.148 ns or more.
+
+Commit 83702d2 moves the balance stages that all of a gate's register groups have in
+common ahead of the gate's clock pin, after each group balance pass ("gate lift"), so
+that the registers keep their arrival and the gate takes its clock that much later.
+
+top-route-15 (flow of that change without the chain step, 6 threads, on q-eco-22's
+views, build/flow_t26) moved 4 stages ahead of g_stream[0]'s skid gate, 3 ahead of
+its spare gate and of g_stream[1]'s, and 1 or 2 ahead of nine more gates; the next
+group passes changed 43 and 4 groups and no gate. Its repair after the tree read
++0.040 ns (top-route-14: +0.006 ns). At global route it read -0.738 ns before the
+repair and -1.622 ns after it: the repair had strung 47 sg13g2_buf_1 (rebuffer21183 to
+rebuffer21277) in a row from u_event_merger/remaining[2] towards state[0]. The run was
+stopped in detailed routing. Taking the 48 buffers of that chain out in a session of
+its own on the global-route database took the worst setup on the placement estimate
+from -0.940 to -0.092 ns. Commit 83702d2's global-route stage removes such chains
+(BUFFER_CHAIN_LIMIT = 4 or more repair buffers, each driving only the next) and
+repairs once more (flow/top/buffer_chains.tcl).

@@ -91,3 +91,6 @@ q-signoff-17,dcc_quadrant,signoff,-0.169,-0.474,-0.156,,,445421,2026-12-27,ff02f
 q-eco-21,dcc_quadrant,eco,,,,,,,2026-12-27,5bfe995,"fourth ECO round on q-eco-20, 8 threads: repair to -0.050 ns on its figure, hold +0.050 ns; stopped in its reroute once q-signoff-17 showed the port registers' clock skew, which it could not undo"
 q-eco-22,dcc_quadrant,eco,-0.037,-0.037,0.039,,0,,2026-12-27,fe43693,"bounded clock gate skew round on q-eco-20's second round, 8 threads, through make: 509 port registers kept within 0.4 ns of their mean, 60 delay buffers, repair to +0.027 ns on its figure, 28 hold delay cells; after round 3 setup -0.132 ns, hold -0.025 ns at slow, -0.040 ns at fast; round 4 repair to -0.034 ns on its figure, 7 hold delay cells, reroute and antenna rounds to no fault; extracted after round 4 setup -0.037 ns (one endpoint), hold +0.173 ns slow, +0.039 ns fast"
 q-signoff-18,dcc_quadrant,signoff,-0.037,-0.037,,,,444034,2026-12-27,7316505,"signoff run -j 8 (not recorded) on the build folder after q-eco-22, verdict not read at the end of the session (drc still running): setup -0.037 ns (1 endpoint), capacitance 331.2 fF on u_evaluator/request[12] (limit 300), port registers 0.579 ns from their mean (bar 0.5, 14 of 902); lvs, antenna, hold and the rest judged pass"
+q-eco-23,dcc_quadrant,eco,-0.049,-0.067,0.046,,0,443644,2026-12-27,19462f0,"rounds 3 and 4 again on q-eco-20's second round, 8 threads, through make (round 3 and 4 files as in 19462f0, ECO_ROUNDS = 4): 901 port registers against the mean of all registers, 58 delay buffers; after round 3 setup -0.158 ns, hold +0.011 slow / -0.024 fast; after round 4 setup -0.049 ns (2 endpoints), hold +0.196 slow / +0.046 fast"
+q-signoff-19,dcc_quadrant,signoff,-0.049,-0.067,0.048,,0,443640,2026-12-27,19462f0,"signoff run -j 6 (not recorded) on q-eco-23: SIGNOFF FAIL, 26 passed; setup -0.049 ns (2 endpoints, u_evaluator/best_record[10] behind a nand3_1 226 um away), port registers 0.523 ns from the mean (bar 0.5, entry bits under u_hit_queue/gen_entry[7]'s gate), one antenna net (channel_design_segment_225, ratio 254.6); drc with extra rules, lvs, electrical and the rest pass"
+top-route-15,dcc_top,global_route,-1.622,-19.17,0.08,,,585442,2026-12-27,83702d2,"top with gate lift (without the chain step), 6 threads, on q-eco-22's views: repair after the tree +0.040 ns; global route -0.738 ns before its repair and -1.622 ns after (47 sg13g2_buf_1 in a row on u_event_merger/remaining[2] to state[0]); stopped in detailed routing; removing the chain apart read -0.940 to -0.092 ns (placement estimate)"
