@@ -74,11 +74,44 @@ proc eco_clock_bar {gate_master feed_master step setup_margin hold_margin} {
       puts [format "Clock bar %s: port registers %.3f ns over the bar, %s taken out (%d left)" \
         [$inst getName] [expr {-$room}] [$buffer getName] [expr {[llength $chain] - 1}]]
       set count [llength $chain]
-      remove_buffers [string map {\\ ""} [$buffer getName]]
+      set name [$buffer getName]
+      # The buffer's loads go back to its input net, and the buffer and its
+      # output net go, by odb: remove_buffers under the incremental global
+      # route stopped on the merged net (GRT-0703 in the first try of
+      # q-eco-24), whose wires the reroute replaces anyway.
+      set input ""
+      set output ""
+      foreach term [$buffer getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$term isInputSignal]} {
+          set input $net
+        } elseif {[$term isOutputSignal]} {
+          set output $net
+        }
+      }
+      if {$input eq "" || $output eq ""} {
+        error "eco_clock_bar: [$buffer getName] has no input or output net"
+      }
+      foreach net [list $input $output] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      foreach term [$output getITerms] {
+        if {[$term getInst] ne $buffer} {
+          $term disconnect
+          $term connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
       incr removed
       set chain [eco_gate_delay_chain $inst]
       if {[llength $chain] >= $count} {
-        error "eco_clock_bar: [$buffer getName] was not taken out"
+        error "eco_clock_bar: $name was not taken out"
       }
       set ::eco_gate_skew_means [eco_gate_skew_port_means]
     }
@@ -156,10 +189,13 @@ if {[info commands eco_repair_design_before_corrections] eq ""} {
   proc repair_design {args} {
     if {!$::eco_corrections_done} {
       set ::eco_corrections_done 1
+      # The antenna check reads the routed wires, so it goes first: a net
+      # that the clock bar merges has wires of two nets (GRT-0703 in the
+      # first try of q-eco-24).
+      eco_antenna_split $::env(FLOW_REPORTS)/$::eco_stage\_antennas_before.txt
       set db [ord::get_db]
       eco_clock_bar [$db findMaster $::env(CLOCK_GATE_CELL)] [$db findMaster $::env(CLOCK_FEED_BUFFER)] \
         $::env(CLOCK_DELAY_STEP) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
-      eco_antenna_split $::env(FLOW_REPORTS)/$::eco_stage\_antennas_before.txt
     }
     eco_repair_design_before_corrections {*}$args
   }
