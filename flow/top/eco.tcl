@@ -92,5 +92,13 @@ top_antennas $route_args $::env(FLOW_REPORTS)/${stage}_antennas.txt
 # REPORT
 # The database is written first, since extraction drops the router's patches.
 flow_save
-top_extract $eco_dir/after
-top_reports $stage "extracted, after the ECO"
+# top-route-14's ECO stopped here on "extra characters after close-quote",
+# which the same extraction and reports in a session of their own did not
+# repeat; the Tcl trace goes to the log before the error stops the stage.
+if {[catch {
+  top_extract $eco_dir/after
+  top_reports $stage "extracted, after the ECO"
+} message]} {
+  puts "ECO: the final extraction and reports stopped: $::errorInfo"
+  error $message
+}
