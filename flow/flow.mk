@@ -15,11 +15,14 @@ SIGNOFF      ?= signoff
 # round as the second, on the third's, and ECO_ROUNDS = 5 a fifth (13_eco5)
 # on the fourth's, which first gives back gate skew past sign-off's bar and
 # splits nets that still break an antenna rule (flow/scripts/eco5.tcl).
+# The patch stage (13_patch) then mends what the last round's reroute left,
+# routing only the nets that it touches (flow/scripts/patch.tcl; PATCH = 0
+# passes the database through).
 ECO_ROUNDS ?= 5
 FLOW_STAGES := 2_floorplan 3_scan_replace 4_power_grid 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
   9_clock_tree 10_repair_timing 11_global_route 12_detail_route 13_eco $(if $(filter 2 3 4 5,$(ECO_ROUNDS)),13_eco2) \
   $(if $(filter 3 4 5,$(ECO_ROUNDS)),13_eco3) $(if $(filter 4 5,$(ECO_ROUNDS)),13_eco4) \
-  $(if $(filter 5,$(ECO_ROUNDS)),13_eco5) 14_fill 15_final
+  $(if $(filter 5,$(ECO_ROUNDS)),13_eco5) 13_patch 14_fill 15_final
 
 # A stage runs the script of its name without the number, on the database of
 # the stage before.
@@ -44,6 +47,7 @@ FLOW_FILES_13_eco3          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl
 FLOW_FILES_13_eco4          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/eco_cap.tcl
 FLOW_FILES_13_eco5          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl \
   flow/scripts/eco_cap.tcl flow/scripts/eco_corrections.tcl
+FLOW_FILES_13_patch         := flow/scripts/timing_util.tcl flow/scripts/eco_corrections.tcl
 FLOW_FILES_15_final         := flow/scripts/timing_util.tcl
 
 FLOW_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE PLATFORM_DIR RC_TCL
@@ -84,6 +88,7 @@ FLOW_VARS_13_eco4          = $(FLOW_VARS_13_eco)
 FLOW_VARS_13_eco5          = $(FLOW_VARS_13_eco3) GATE_SKEW_PORT_BAR ANTENNA_SPLIT_BUFFER
 FLOW_VARS_13_eco3          = $(FLOW_VARS_13_eco) CLOCK_GATE_CELL CLOCK_FEED_BUFFER CLOCK_DELAY_STEP GATE_SKEW_SCAN_PINS \
   GATE_SKEW_MAX_STEPS GATE_SKEW_PORT_SKEW GATE_SKEW_FAST_SCALE SCAN_ENABLE
+FLOW_VARS_13_patch         = $(FLOW_VARS_13_eco) PATCH PATCH_SETUP_MARGIN ANTENNA_SPLIT_BUFFER
 FLOW_VARS_14_fill          := FILL_CELLS
 FLOW_VARS_15_final         := $(FLOW_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
 FLOW_VARS_gds   := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \

@@ -206,6 +206,12 @@ export GATE_SKEW_FAST_SCALE = 0.45
 # ANTENNA_SPLIT_BUFFER halfway.
 export GATE_SKEW_PORT_BAR = 0.46
 export ANTENNA_SPLIT_BUFFER = sg13g2_buf_4
+# The patch stage (flow/scripts/patch.tcl) repairs setup to this margin by
+# sizing and pin swaps only; PATCH = 0 passes the database through, and is
+# the default since its one run (q-patch-1) lost the clock trunk's
+# parasitics in its extraction (setup -0.141 ns).
+export PATCH ?= 0
+export PATCH_SETUP_MARGIN = 0.05
 
 # FILL AND FINAL
 # No decap cells among the fill.
