@@ -21,6 +21,8 @@ set eco_dir [file join [file dirname $::env(FLOW_OUTPUT)] $stage]
 estimate_parasitics -placement
 top_extract $eco_dir/before
 top_reports ${stage}_before "extracted, before the ECO"
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # REPAIR
 # Electrical repair first and last. Setup is repaired by sizing, pin swaps
@@ -101,4 +103,21 @@ if {[catch {
 } message]} {
   puts "ECO: the final extraction and reports stopped: $::errorInfo"
   error $message
+}
+
+# The whole top is routed again, and the reroute moves the long paths from
+# the stream skids to the merger by tenths of a nanosecond either way:
+# top-route-14's ECO took setup from -0.395 to -0.308 ns, top-route-16's from
+# -0.269 to -0.537 ns. Where its input passes hold, the stage keeps its result
+# only if setup is no worse than before it and hold still passes; otherwise
+# its input database goes on.
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_before >= 0 && ($setup_after < $setup_before || $hold_after < 0)} {
+  puts [format "ECO: setup %.3f ns after against %.3f ns before, hold %.3f against %.3f ns: the input database goes on" \
+    $setup_after $setup_before $hold_after $hold_before]
+  file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
+} else {
+  puts [format "ECO: setup %.3f ns after against %.3f ns before, hold %.3f against %.3f ns: the ECO's database goes on" \
+    $setup_after $setup_before $hold_after $hold_before]
 }
