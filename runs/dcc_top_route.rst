@@ -751,3 +751,33 @@ its own on the global-route database took the worst setup on the placement estim
 from -0.940 to -0.092 ns. Commit 83702d2's global-route stage removes such chains
 (BUFFER_CHAIN_LIMIT = 4 or more repair buffers, each driving only the next) and
 repairs once more (flow/top/buffer_chains.tcl).
+
+Top with gate lift and the chain step (top-route-16)
+----------------------------------------------------
+
+top-route-16 (commit 83702d2's top flow with commit c934977's trace in the ECO, 8
+threads, on q-eco-23's views, build/flow_t27): the tree's group passes lifted stages
+ahead of 16 clock gates (5 ahead of g_stream[0]'s skid gate, 3 ahead of its spare gate
+and of g_stream[1]'s, 1 to 3 ahead of ten merger queue entry gates). The repair after
+the tree read -0.180 ns on the placement estimate; global route -0.746 ns before its
+repair and -0.447 ns after it (one chain of 4 repair buffers taken out in the seam
+combiner, none after the second repair). Extracted before its ECO::
+
+    slow setup wns -0.269 tns -9.657
+    slow hold wns 0.270 tns 0.000
+    fast hold wns 0.059 tns 0.000
+
+against -0.395 ns for top-route-14 at the same point. The skid gate enables are no
+longer among the worst paths; the worst run from g_stream[0]'s skid registers to the
+merger's queue entries. The ECO repaired and rerouted the whole top, and the
+extraction after it read::
+
+    slow setup wns -0.537 tns -48.425
+    slow hold wns 0.265 tns 0.000
+    fast hold wns 0.076 tns 0.000
+
+on the same skid-to-merger paths: the reroute moved them by a quarter of a
+nanosecond the wrong way. The stage ended without the Tcl error of top-route-14.
+Commit 419e78b makes the ECO keep its result only where setup is no worse and hold
+still passes, and pass its input on otherwise. The views of q-eco-23 are not those of
+the quadrant of record (q-eco-24), so this run was not signed off.

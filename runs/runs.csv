@@ -94,3 +94,7 @@ q-signoff-18,dcc_quadrant,signoff,-0.037,-0.037,,,,444034,2026-12-27,7316505,"si
 q-eco-23,dcc_quadrant,eco,-0.049,-0.067,0.046,,0,443644,2026-12-27,19462f0,"rounds 3 and 4 again on q-eco-20's second round, 8 threads, through make (round 3 and 4 files as in 19462f0, ECO_ROUNDS = 4): 901 port registers against the mean of all registers, 58 delay buffers; after round 3 setup -0.158 ns, hold +0.011 slow / -0.024 fast; after round 4 setup -0.049 ns (2 endpoints), hold +0.196 slow / +0.046 fast"
 q-signoff-19,dcc_quadrant,signoff,-0.049,-0.067,0.048,,0,443640,2026-12-27,19462f0,"signoff run -j 6 (not recorded) on q-eco-23: SIGNOFF FAIL, 26 passed; setup -0.049 ns (2 endpoints, u_evaluator/best_record[10] behind a nand3_1 226 um away), port registers 0.523 ns from the mean (bar 0.5, entry bits under u_hit_queue/gen_entry[7]'s gate), one antenna net (channel_design_segment_225, ratio 254.6); drc with extra rules, lvs, electrical and the rest pass"
 top-route-15,dcc_top,global_route,-1.622,-19.17,0.08,,,585442,2026-12-27,83702d2,"top with gate lift (without the chain step), 6 threads, on q-eco-22's views: repair after the tree +0.040 ns; global route -0.738 ns before its repair and -1.622 ns after (47 sg13g2_buf_1 in a row on u_event_merger/remaining[2] to state[0]); stopped in detailed routing; removing the chain apart read -0.940 to -0.092 ns (placement estimate)"
+q-eco-24,dcc_quadrant,eco,-0.030,-0.030,0.044,,0,443864,2026-12-27,582ff31,"fifth ECO round on q-eco-23, 8 threads, through make: antenna split of channel_design_segment_225, one delay buffer out of gen_entry[7]'s gate (0.063 ns over the 0.46 ns bar), repair from -0.049 ns; reroute with no fault, two antenna nets left after three diode rounds; first try stopped on GRT-0703 (remove_buffers under the incremental global route)"
+q-patch-1,dcc_quadrant,patch,-0.141,-0.970,0.020,,0,443909,2026-12-28,931ebd5,"patch stage on q-eco-24: two antenna nets split, sizing found nothing, 6 nets routed over the stored wires (294 faults to none, no antenna fault); its extraction read the clock trunk's nets without wire (clock_repeater_3_net 36 against 147 fF): setup -0.141 ns; not traced, PATCH = 0 by default"
+q-signoff-20,dcc_quadrant,signoff,-0.030,-0.030,0.038,,0,443864,2026-12-28,931ebd5,"signoff run -j 6 --record on q-eco-24: SIGNOFF FAIL, 27 passed; setup -0.030 ns (1 endpoint, gen_entry[0]'s gate enable), two antenna nets (ratio 277.6 and 263.4); clocks, electrical, drc with extra rules, lvs and the rest pass"
+top-route-16,dcc_top,eco,-0.537,-48.425,0.076,,0,592106,2026-12-27,83702d2,"top with gate lift and the chain step, 8 threads, on q-eco-23's views (build/flow_t27): global route -0.447 ns (a chain of 4 taken out), extracted before its ECO -0.269 ns, after its ECO -0.537 ns (the reroute of the skid-to-merger paths); no Tcl error in the ECO stage this time"
