@@ -781,3 +781,29 @@ nanosecond the wrong way. The stage ended without the Tcl error of top-route-14.
 Commit 419e78b makes the ECO keep its result only where setup is no worse and hold
 still passes, and pass its input on otherwise. The views of q-eco-23 are not those of
 the quadrant of record (q-eco-24), so this run was not signed off.
+
+Top on the quadrant of record (top-route-17, top-signoff-12)
+------------------------------------------------------------
+
+top-route-17 (commit 419e78b's flow, 8 threads, on q-eco-24's views copied to
+build/views-q-eco-24, build/flow_t28): the tree's balance brought the top's registers
+to 4.725 ns against the quadrants' 4.706 to 4.708 ns at slow, and lifted stages ahead
+of 12 clock gates. Repair after the tree read -0.000 ns on the placement estimate;
+global route -0.813 ns before its repair and -0.181 ns after it, no chain of repair
+buffers. Detailed routing took 36 minutes with its antenna rounds, and ended with no
+fault and no antenna fault.
+
+The ECO stage was left out: make was stopped as the stage started and run again with
+TOP_ECO = 0 on the command line, so that fill, final and the GDS were made from the
+detail-routed database. The reason is the session's time: top-route-16's ECO took 50
+minutes and made setup worse (-0.269 to -0.537 ns), and commit 419e78b's rule, which
+keeps the better of the two, has not run yet. A plain `make top-gds` in that folder
+would run the ECO. The final stage's extraction::
+
+    slow setup wns -0.229 tns -13.316
+    slow hold wns 0.149 tns 0.000
+    fast hold wns 0.053 tns 0.000
+
+The worst paths run from g_stream[1]'s skid registers to the merger's queue entries.
+The routed picture is runs/dcc_top_routed.png (from the final stage's picture,
+reduced to 1000 pixels by ImageMagick's convert).
