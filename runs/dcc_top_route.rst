@@ -807,3 +807,19 @@ would run the ECO. The final stage's extraction::
 The worst paths run from g_stream[1]'s skid registers to the merger's queue entries.
 The routed picture is runs/dcc_top_routed.png (from the final stage's picture,
 reduced to 1000 pixels by ImageMagick's convert).
+
+top-signoff-12 (`signoff run -j 12 --record`, on top-route-17 with
+build/views-q-eco-24 as the quadrant)::
+
+    SIGNOFF OPEN dcc_top (not signed off): 28 passed; open: slack, levels;
+    not applicable: frozen, rebuilt, faults, record
+    fail setup/func/slow_1p08V_125C: -0.22934 ns, g_stream[1].u_stream_skid/out_data[117]
+    to u_event_merger/g_queue[3].u_queue/g_entry[2].entry_data[46]; 192 of 9214
+    endpoints miss, by 13.3 ns in all [open]
+    fail dcc_quadrant: q-signoff-20 says FAIL [open]
+
+drc with the kit's main and extra rules passed in 1,580 s, and lvs passed, with the
+quadrant held as a black box on q-signoff-20's passing drc and lvs; hold (+0.055 ns),
+clocks, electrical, antenna, routing, ir, power (70.9 mW, each quadrant counted with
+the 15.16 mW of its own run), gatesim, bench, coverage and mutants pass. The pending
+rows were brought to these figures after the run.

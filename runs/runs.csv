@@ -99,3 +99,4 @@ q-patch-1,dcc_quadrant,patch,-0.141,-0.970,0.020,,0,443909,2026-12-28,931ebd5,"p
 q-signoff-20,dcc_quadrant,signoff,-0.030,-0.030,0.038,,0,443864,2026-12-28,931ebd5,"signoff run -j 6 --record on q-eco-24: SIGNOFF FAIL, 27 passed; setup -0.030 ns (1 endpoint, gen_entry[0]'s gate enable), two antenna nets (ratio 277.6 and 263.4); clocks, electrical, drc with extra rules, lvs and the rest pass"
 top-route-16,dcc_top,eco,-0.537,-48.425,0.076,,0,592106,2026-12-27,83702d2,"top with gate lift and the chain step, 8 threads, on q-eco-23's views (build/flow_t27): global route -0.447 ns (a chain of 4 taken out), extracted before its ECO -0.269 ns, after its ECO -0.537 ns (the reroute of the skid-to-merger paths); no Tcl error in the ECO stage this time"
 top-route-17,dcc_top,final,-0.229,-13.316,0.053,,0,581327,2026-12-28,419e78b,"top on q-eco-24's views (build/flow_t28), 8 threads: gate lift ahead of 12 clock gates, repair after the tree -0.000 ns, global route -0.813 ns before its repair and -0.181 ns after (no repair-buffer chain), detailed routing with no fault and no antenna fault; ECO left out for time (make run again with TOP_ECO = 0 after detailed routing); final extraction setup -0.229 ns, hold +0.149 ns slow, +0.053 ns fast"
+top-signoff-12,dcc_top,signoff,-0.229,-13.3,0.055,,0,581330,2026-12-28,be43333,"signoff run -j 12 --record on top-route-17 with q-eco-24's views: SIGNOFF OPEN, 28 passed; open slack (-0.229 ns, 192 endpoints, skids to merger) and levels (q-signoff-20 fails); drc with extra rules and lvs pass with the quadrant a black box; power 70.9 mW"

@@ -19,16 +19,16 @@ dcc_top,bench_decay_interval,4
 dcc_top,bench_event_rate,0.8888
 dcc_top,bench_hit_to_event_cycles,16
 dcc_top,bench_insert_rate,0.9983
-dcc_top,cell_area_um2,585795
+dcc_top,cell_area_um2,581327
 dcc_top,core_area_um2,5.85722e+06
 dcc_top,die_area_um2,5.94215e+06
 dcc_top,excepted_endpoints,415
 dcc_top,exceptions,20
-dcc_top,hold_slack_ns,0.065994
+dcc_top,hold_slack_ns,0.055404
 dcc_top,max_delays_ns,7.299
 dcc_top,period_ns,7.299
-dcc_top,power_mw,10.1959
-dcc_top,setup_slack_ns,-0.123171
+dcc_top,power_mw,70.8762
+dcc_top,setup_slack_ns,-0.229338
 dcc_top,synth_cells,14957
 dcc_top,timed_endpoints,19280
-dcc_top,wire_length_um,2.73686e+06
+dcc_top,wire_length_um,2.6815e+06
