@@ -1,5 +1,7 @@
 FLOW_BUILD   ?= build/flow
-FLOW_THREADS ?= 4
+# Threads of every stage. The router's result depends on its thread count,
+# and the recorded runs of both levels used 8, so a rebuild with 8 repeats them.
+FLOW_THREADS ?= 8
 FLOW_PYTHON  ?= python3
 FLOW_DESIGNS ?= dcc_quadrant
 SIGNOFF      ?= signoff
@@ -47,7 +49,8 @@ FLOW_FILES_13_eco3          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl
 FLOW_FILES_13_eco4          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/eco_cap.tcl
 FLOW_FILES_13_eco5          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl \
   flow/scripts/eco_cap.tcl flow/scripts/eco_corrections.tcl
-FLOW_FILES_13_patch         := flow/scripts/timing_util.tcl flow/scripts/eco_corrections.tcl
+FLOW_FILES_13_patch         := flow/scripts/timing_util.tcl flow/scripts/eco_corrections.tcl flow/scripts/clock_trunk.tcl \
+  flow/scripts/gate_skew.tcl flow/scripts/patch_util.tcl flow/spef_split.py
 FLOW_FILES_15_final         := flow/scripts/timing_util.tcl
 
 FLOW_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE PLATFORM_DIR RC_TCL
@@ -88,7 +91,8 @@ FLOW_VARS_13_eco4          = $(FLOW_VARS_13_eco)
 FLOW_VARS_13_eco5          = $(FLOW_VARS_13_eco3) GATE_SKEW_PORT_BAR ANTENNA_SPLIT_BUFFER
 FLOW_VARS_13_eco3          = $(FLOW_VARS_13_eco) CLOCK_GATE_CELL CLOCK_FEED_BUFFER CLOCK_DELAY_STEP GATE_SKEW_SCAN_PINS \
   GATE_SKEW_MAX_STEPS GATE_SKEW_PORT_SKEW GATE_SKEW_FAST_SCALE SCAN_ENABLE
-FLOW_VARS_13_patch         = $(FLOW_VARS_13_eco) PATCH PATCH_SETUP_MARGIN ANTENNA_SPLIT_BUFFER
+FLOW_VARS_13_patch         = $(FLOW_VARS_13_eco3) PATCH PATCH_SETUP_MARGIN PATCH_TRIM_CELLS PATCH_TRIM_MARGIN ANTENNA_SPLIT_BUFFER GATE_SKEW_PORT_BAR \
+  GRT_LAYER_ADJUSTMENTS
 FLOW_VARS_14_fill          := FILL_CELLS
 FLOW_VARS_15_final         := $(FLOW_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
 FLOW_VARS_gds   := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \

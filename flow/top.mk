@@ -1,5 +1,6 @@
 TOP_DIR     ?= build/flow/dcc_top
-TOP_THREADS ?= 4
+# As FLOW_THREADS in flow/flow.mk: the recorded runs used 8.
+TOP_THREADS ?= 8
 TOP_PYTHON  ?= python3
 TOP_CONFIG  := flow/dcc_top/config.mk
 SIGNOFF     ?= signoff
@@ -39,20 +40,32 @@ TOP_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUA
 # writes its own, and is redone when the stamp of its inputs changes: the
 # variables listed here, the files they name, its scripts and the previous
 # database.
-# TOP_ECO = 1 (the default) puts the ECO stage between detailed routing and
+# TOP_ECO = 1 puts the full-reroute ECO stage between detailed routing and
 # fill: repair on extracted parasitics, then the whole top routed again on
-# the kept guides. Routing only the changed nets over the stored wires had
-# left 342,243 markers on the interim top, most of them shorts on Metal3 to
-# Metal5. TOP_ECO = 0 leaves the stage out.
-TOP_ECO ?= 1
+# the kept guides. It is off (TOP_ECO = 0): the reroute of the whole top
+# moved the long paths from the stream skids to the merger by tenths of a
+# nanosecond either way, and its last two runs made setup worse (top-route-16
+# -0.269 to -0.537 ns, top-route-18 -0.229 to -0.375 ns, whose stage kept its
+# input database).
+TOP_ECO ?= 0
 # TOP_ECO_ROUNDS = 2 adds a second ECO round (eco2) on the first one's
 # rerouted, extracted database. It is off: on top-route-11 (top-route-12)
 # the second round's repair reached only -0.103 ns on its own figure, and its
 # full reroute moved the wires of nets it had not touched, so setup went from
 # -0.123 to -0.319 ns (TNS -1.3 to -18.2 ns).
 TOP_ECO_ROUNDS ?= 1
+# TOP_PATCH = 1 puts the patch stage after the last routing stage: repair on
+# that stage's extraction, then route only the nets that the repair touched
+# over the stored wires (flow/top/patch.tcl). It is off (TOP_PATCH = 0): its
+# one test on top-route-18's routed top routed clean (no fault, no antenna
+# net, no net split in extraction) but read -7.214 ns, since the repaired
+# nets took detours of up to 4.3 mm through the channels between the
+# quadrants (u_seam_combiner/net21321: 0.91 pF, against 0.108 pF in the
+# full-reroute ECO); the cause is not found.
+TOP_PATCH ?= 0
 TOP_STAGES := floorplan scan power place stitch resize detail_place clock_tree repair_timing shift_hold \
-  global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2)) fill final
+  global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2)) \
+  $(if $(filter 1,$(TOP_PATCH)),patch) fill final
 
 # Each stage reads the output of the one before it. A stage runs
 # flow/top/STAGE.tcl unless it is named here.
@@ -81,6 +94,7 @@ TOP_FILES_global_route  := $(TOP_TIMING) flow/top/top_objects.tcl flow/top/buffe
 TOP_FILES_detail_route  := $(TOP_TIMING)
 TOP_FILES_eco           := $(TOP_TIMING)
 TOP_FILES_eco2          := $(TOP_TIMING) flow/top/eco.tcl
+TOP_FILES_patch         := $(TOP_TIMING) flow/scripts/patch_util.tcl flow/spef_split.py
 TOP_FILES_final         := $(TOP_TIMING) flow/top/save_image.tcl
 
 TOP_SESSION_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SDC_FILE FLOW_SDC_FILE PLATFORM_DIR RC_TCL \
@@ -110,11 +124,12 @@ TOP_VARS_global_route  := $(TOP_SESSION_VARS) QUADRANT_NAME MIN_ROUTING_LAYER MA
   GRT_LAYER_ADJUSTMENTS MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
   DIODE_CELL ANTENNA_RATIO_MARGIN BUFFER_CHAIN_LIMIT
 TOP_VARS_detail_route  := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL \
-  ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS
+  ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_eco           := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_WIRE_LENGTH SLEW_MARGIN \
   CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DONT_USE ECO_DELAY_CELLS HOLD_BUFFER_PERCENT DIODE_CELL ANTENNA_RATIO_MARGIN \
   ANTENNA_ROUNDS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_eco2          = $(TOP_VARS_eco)
+TOP_VARS_patch         = $(TOP_VARS_eco) GRT_LAYER_ADJUSTMENTS
 TOP_VARS_fill          := FILL_CELLS FILL_GAP FILL_KEEP
 TOP_VARS_final         := $(TOP_SESSION_VARS) FILL_CELLS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_gds           := DESIGN_NAME KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP \

@@ -823,3 +823,43 @@ quadrant held as a black box on q-signoff-20's passing drc and lvs; hold (+0.055
 clocks, electrical, antenna, routing, ir, power (70.9 mW, each quadrant counted with
 the 15.16 mW of its own run), gatesim, bench, coverage and mutants pass. The pending
 rows were brought to these figures after the run.
+
+top-route-18: the full-reroute ECO on top-route-17
+--------------------------------------------------
+
+These runs were made on a machine that was later replaced; their build folders and
+logs are gone, and the figures below are those read from the logs while they ran.
+
+top-route-18 ran the ECO stage (TOP_ECO = 1) on top-route-17's detail-routed top
+(same views, 8 threads). Its repair on the extracted parasitics reached +0.099 ns on
+its own figure; the reroute of the whole top then read -0.375 ns against -0.229 ns
+before it, and the stage kept its input database (the keep-better rule of commit
+419e78b), so that its final stage equals top-route-17's. TOP_ECO = 0 is now the
+default.
+
+Where the top's clock stands on top-route-17, read from its final database at slow:
+the top's registers take their clock from 4.664 to 5.425 ns (merger queues about
+4.75 ns on average, stream skids 0 to 2 about 4.9 ns, skid 3 5.14 ns, the event
+buffer 5.10 ns), the quadrants' registers about 5.05 ns (the quadrant's own pins 2.43
+ns routed against 2.11 ns at the tree stage). The worst path, skid to merger, has a
+launch clock of 5.175 ns derated against a capture clock of 4.434 ns; the derates
+on the unshared clock paths cost about 0.21 ns of it.
+
+top-patch-2: routing only the repaired nets
+-------------------------------------------
+
+flow/top/patch.tcl repairs on the detail-route stage's extraction (which that stage
+now writes after saving) and routes only the nets that the repair touched over the
+stored wires, with the quadrant's patch_route (non-default-rule nets restored), then
+extracts and checks that no net falls apart. An earlier try (top-patch-1) did not
+keep its figures. top-patch-2 (outside make, 6 threads, on
+top-route-18's detail-routed database and its extraction): 602 cells new or changed,
+2,579 nets routed, no routing fault, no antenna net, no net in pieces, but setup
+**-7.214 ns**. The repaired nets took detours through the channels between the
+quadrants: u_seam_combiner/net21321 was routed 4.34 mm long in a box from
+x 1,704 to 2,571 um and y 317 to 1,717 um (0.91 pF), where the full-reroute ECO
+routed the same net with 0.108 pF. The routing-layer adjustments of the global
+route were set in the stage and made no difference. The cause is not found; the
+next test compares the incremental global route's guides for such a net with the
+wires destroyed before and after `global_route -end_incremental` (the ECO stage
+destroys them after). TOP_PATCH = 0 is the default until then.

@@ -100,3 +100,8 @@ q-signoff-20,dcc_quadrant,signoff,-0.030,-0.030,0.038,,0,443864,2026-12-28,931eb
 top-route-16,dcc_top,eco,-0.537,-48.425,0.076,,0,592106,2026-12-27,83702d2,"top with gate lift and the chain step, 8 threads, on q-eco-23's views (build/flow_t27): global route -0.447 ns (a chain of 4 taken out), extracted before its ECO -0.269 ns, after its ECO -0.537 ns (the reroute of the skid-to-merger paths); no Tcl error in the ECO stage this time"
 top-route-17,dcc_top,final,-0.229,-13.316,0.053,,0,581327,2026-12-28,419e78b,"top on q-eco-24's views (build/flow_t28), 8 threads: gate lift ahead of 12 clock gates, repair after the tree -0.000 ns, global route -0.813 ns before its repair and -0.181 ns after (no repair-buffer chain), detailed routing with no fault and no antenna fault; ECO left out for time (make run again with TOP_ECO = 0 after detailed routing); final extraction setup -0.229 ns, hold +0.149 ns slow, +0.053 ns fast"
 top-signoff-12,dcc_top,signoff,-0.229,-13.3,0.055,,0,581330,2026-12-28,be43333,"signoff run -j 12 --record on top-route-17 with q-eco-24's views: SIGNOFF OPEN, 28 passed; open slack (-0.229 ns, 192 endpoints, skids to merger) and levels (q-signoff-20 fails); drc with extra rules and lvs pass with the quadrant a black box; power 70.9 mW"
+q-patch-test-1,dcc_quadrant,patch,-0.031,,,,0,,2026-12-28,08b6ee2+wt,"patch stage with the non-default-rule nets' wires restored, on q-eco-24 outside make (6 threads): no net in pieces (flow/spef_split.py), no antenna net, no routing fault; setup -0.031 ns at gen_entry[0]'s gate enable; build folder lost with the machine"
+q-patch-test-2,dcc_quadrant,patch,-0.005,,,,0,,2026-12-28,08b6ee2+wt,"as q-patch-test-1 with gen_entry[0]'s nearest gate delay buffer as sg13g2_buf_4: setup -0.005 ns routed; build folder lost with the machine"
+q-patch-2,dcc_quadrant,patch,,,,,,,2026-12-28,08b6ee2+wt,"make, 8 threads, greedy gate trim (two delay buffers resized, enable +0.049 ns estimated); cut off by the machine's shutdown in detailed routing (4 violations at iteration 11); did not finish"
+top-route-18,dcc_top,eco,-0.229,,,,0,,2026-12-28,08b6ee2+wt,"ECO stage on top-route-17 (TOP_ECO = 1): repair +0.099 ns on its figure, full reroute -0.375 ns; the stage kept its input, so its final equals top-route-17's; build folder lost with the machine"
+top-patch-2,dcc_top,patch,-7.214,,,,0,,2026-12-28,08b6ee2+wt,"patch stage on top-route-18's detail-routed top outside make (6 threads): 602 cells changed, 2579 nets routed, no fault, no antenna net, no net in pieces; repaired nets detoured through the quadrant channels (u_seam_combiner/net21321 4.34 mm, 0.91 pF); cause not found, TOP_PATCH = 0"

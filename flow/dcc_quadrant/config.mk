@@ -207,11 +207,14 @@ export GATE_SKEW_FAST_SCALE = 0.45
 export GATE_SKEW_PORT_BAR = 0.46
 export ANTENNA_SPLIT_BUFFER = sg13g2_buf_4
 # The patch stage (flow/scripts/patch.tcl) repairs setup to this margin by
-# sizing and pin swaps only; PATCH = 0 passes the database through, and is
-# the default since its one run (q-patch-1) lost the clock trunk's
-# parasitics in its extraction (setup -0.141 ns).
-export PATCH ?= 0
+# sizing, pin swaps and buffering, trims the clock of a gate whose enable
+# still misses setup by resizing its delay buffers to cells of
+# PATCH_TRIM_CELLS until the enable has PATCH_TRIM_MARGIN, and routes only the
+# nets that it touched. PATCH = 0 passes the database through.
+export PATCH ?= 1
 export PATCH_SETUP_MARGIN = 0.05
+export PATCH_TRIM_CELLS = sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd1_1
+export PATCH_TRIM_MARGIN = 0.02
 
 # FILL AND FINAL
 # No decap cells among the fill.

@@ -11,3 +11,9 @@ detailed_route {*}$route_args
 top_antennas $route_args $::env(FLOW_REPORTS)/detail_route_antennas.txt
 
 flow_save
+
+# EXTRACTION
+# For the patch stage, which reads it: extracted after the database is
+# written, since extraction drops the router's patches.
+top_extract [file join [file dirname $::env(FLOW_OUTPUT)] detail_route]
+top_reports detail_route "extracted"

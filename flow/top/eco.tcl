@@ -38,16 +38,7 @@ foreach inst [$block getInsts] {
 # which the quadrant's fanout repair took for buffers once the two were left
 # out (q-eco-9: 1.72 ns of sg13g2_dlygate4sd3_1 on one net).
 global_route -start_incremental
-set_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
-top_repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
-  -skip_gate_cloning -match_cell_footprint -verbose
-unset_dont_use [flow_env ECO_DELAY_CELLS ""]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-  -match_cell_footprint -verbose
-set_dont_use [flow_env ECO_DELAY_CELLS ""]
-top_repair_design
-unset_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
+top_eco_repair
 
 # Only new and resized cells may move in legalization.
 set held {}
@@ -117,6 +108,11 @@ if {$hold_before >= 0 && ($setup_after < $setup_before || $hold_after < 0)} {
   puts [format "ECO: setup %.3f ns after against %.3f ns before, hold %.3f against %.3f ns: the input database goes on" \
     $setup_after $setup_before $hold_after $hold_before]
   file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
+  # The extraction that goes with the database that goes on (the patch
+  # stage reads it from eco/after).
+  foreach corner [dict keys $::env(RC_CORNER_FACTORS)] {
+    file copy -force $eco_dir/before/$::env(DESIGN_NAME)_$corner.spef $eco_dir/after/$::env(DESIGN_NAME)_$corner.spef
+  }
 } else {
   puts [format "ECO: setup %.3f ns after against %.3f ns before, hold %.3f against %.3f ns: the ECO's database goes on" \
     $setup_after $setup_before $hold_after $hold_before]

@@ -78,6 +78,25 @@ proc top_repair_timing {setup_margin hold_margin} {
     -match_cell_footprint -verbose
 }
 
+# The ECO and patch stages' repair, inside an incremental global route that
+# the caller has started: electrical repair first and last; setup by sizing,
+# pin swaps and buffering (no gate cloning and no buffer removal, which would
+# leave a net whose pins changed without a changed cell on it); hold by delay
+# cells, which only the hold repair may use (ECO_DELAY_CELLS); and no weak
+# buffers on new nets (ECO_DONT_USE).
+proc top_eco_repair {} {
+  set_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
+  top_repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -skip_gate_cloning -match_cell_footprint -verbose
+  unset_dont_use [flow_env ECO_DELAY_CELLS ""]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -match_cell_footprint -verbose
+  set_dont_use [flow_env ECO_DELAY_CELLS ""]
+  top_repair_design
+  unset_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
+}
+
 # One nominal extraction, its capacitance scaled by corner (RC_CORNER_FACTORS)
 # and its resistance nominal, as sign-off's corner SPEFs are. Each corner's SPEF goes to DIR and is read back.
 proc top_extract {dir} {

@@ -58,8 +58,13 @@ Every sign-off miss stands in signoff/pending with its figure, cause and attempt
   reroutes the whole block, and each reroute leaves a few new hundredths and a few
   new antenna nets. A patch stage that reroutes only the nets that it touches
   (flow/scripts/patch.tcl) mended both antenna nets with no routing fault, but its
-  extraction lost the clock trunk's wire and read -0.141 ns (q-patch-1, not traced);
-  it is off (PATCH = 0).
+  extraction read -0.141 ns (q-patch-1): the router's incremental pass had rewritten
+  parts of 29 untouched clock trunk nets, whose extraction then fell apart. The stage
+  now restores their stored wires, checks its extraction for nets in pieces
+  (flow/spef_split.py), and trims the clock of a gate whose enable still misses by
+  resizing its delay buffers: -0.031 ns and -0.005 ns in two tests outside make
+  (q-patch-test-1 and -2); the run through make (q-patch-2) was cut off by the
+  machine's shutdown. PATCH = 1 is now the default, and q-patch-3 is its run.
 - Top (top-signoff-12 on top-route-17): **SIGNOFF OPEN** (not signed off): 28 passed; open: slack and levels, both pending. Setup
   -0.229 ns at slow on 192 of 9,214 endpoints (pending), from the west quadrants'
   stream skids through the seam combiner into the event merger's queue entries;
@@ -171,8 +176,7 @@ Open items, largest first:
   shortening the path from the band to the hit queue's entry gate enables, or
   clocking the launching RMW register earlier.
 - Quadrant antenna, two nets (above): the patch stage that routes only the touched
-  nets mends them, once the loss of the clock trunk's parasitics in its extraction is
-  understood.
+  nets mends them (q-patch-1, q-patch-test-1); not yet shown by a sign-off run.
 - The quadrant's clock tree at slow misses its insertion (2.911 ns, limit 2.7) and
   spread (0.806 ns, limit 0.6) targets on the gate skew's delayed entry registers;
   either the skew goes into the skew table as a scheduled offset with its reason, or
