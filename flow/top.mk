@@ -63,8 +63,15 @@ TOP_ECO_ROUNDS ?= 1
 # quadrants (u_seam_combiner/net21321: 0.91 pF, against 0.108 pF in the
 # full-reroute ECO); the cause is not found.
 TOP_PATCH ?= 0
+# TOP_ROUTE_BALANCE = 1 puts the stage route_balance ahead of global
+# routing: the register groups balanced again on the parasitics of a global
+# route (flow/top/route_balance.tcl). It is off (TOP_ROUTE_BALANCE = 0): on
+# the same interim quadrant views it narrowed the routed spread of the top's
+# registers from 0.691 to 0.524 ns at slow, but setup after routing read
+# -0.255 ns against -0.110 ns without it (top-interim-1 and -2).
+TOP_ROUTE_BALANCE ?= 0
 TOP_STAGES := floorplan scan power place stitch resize detail_place clock_tree repair_timing shift_hold \
-  global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2)) \
+  $(if $(filter 1,$(TOP_ROUTE_BALANCE)),route_balance) global_route detail_route $(if $(filter 1,$(TOP_ECO)),eco $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2)) \
   $(if $(filter 1,$(TOP_PATCH)),patch) fill final
 
 # Each stage reads the output of the one before it. A stage runs
@@ -90,6 +97,7 @@ TOP_FILES_detail_place  := $(TOP_TIMING) flow/top/save_image.tcl
 TOP_FILES_clock_tree    := $(TOP_TIMING) flow/top/clock_balance.tcl flow/top/top_objects.tcl
 TOP_FILES_repair_timing := $(TOP_TIMING)
 TOP_FILES_shift_hold    := $(TOP_TIMING)
+TOP_FILES_route_balance := $(TOP_TIMING) flow/top/clock_balance.tcl flow/top/top_objects.tcl
 TOP_FILES_global_route  := $(TOP_TIMING) flow/top/top_objects.tcl flow/top/buffer_chains.tcl
 TOP_FILES_detail_route  := $(TOP_TIMING)
 TOP_FILES_eco           := $(TOP_TIMING)
@@ -123,6 +131,8 @@ TOP_VARS_shift_hold    := $(TOP_SESSION_VARS) SHIFT_SDC_FILE SHIFT_HOLD_MARGIN H
 TOP_VARS_global_route  := $(TOP_SESSION_VARS) QUADRANT_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   GRT_LAYER_ADJUSTMENTS MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
   DIODE_CELL ANTENNA_RATIO_MARGIN BUFFER_CHAIN_LIMIT
+TOP_VARS_route_balance := $(TOP_SESSION_VARS) QUADRANT_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS \
+  TOP_GRT_CLOCK_PASSES CLOCK_BALANCE_BUFFER
 TOP_VARS_detail_route  := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL \
   ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS RCX_RULES RC_CORNER_FACTORS
 TOP_VARS_eco           := $(TOP_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_WIRE_LENGTH SLEW_MARGIN \

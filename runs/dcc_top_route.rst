@@ -863,3 +863,66 @@ route were set in the stage and made no difference. The cause is not found; the
 next test compares the incremental global route's guides for such a net with the
 wires destroyed before and after `global_route -end_incremental` (the ECO stage
 destroys them after). TOP_PATCH = 0 is the default until then.
+
+top-interim-1 and -2: the register groups balanced again on global-route parasitics
+-----------------------------------------------------------------------------------
+
+Both runs used interim quadrant views cut from the quadrant's 10_repair_timing.odb of
+q-patch-3 (the flow's interim views: abstract and Liberty on the placement estimate,
+no quadrant GDS), so that the top flow could be tried while the quadrant's ECO rounds
+ran; their figures judge the top flow's change only, not the design. Both through
+make to the final stage; top-interim-1 (build/scratch/tscr) with the new stage
+route_balance (4 threads), top-interim-2 (build/scratch/tscr0) without it (3
+threads).
+
+The clock report now gives each unit's mean arrival (the first two levels of the
+register names) at the tree stage, after global route and at the final stage. On
+top-interim-1 at slow, the stream skids' means went from 4.325 to 4.618 ns at the
+tree stage to 4.480 to 4.761 ns on the global route's parasitics, and the merger's
+queues from 4.356 to 4.476 ns to 4.490 to 4.601 ns: the routed wire spreads the
+groups that the tree stage had balanced on the placement estimate.
+
+route_balance (flow/top/route_balance.tcl, cb_group_balance_routed in
+flow/top/clock_balance.tcl) routes the top globally, measures each register group
+against the midpoint of the quadrants' registers, sets the group's delay stages, and
+routes again, twice. Its first form ran inside the global-route stage and stopped the
+setup repair there on EST-0104 ("inconsistent parasitics state"), with the edits
+routed incrementally and with the whole top routed again alike; as a stage of its own
+it runs clean. Pass 1 changed 148 of 191 groups, pass 2 80; 20 groups (491
+registers) stayed late with no stage to take. Figures at slow::
+
+    top-interim-1 (balance)   top registers' spread: 0.653 ns before the balance,
+                              0.450 after it, 0.488 after the repair, 0.524 routed
+                              global route after repair -0.186 ns (TNS -1.690)
+                              final -0.255 ns (TNS -7.615)
+    top-interim-2 (without)   global route after repair -0.205 ns (TNS -1.659)
+                              final -0.110 ns (TNS -0.883), routed spread 0.691 ns
+
+Both worst paths run from g_stream[1]'s skid (out_data[27], an sg13g2_sdfrbpq_1 with
+0.941 ns from clock to Q into 0.142 pF) through the seam combiner (an sg13g2_inv_1
+into 43 fF, 0.641 ns) into the merger's queue 3. The skid's and the queue's clocks
+share only the path to clkbuf_0_core_clk (1.485 ns of 4.8 ns), so the 5% derates act
+on about 3.3 ns on each side (0.143 ns of pessimism removed). The balance took the
+skew out but not the derate, and its extra stages lengthen the unshared paths; setup
+came out worse, so TOP_ROUTE_BALANCE = 0 is the default and the stage stays for a
+later try.
+
+top-patch-3: the patch with no congestion rounds in its global route
+--------------------------------------------------------------------
+
+The top's patch stage on top-interim-1's routed top (build/scratch/tp1, 4 threads),
+with PATCH_GRT_ITERATIONS = 0, to test whether top-patch-2's detours came from the
+congestion rounds of the incremental global route. Its repair reached +0.137 ns on
+its own figure (70 cells resized up, 6 buffers, 48 pin swaps, 107 buffers on long
+wires), 417 cells new or changed and 1,850 nets to route. The global route reported
+"finished with congestion" (GRT-0115) with no round run; detailed routing went from
+10,925 violations after its first pass to none after the tenth. The antenna round's
+second detailed_route then stopped with DRT-0352 ("Input route guides are
+congested"), and no database was written. So the incremental global route of a fresh
+session sees the top as congested where the top's own global route had no overflow;
+with rounds it takes detours round that (top-patch-2), and without them the router
+refuses the guides once the diodes are in. Not traced further; TOP_PATCH = 0 stays.
+
+A trap met in these runs: OpenROAD reads its script as it runs, so a script edited
+while a stage runs it breaks that stage (top-interim-2's first try stopped on
+'Ambiguous command name "global_rou"' after global_route.tcl was edited under it).

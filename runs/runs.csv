@@ -105,3 +105,6 @@ q-patch-test-2,dcc_quadrant,patch,-0.005,,,,0,,2026-12-28,08b6ee2+wt,"as q-patch
 q-patch-2,dcc_quadrant,patch,,,,,,,2026-12-28,08b6ee2+wt,"make, 8 threads, greedy gate trim (two delay buffers resized, enable +0.049 ns estimated); cut off by the machine's shutdown in detailed routing (4 violations at iteration 11); did not finish"
 top-route-18,dcc_top,eco,-0.229,,,,0,,2026-12-28,08b6ee2+wt,"ECO stage on top-route-17 (TOP_ECO = 1): repair +0.099 ns on its figure, full reroute -0.375 ns; the stage kept its input, so its final equals top-route-17's; build folder lost with the machine"
 top-patch-2,dcc_top,patch,-7.214,,,,0,,2026-12-28,08b6ee2+wt,"patch stage on top-route-18's detail-routed top outside make (6 threads): 602 cells changed, 2579 nets routed, no fault, no antenna net, no net in pieces; repaired nets detoured through the quadrant channels (u_seam_combiner/net21321 4.34 mm, 0.91 pF); cause not found, TOP_PATCH = 0"
+top-interim-1,dcc_top,final,-0.255,-7.615,0.330,,0,,2026-12-28,7aadb45+wt,"top flow test on interim quadrant views (q-patch-3's 10_repair_timing.odb), with route_balance: groups rebalanced on global-route parasitics; routed spread 0.524 ns at slow; global route after repair -0.186 ns; not a design figure"
+top-interim-2,dcc_top,final,-0.110,-0.883,0.260,,0,,2026-12-28,7aadb45+wt,"as top-interim-1 without route_balance: global route after repair -0.205 ns, final -0.110 ns, routed spread 0.691 ns; route_balance off by default; not a design figure"
+top-patch-3,dcc_top,patch,,,,,,,2026-12-28,7aadb45+wt,"top patch on top-interim-1 with PATCH_GRT_ITERATIONS = 0: repair +0.137 ns on its figure, 1850 nets routed, detailed routing 10925 violations to 0, then DRT-0352 (guides congested) in the antenna round; no database"

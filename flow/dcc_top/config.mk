@@ -157,6 +157,9 @@ export GRT_SETUP_SLACK_MARGIN = 0.05
 # Repair buffers in a row, each driving only the next, that the global-route
 # stage takes out again (flow/top/buffer_chains.tcl).
 export BUFFER_CHAIN_LIMIT = 4
+# Passes of the register groups' balance on a global route's parasitics
+# (flow/top/route_balance.tcl, with TOP_ROUTE_BALANCE = 1 in flow/top.mk).
+export TOP_GRT_CLOCK_PASSES = 2
 
 # ANTENNAS
 # The quadrant's abstract has no antenna values, so every net across its

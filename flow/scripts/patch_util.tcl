@@ -101,8 +101,9 @@ proc patch_legalize {cells_before} {
 # rewritten joins (q-patch-1: clock_channel_north_net's driver in one piece,
 # its five loads in another), so that the trunk was timed without its wire.
 # A net whose pin count the diode rounds changed keeps its new wire.
+# GRT_ARGS go to the incremental global route.
 # Returns {moved routed restored}.
-proc patch_route {cells_before nets_before route_args antenna_report} {
+proc patch_route {cells_before nets_before route_args antenna_report {grt_args {}}} {
   set block [ord::get_db_block]
   set cells_after [patch_cells]
   set changed {}
@@ -142,7 +143,8 @@ proc patch_route {cells_before nets_before route_args antenna_report} {
   }
   puts "Patch: $moved cells new or changed, $destroyed of [dict size $changed] nets on them to route again,\
     [dict size $kept] nets with a non-default rule kept aside"
-  global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/patch_congestion.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/patch_congestion.rpt -allow_congestion \
+    {*}$grt_args
   detailed_route {*}$route_args
   for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr pass} {
     repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)

@@ -336,3 +336,135 @@ proc cb_reach {net step cell} {
   }
   return [llength $groups]
 }
+
+# The register clock pins below ITERM's net through the tree's buffers and
+# inverters, as far as the next clock gate or register.
+proc cb_tree_registers {net registers} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [cb_loads $net] {
+      if {[dict exists $registers $iterm]} {
+        lappend found $iterm
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      lassign [cb_ports $master] in out
+      set inputs 0
+      foreach term [$master getMTerms] {
+        if {[$term getIoType] eq "INPUT" && [$term getSigType] ni {POWER GROUND}} {
+          incr inputs
+        }
+      }
+      if {$inputs == 1 && $out ne ""} {
+        set next [[$iterm getInst] findITerm $out]
+        if {[$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# GROUP BALANCE ON ROUTED PARASITICS
+# The tree stage balances the register groups (see GROUP BALANCE in
+# flow/top/clock_tree.tcl, which stores them in the database as
+# top_clock_groups) on the placement estimate. The routed wire then moved
+# them: in top-route-17 the merger's queues took their clock at 4.75 ns on
+# average and the stream skids at 4.9 to 5.14 ns at slow, where the tree
+# stage had put every group at the quadrants' midpoint, and the worst paths
+# run from the skids to the merger. Here, on the parasitics of the global
+# route, each group whose registers' mean lies a stage or more from the
+# midpoint of the quadrants' register range gets delay stages ahead of its
+# cell, or loses some. The stage delay is measured on the stages in place.
+# Returns the number of groups changed.
+proc cb_group_balance_routed {corner cell} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block top_clock_groups]
+  if {$property eq "NULL"} {
+    error "group balance: the database has no top_clock_groups from the tree stage"
+  }
+  lassign [cb_ports [top_master $cell]] cell_in cell_out
+  set registers [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set registers [sta::sta_to_db_pin $pin] 1
+  }
+  # The quadrants' registers: pin arrival plus the view's own tree.
+  set internal [top_quadrant_latency $corner]
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(QUADRANT_NAME)} {
+      set time [cb_arrival [$inst getName]/clk_core clk_core $corner]
+      if {$time eq ""} {
+        error "group balance: no clk_core arrival at [$inst getName]"
+      }
+      lappend inside [expr {$time + $internal}]
+    }
+  }
+  set target [expr {([tcl::mathfunc::min {*}$inside] + [tcl::mathfunc::max {*}$inside]) / 2.0}]
+  # One stage's delay, from the stages in place.
+  set groups {}
+  set delays {}
+  foreach entry [$property getValue] {
+    lassign $entry name pin_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "group balance: the group's cell $name is gone"
+    }
+    set input [$inst findITerm [expr {$pin_name eq "" ? $cell_in : $pin_name}]]
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq ""} {
+      error "group balance: $name drives no net"
+    }
+    lappend groups [list $name $input $output]
+    set count [cb_stages $input]
+    if {$count} {
+      set first $input
+      for {set i 0} {$i < $count} {incr i} {
+        set first [[[cb_driver [$first getNet]] getInst] findITerm $cell_in]
+      }
+      lappend delays [expr {([cb_arrival [cb_pin_name $input] clk_core $corner] - \
+        [cb_arrival [cb_pin_name $first] clk_core $corner]) / $count}]
+    }
+  }
+  set stage [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 0.1}]
+  set changed 0
+  set before {}
+  foreach group $groups {
+    lassign $group name input output
+    set times {}
+    foreach iterm [cb_tree_registers $output $registers] {
+      set time [cb_arrival [cb_pin_name $iterm] clk_core $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend before $mean
+    set now [cb_stages $input]
+    set want [expr {max(0, $now + round(($target - $mean) / $stage))}]
+    if {$want != $now} {
+      puts [format "  group %-36s %4d registers at %.3f, %d stages, now %d" $name [llength $times] $mean $now $want]
+      cb_set_stages $input $want $cell
+      incr changed
+    } elseif {$mean - $target > $stage / 2.0} {
+      puts [format "  group %-36s %4d registers at %.3f, late with no stage to take" $name [llength $times] $mean]
+    }
+  }
+  puts [format "Routed group balance at %s: quadrants' midpoint %.3f, groups' means %.3f to %.3f, stage %.3f ns, %d of %d groups changed" \
+    $corner $target [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $stage $changed [llength $groups]]
+  return $changed
+}

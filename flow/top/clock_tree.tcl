@@ -569,6 +569,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# The groups' cells, for the balance on the global route's parasitics.
+odb::dbStringProperty_create $block top_clock_groups \
+  [lmap unit $register_groups {list [lindex $unit 0] [lindex $unit 2]}]
+
 # SHIFT MODE
 # Under scan_clk both trees carry the shift clock, and the pclk tree is far
 # shorter than the clk_core tree. Delay stages ahead of the pclk mux's

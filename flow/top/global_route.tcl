@@ -96,5 +96,6 @@ check_antennas -report_file $::env(FLOW_REPORTS)/global_route_antennas.txt
 
 estimate_parasitics -global_routing
 top_reports global_route "global route estimate"
+top_clock_report $::env(FLOW_REPORTS)/global_route_clocks.txt
 
 flow_save

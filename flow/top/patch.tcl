@@ -54,7 +54,11 @@ patch_legalize $cells_before
 # ROUTE THE CHANGED NETS
 set route_args [list -output_drc $::env(FLOW_REPORTS)/patch_drc.rpt -output_maze $::env(FLOW_REPORTS)/patch_maze.log \
   -drc_report_iter_step 10 -verbose 1]
-lassign [patch_route $cells_before $nets_before $route_args $::env(FLOW_REPORTS)/patch_antennas.txt] \
+set grt_args {}
+if {[flow_env PATCH_GRT_ITERATIONS] ne ""} {
+  lappend grt_args -congestion_iterations $::env(PATCH_GRT_ITERATIONS)
+}
+lassign [patch_route $cells_before $nets_before $route_args $::env(FLOW_REPORTS)/patch_antennas.txt $grt_args] \
   moved routed restored
 puts "Patch: $moved cells new or changed, $routed nets routed, $restored kept nets restored"
 

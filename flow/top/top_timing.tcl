@@ -248,6 +248,26 @@ proc top_clock_report {path} {
     }
     puts $report [format "  clk_core across the hierarchy: earliest %.3f latest %.3f spread %.3f" $low $high \
       [expr {$high - $low}]]
+    # The top's registers by unit (the first two levels of their instance
+    # names), so that each unit's arrival can be followed from the tree stage
+    # to global route and the final layout.
+    set units [dict create]
+    dict for {pin clocks} $arrivals {
+      if {[dict exists $clocks clk_core $corner]} {
+        set parts [split [string map {\\ ""} $pin] /]
+        set unit [join [lrange $parts 0 [expr {min(1, [llength $parts] - 3)}]] /]
+        if {$unit eq ""} {
+          set unit (top)
+        }
+        dict lappend units $unit [dict get $clocks clk_core $corner]
+      }
+    }
+    foreach unit [lsort [dict keys $units]] {
+      set times [dict get $units $unit]
+      puts $report [format "  unit %-44s %5d registers mean %.3f earliest %.3f latest %.3f" $unit [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times]]
+    }
     dict set result $corner [list [expr {$high - $low}] $high]
   }
   close $report
