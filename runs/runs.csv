@@ -108,3 +108,4 @@ top-patch-2,dcc_top,patch,-7.214,,,,0,,2026-12-28,08b6ee2+wt,"patch stage on top
 top-interim-1,dcc_top,final,-0.255,-7.615,0.330,,0,,2026-12-28,7aadb45+wt,"top flow test on interim quadrant views (q-patch-3's 10_repair_timing.odb), with route_balance: groups rebalanced on global-route parasitics; routed spread 0.524 ns at slow; global route after repair -0.186 ns; not a design figure"
 top-interim-2,dcc_top,final,-0.110,-0.883,0.260,,0,,2026-12-28,7aadb45+wt,"as top-interim-1 without route_balance: global route after repair -0.205 ns, final -0.110 ns, routed spread 0.691 ns; route_balance off by default; not a design figure"
 top-patch-3,dcc_top,patch,,,,,,,2026-12-28,7aadb45+wt,"top patch on top-interim-1 with PATCH_GRT_ITERATIONS = 0: repair +0.137 ns on its figure, 1850 nets routed, detailed routing 10925 violations to 0, then DRT-0352 (guides congested) in the antenna round; no database"
+top-patch-4,dcc_top,patch,-6.904,-7569.270,0.075,,0,,2026-12-28,7aadb45+wt,"top patch on top-interim-2 with PATCH_GRT_ITERATIONS = 0 and congested guides rewritten: repair +0.101 ns on its figure, 1703 nets routed, no violation, no antenna net, but detours again (out_data[6] Q net 0.852 pF): setup -6.904 ns; the stage kept its input; not a design figure"

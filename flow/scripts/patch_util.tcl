@@ -101,9 +101,31 @@ proc patch_legalize {cells_before} {
 # rewritten joins (q-patch-1: clock_channel_north_net's driver in one piece,
 # its five loads in another), so that the trunk was timed without its wire.
 # A net whose pin count the diode rounds changed keeps its new wire.
-# GRT_ARGS go to the incremental global route.
+# GRT_ARGS go to the incremental global route; with UNCONGEST, guides
+# flagged congested are written again without the flag before each detailed
+# route (patch_uncongest_guides).
 # Returns {moved routed restored}.
-proc patch_route {cells_before nets_before route_args antenna_report {grt_args {}}} {
+# Guides that the global route flagged as congested, written again without
+# the flag; the detailed router refuses any such guide (DRT-0352), while it
+# can route through the congestion itself. Returns the number rewritten.
+proc patch_uncongest_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+        incr count
+      }
+    }
+  }
+  puts "Patch: $count congested guides written again without the flag"
+  return $count
+}
+
+proc patch_route {cells_before nets_before route_args antenna_report {grt_args {}} {uncongest 0}} {
   set block [ord::get_db_block]
   set cells_after [patch_cells]
   set changed {}
@@ -145,9 +167,15 @@ proc patch_route {cells_before nets_before route_args antenna_report {grt_args {
     [dict size $kept] nets with a non-default rule kept aside"
   global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/patch_congestion.rpt -allow_congestion \
     {*}$grt_args
+  if {$uncongest} {
+    patch_uncongest_guides
+  }
   detailed_route {*}$route_args
   for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr pass} {
     repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    if {$uncongest} {
+      patch_uncongest_guides
+    }
     detailed_route {*}$route_args
   }
   set restored {}

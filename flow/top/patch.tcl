@@ -54,12 +54,20 @@ patch_legalize $cells_before
 # ROUTE THE CHANGED NETS
 set route_args [list -output_drc $::env(FLOW_REPORTS)/patch_drc.rpt -output_maze $::env(FLOW_REPORTS)/patch_maze.log \
   -drc_report_iter_step 10 -verbose 1]
+# The incremental global route of a fresh session reads the top as
+# congested where the global-route stage had no overflow, and its congestion
+# rounds took the changed nets on detours of up to 4.3 mm (top-patch-2).
+# With PATCH_GRT_ITERATIONS = 0 it takes none; the detailed router then
+# refused the guides that it had flagged as congested (DRT-0352, top-patch-3),
+# so they are written again without the flag.
 set grt_args {}
+set uncongest 0
 if {[flow_env PATCH_GRT_ITERATIONS] ne ""} {
   lappend grt_args -congestion_iterations $::env(PATCH_GRT_ITERATIONS)
+  set uncongest 1
 }
-lassign [patch_route $cells_before $nets_before $route_args $::env(FLOW_REPORTS)/patch_antennas.txt $grt_args] \
-  moved routed restored
+lassign [patch_route $cells_before $nets_before $route_args $::env(FLOW_REPORTS)/patch_antennas.txt $grt_args \
+  $uncongest] moved routed restored
 puts "Patch: $moved cells new or changed, $routed nets routed, $restored kept nets restored"
 
 # Saved before the extraction, which drops the router's patches.
