@@ -164,14 +164,23 @@ Open items, largest first:
 
 - Top setup, -0.229 ns (above): the stream skids of the west quadrants sit up to
   1.7 mm from the seam combiner and the merger. Gate lift took the skid gates'
-  enables out of the worst paths; what is left are data paths. Not tried: clocking
-  the skid register groups earlier (setup into them keeps 1.27 ns, hold 0.148 ns, read
-  on top-route-14), which the skew table and the own clock check would have to list
-  as scheduled offsets; a floorplan that puts the merger at the strip's centre.
-- Top ECO: top-route-16's full-reroute ECO made setup worse (-0.269 to -0.537 ns);
-  it now keeps the better database, but that rule has not run yet. top-route-14's
-  "extra characters after close-quote" did not come back in top-route-16, and the
-  stage now prints the Tcl trace if it does.
+  enables out of the worst paths; what is left are data paths whose launch and
+  capture clocks share only the first 1.5 ns of about 4.8 ns, so that the 5% derates
+  act on about 3.3 ns a side, and whose drivers were sized on a global-route estimate
+  that underrates their routed wire (top-interim-2: a skid flop sg13g2_sdfrbpq_1 into
+  0.136 pF, 0.92 ns from clock to Q). Balancing the register groups again on
+  global-route parasitics (stage route_balance, off) narrowed the routed spread but
+  made setup worse on interim views (top-interim-1 -0.255 ns against -0.110 ns). Not
+  tried: a deeper common clock path for the skids and the merger; clocking the skid
+  groups earlier as scheduled offsets; a floorplan with the merger at the strip's
+  centre.
+- Top ECO: the full-reroute ECO made setup worse twice (top-route-16 -0.269 to
+  -0.537 ns; top-route-18 -0.229 to -0.375 ns, which kept its input) and is off
+  (TOP_ECO = 0). The patch stage that routes only the repaired nets (TOP_PATCH = 0)
+  routes clean but its incremental global route takes the repaired nets on detours of
+  up to 4 mm, with and without congestion rounds (top-patch-2 -7.214 ns, top-patch-4
+  -6.904 ns; its keep-better rule passed the input on). The cause is not found; the
+  top's last violations therefore have no working ECO yet.
 - Quadrant setup, -0.030 ns on one endpoint (above). Structural options not tried:
   shortening the path from the band to the hit queue's entry gate enables, or
   clocking the launching RMW register earlier.
