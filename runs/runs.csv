@@ -109,3 +109,5 @@ top-interim-1,dcc_top,final,-0.255,-7.615,0.330,,0,,2026-12-28,7aadb45+wt,"top f
 top-interim-2,dcc_top,final,-0.110,-0.883,0.260,,0,,2026-12-28,7aadb45+wt,"as top-interim-1 without route_balance: global route after repair -0.205 ns, final -0.110 ns, routed spread 0.691 ns; route_balance off by default; not a design figure"
 top-patch-3,dcc_top,patch,,,,,,,2026-12-28,7aadb45+wt,"top patch on top-interim-1 with PATCH_GRT_ITERATIONS = 0: repair +0.137 ns on its figure, 1850 nets routed, detailed routing 10925 violations to 0, then DRT-0352 (guides congested) in the antenna round; no database"
 top-patch-4,dcc_top,patch,-6.904,-7569.270,0.075,,0,,2026-12-28,7aadb45+wt,"top patch on top-interim-2 with PATCH_GRT_ITERATIONS = 0 and congested guides rewritten: repair +0.101 ns on its figure, 1703 nets routed, no violation, no antenna net, but detours again (out_data[6] Q net 0.852 pF): setup -6.904 ns; the stage kept its input; not a design figure"
+q-patch-3,dcc_quadrant,final,0.032,0.000,0.051,,4,443966,2026-12-28,7aadb45,"make from an empty build folder through five ECO rounds and the patch stage (gate trim, antenna split, 54 nets routed over stored wires): detailed routing ended at the iteration cap with 4 Metal2 shorts at gen_entry[4]'s gate delay net; antenna check 0 nets; no net in pieces; final extraction setup +0.032 ns, hold +0.198 / +0.051 ns"
+q-signoff-21,dcc_quadrant,signoff,0.032,0.000,,,7,443970,2026-12-28,7aadb45,"signoff run -j 12 --record on q-patch-3: SIGNOFF FAIL, 24 passed; slack and antenna now pass (fail only on their pending rows); routing 7 spacing faults, drc M2.b/M3.b/M3.e 5 markers, lvs 4 shorts, all at the restored trunk wires; PATCH = 0 again"

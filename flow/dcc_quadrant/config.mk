@@ -210,8 +210,12 @@ export ANTENNA_SPLIT_BUFFER = sg13g2_buf_4
 # sizing, pin swaps and buffering, trims the clock of a gate whose enable
 # still misses setup by resizing its delay buffers to cells of
 # PATCH_TRIM_CELLS until the enable has PATCH_TRIM_MARGIN, and routes only the
-# nets that it touched. PATCH = 0 passes the database through.
-export PATCH ?= 1
+# nets that it touched. PATCH = 0 passes the database through, and is the
+# default: q-patch-3 met setup (+0.032 ns) and the antenna rule, but the
+# stored wires that the untouched clock trunk nets take back after the route
+# short with the signal nets that the router had moved into the space of their
+# rewritten wires (q-signoff-21: 7 spacing faults, 4 shorts in lvs).
+export PATCH ?= 0
 export PATCH_SETUP_MARGIN = 0.05
 export PATCH_TRIM_CELLS = sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd1_1
 export PATCH_TRIM_MARGIN = 0.02

@@ -64,7 +64,12 @@ Every sign-off miss stands in signoff/pending with its figure, cause and attempt
   (flow/spef_split.py), and trims the clock of a gate whose enable still misses by
   resizing its delay buffers: -0.031 ns and -0.005 ns in two tests outside make
   (q-patch-test-1 and -2); the run through make (q-patch-2) was cut off by the
-  machine's shutdown. PATCH = 1 is now the default, and q-patch-3 is its run.
+  machine's shutdown. q-patch-3 (through make from an empty build folder) met setup
+  (+0.032 ns) and the antenna rule in q-signoff-21, but the trunk wires that it
+  restores after its route short with signal nets that the router had moved into their
+  space (routing 7 spacing faults, drc 5 markers, lvs 4 shorts), so PATCH = 0 is the
+  default again and q-eco-24 stays the quadrant of record. The next form keeps the
+  trunk nets out of the patch's route instead of restoring them.
 - Top (top-signoff-12 on top-route-17): **SIGNOFF OPEN** (not signed off): 28 passed; open: slack and levels, both pending. Setup
   -0.229 ns at slow on 192 of 9,214 endpoints (pending), from the west quadrants'
   stream skids through the seam combiner into the event merger's queue entries;
