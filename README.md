@@ -107,7 +107,7 @@ Every sign-off miss stands in signoff/pending with its figure, cause and attempt
   top-route-11 with q-eco-9 (checks_t23): 24 passed, 4 failed (starting
   utilization, flat setup at slow -0.340 ns, the top's clock tree at slow: 5.424 ns
   against 5.1 ns, spread 0.929 ns against 0.8 ns); not run on the current databases.
-- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221 and 7aadb45 with an
+- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221, 7aadb45 and f96c95b with an
   empty HOME and a bare PATH printed "ci: 7 passed, 0 failed" on this machine.
 
 **RTL freeze** was declared at commit 1e211b1. Two commits changed the RTL after it,
