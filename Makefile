@@ -26,7 +26,7 @@ model:
 
 bench:
 	$(SIGNOFF) run signoff/dcc_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench_top
-	$(SIGNOFF) run signoff/dcc_quadrant.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_quadrant
+	$(SIGNOFF) run signoff/dcc_quadrant.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench_quadrant
 
 # LEVELS
 quadrant: dcc_quadrant-reports

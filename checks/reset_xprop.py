@@ -14,7 +14,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 LEVELS = {
     "dcc_top": ("reset_xprop_top_tb", ["hit_ready", "event_valid", "apb_pready", "apb_pslverr"]),
     "dcc_quadrant": ("reset_xprop_quadrant_tb", ["hit_ready", "event_valid", "stat_clear_done", "stat_pileup",
-                                                 "stat_no_candidate", "stat_expired"]),
+                                                 "stat_no_candidate", "stat_expired", "now_hold"]),
 }
 
 

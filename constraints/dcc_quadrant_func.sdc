@@ -37,8 +37,8 @@ set top_share 0.4
 set control_inputs [get_ports {rst_core_n scan_en scan_in[*] cfg_quadrant[*] cfg_window[*] cfg_expiry[*] now[*]}]
 set_input_delay {*}$outside -max [expr {$top_share * $period}] $control_inputs
 set_input_delay {*}$outside -min 0.1 $control_inputs
-set_output_delay {*}$outside -max [expr {$top_share * $period}] [get_ports {scan_out[*] stat_*}]
-set_output_delay {*}$outside -min -0.05 [get_ports {scan_out[*] stat_*}]
+set_output_delay {*}$outside -max [expr {$top_share * $period}] [get_ports {scan_out[*] stat_* now_hold}]
+set_output_delay {*}$outside -min -0.05 [get_ports {scan_out[*] stat_* now_hold}]
 
 # Hit interface
 set_input_delay {*}$outside -max [expr {$top_share * $period}] [get_ports {hit_valid hit_data[*]}]

@@ -66,10 +66,9 @@ set_output_delay {*}$apb_edge -max 10.0 [get_ports {scan_out[9]}]
 set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[9]}]
 
 # RESETS
-# Both resets assert asynchronously and reach only synchronizers, which are
-# the reset synchronizer of their own domain and, for rst_core_n, the core
-# reset flag on the pclk side. Their wires are bounded by one core period
-# instead of a budget against a clock.
+# Both resets assert asynchronously and reach only the reset synchronizer of
+# their own domain. Their wires are bounded by one core period instead of a
+# budget against a clock.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 # The synchronizers take care of hold, so only the bound above is kept.
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
@@ -91,6 +90,8 @@ set request [matching_cells {u_apb_slave/request$*}]
 set request_sync [matching_cells {u_register_file/u_request_sync/stages[0]*}]
 set acknowledge [matching_cells {u_register_file/acknowledge$*}]
 set acknowledge_sync [matching_cells {u_apb_slave/u_acknowledge_sync/stages[0]*}]
+set core_reset [matching_cells {u_reset_sync_core/asserted[1]*}]
+set core_reset_sync [matching_cells {u_apb_slave/u_core_reset_sync/stages[0]*}]
 set apb_held [matching_cells {u_apb_slave/address_held[* u_apb_slave/write_held$* u_apb_slave/write_data_held[*}]
 set core_held [matching_cells {u_register_file/read_data_held[* u_register_file/error_held$*}]
 
@@ -100,6 +101,9 @@ set_false_path -hold -from $request -to $request_sync ;# hold is the synchronize
 # The acknowledge reaches the pclk side's synchronizer within one core period.
 set_max_delay 7.299 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 set_false_path -hold -from $acknowledge -to $acknowledge_sync ;# hold is the synchronizer's
+# The core's synchronized reset reaches the pclk side's flag within one core period.
+set_max_delay 7.299 -ignore_clock_latency -from $core_reset -to $core_reset_sync
+set_false_path -hold -from $core_reset -to $core_reset_sync ;# hold is the synchronizer's
 # The held transfer settles in the core within one core period, well before
 # the synchronized request lets the core read it.
 set_max_delay 7.299 -ignore_clock_latency -from $apb_held -to [get_clocks clk_core]

@@ -6,7 +6,9 @@ worked only from the requirements and the plan. Each finding below was shown wit
 failing case. A row stays open until the test or run that covers it exists and passes.
 The bench figures are from the bench of commit 1e211b1, and the protocol models are
 those of the protocol models note. A second review of the plan added the cases R2-1 to R2-5,
-and a review of the clock and closure plan after the first full pass added DR-12 to DR-16.
+a review of the clock and closure plan after the first full pass added DR-12 to DR-16,
+and a review of the age limit, the time hold and the APB side's core reset flag added
+DR-17 to DR-20.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,39 @@ and a review of the clock and closure plan after the first full pass added DR-12
        and recovery is timed on that tree.
      - sign-off recovery at the slow corner; scan shift simulation through every chain
      - open: recovery passes in q-signoff-6, the scan shift was not run on that quadrant
+   * - DR-17
+     - With the time hold at a lag of 2^30, one more step of 2^30 - 1 is taken before the
+       hold acts, so a decay waiting for event credit at ts 10,500 with its candidate at
+       10,000 sees `now` reach 10,500 + 2^31 - 2; the candidate passes the age limit and
+       the on-time decay gives no word.
+     - high
+     - The hold acts at a lag of 2^29, so the lag stays below 2^29 + 2^30 + 1 and every
+       record within WINDOW <= 2^29 of a waiting hit stays below the age limit. For a
+       larger WINDOW the loss is stated in the interface note (Time).
+     - bench run wrap (held decays under a stall)
+     - open
+   * - DR-18
+     - With WINDOW = EXPIRY = 2^31 - 1, a decay whose candidate is 2^31 - 1 older waits
+       137 cycles, `now` moves on by 1 us, and the candidate reaches the age limit.
+     - medium
+     - None in the design: a record of age 2^31 cannot be compared. The interface note
+       (Time) states that with WINDOW above 2^29 a waiting hit may miss records that
+       reach the limit.
+     - interface note
+     - closed
+   * - DR-19
+     - After a core reset the first word with ts >= 2^30 makes `now` run one cycle ahead
+       of ref, which follows it, and the hold rises for a cycle on an idle chip.
+     - low
+     - The hold is raised only while a hit waits in the quadrant.
+     - bench run wrap
+     - open
+   * - DR-20
+     - The plan's sweep clear rule read as counting invalid records past the age limit
+       (every empty slot after the first word with ts >= 2^31); and the 1,914 us between
+       visits ignored a step of up to 2^30 after a long idle time.
+     - low
+     - Wording: both clauses need a valid record, and the bound is one step plus
+       1,914 us, still below 2^32.
+     - plan, Expiry sweep
+     - closed

@@ -122,7 +122,7 @@ Ports
 
 Both streaming ports follow the usual valid/ready rules. Once hit_valid is 1 the
 neighbor holds it and hit_data until the word is taken. Markdale-DCC does the same on
-the event port. hit_ready and event_valid may change in any cycle. hit_ready, event_valid and
+the event port. hit_ready may change in any cycle, and event_valid may rise in any cycle. hit_ready, event_valid and
 event_data come straight from flip-flops, except event_data[125] and [121:117], which
 are constant (1 and 0) and tied.
 
@@ -220,10 +220,25 @@ timestamp ts is late when (ts - now) mod 2^32 >= 2^31, that is, when ts lies bef
 leaves `now` unchanged. All ages below are taken mod 2^32.
 
 The neighbor must send a hit or marker at least every 2^30 microseconds, and its
-timestamps must follow real time, so that `now` never runs ahead of the clock. Software
-must keep WINDOW <= EXPIRY. Both registers are 31 bits wide, so EXPIRY < 2^31. The
-expiry sweep then clears every expired record within milliseconds, long before its age
-could pass 2^31, where the serial compare would take it for a later one.
+timestamps must follow real time: they advance by at most one microsecond per 137
+cycles of clk_core. Software must keep WINDOW <= EXPIRY. Both registers are 31 bits
+wide.
+
+No record is stored with a timestamp later than `now`, so the age of a record against
+`now` only grows. A record whose age reaches 2^31 is never read as valid, whatever
+EXPIRY is: every hit treats it as cleared, and the expiry sweep clears it. A late hit
+whose age against `now` is 2^31 or more when its quadrant takes it up finds no record:
+an implant is not stored and leaves the record as it was, and a decay finds no
+candidate.
+
+A hit that waits in a quadrant holds back that quadrant's expiry sweep (see Expiry).
+Once `now` has moved on by 2^29 us or more from the time at which the sweep stopped,
+the chip takes no word until the waiting hits have gone on, and hit_ready falls when
+the two-entry input buffer is full. This happens only when the event port stalls for
+about 9 minutes while words keep arriving. With WINDOW up to 2^29, a hit that waits
+therefore finds the same records as it would have found at once. With a larger WINDOW,
+a record in its window may reach the age limit of 2^31 while it waits, and is then
+missing to it.
 
 Function
 --------
@@ -276,10 +291,15 @@ Expiry. A record whose age exceeds EXPIRY is cleared by a background sweep at so
 later time, which is not specified. Because WINDOW <= EXPIRY, an on-time decay gives the
 same result whether or not the sweep has reached a record. A late decay may find records
 already cleared; that is why it carries the error bit. Each clear counts in EXPIRED.
-Every record is visited at least once every 2^18 cycles (1.92 ms).
+Every record is visited at least once every 2^18 cycles (1.92 ms). Between two visits
+`now` moves on by at most one step of 2^30 us and 1,914 us, so the sweep clears every
+record before its age could pass 2^32. The sweep judges ages against the time of the latest hit that its
+quadrant has taken up in order, and against `now` while no hit waits there.
 
 Power-up clear. After a core reset the chip clears all 4,096 records. hit_ready stays
-low until this has finished (about 260 cycles, STATUS.CLEAR_DONE = 1).
+low until this has finished (STATUS.CLEAR_DONE = 1). A hit can first be taken at the
+261st clk_core edge after rst_core_n rises, or the 262nd when the rise meets a clock
+edge.
 
 Order
 -----
@@ -344,8 +364,8 @@ Forced sweeps
 
 A quadrant whose hits keep its banks busy still sweeps every bank at least once every
 1,024 cycles. The times below are cycles of clk_core. Cycle 0 is the cycle at whose
-closing edge hit_ready is first 1 after a core reset, so that a hit offered in it is
-taken at that edge, and cycle n closes n edges later. All four quadrants keep the same
+closing edge hit_ready is first 1 after a core reset, or would be with ACCEPT = 1, so
+that a hit offered in it is taken at that edge, and cycle n closes n edges later. All four quadrants keep the same
 schedule.
 
 An SRAM cycle is the cycle at whose end a bank SRAM samples its pins. A hit granted in
@@ -400,7 +420,8 @@ Registers
 ---------
 
 APB3 with wait states: apb_pready stays 0 during the access phase until the transfer
-has crossed to the core clock and back, typically 5 to 7 pclk cycles. apb_pslverr is
+has crossed to the core clock and back. At the rated clocks this takes at most 4 wait
+states, and at most 6 when a core reset meets the transfer. apb_pslverr is
 1 for an unmapped address, a write to a read-only register, and a transfer that meets
 a core reset. An erroring read returns 0, and an erroring write changes nothing.
 
@@ -467,7 +488,7 @@ a core reset. An erroring read returns 0, and an erroring write changes nothing.
      - EVENTS
      - RO
      - 0
-     - data words sent
+     - data words taken at the event port
    * - 0x034
      - NO_CANDIDATE
      - RO
@@ -479,7 +500,9 @@ a core reset. An erroring read returns 0, and an erroring write changes nothing.
      - 0
      - records cleared by the expiry sweep
 
-Counters wrap at 2^32. All other offsets are unmapped. A new CONTROL, WINDOW or EXPIRY
+Counters wrap at 2^32. All other offsets are unmapped. HITS, MARKERS, LATE, NOW and
+TIME_VALID take a word when it leaves the two-entry input buffer at the hit port, so up
+to two words that the port has taken may not show yet. A new CONTROL, WINDOW or EXPIRY
 applies to hits taken 8 or more cycles after the write completes in the core; for hits in
 flight the old or the new value may apply. Software should change them only with
 ACCEPT = 0 and the chip idle.
@@ -509,7 +532,9 @@ Both clocks run during either reset.
        core, its registers and the traffic are not affected.
    * - both
      - each its own
-     - as the two above
+     - as the two above. An access phase that starts in the 3 pclk cycles after presetn
+       rises may complete with apb_pslverr = 1 or normally while rst_core_n is low or
+       in the 3 pclk cycles after it rises.
 
 The core reset must last 3 pclk periods so that the APB side sees it and answers the
 transfers that meet it.

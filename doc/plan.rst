@@ -137,12 +137,20 @@ Same-pixel read to write-back is two cycles; the limit is four. A_WEN does not d
 on the read data: an implant always writes, and a sweep writes the record back with
 valid cleared when it has expired. So only A_DIN carries the compare, and the write
 path is read register, a 32-bit subtract, two 32-bit compares in parallel and a
-48-bit mux.
+48-bit mux. The ages of the stored record and of the new implant against `now` are two
+more subtracts beside the first, taken against a copy of `now` that the quadrant
+registers, because the port arrives late in the cycle.
 
 Implant compare. With d = (new - old) mod 2^32, close = old_valid and (d <= WINDOW or
 (2^32 - d) mod 2^32 <= WINDOW). If old_valid and d >= 2^31 the old record is kept with
 its pile-up flag ORed with close, else the new one is written with pile-up = close. A late implant,
-older than the stored one, thus never replaces a younger record. The reference model
+older than the stored one, thus never replaces a younger record.
+
+Age limit. No record is later than `now`, so a stored record whose age against `now`
+reads 2^31 or more has passed the point where d would be misread. It counts as
+invalid (old_valid is taken as 0 in the compare), and a sweep clears it. An implant
+whose own age against `now` reads 2^31 or more (a late one, see Sweep reference)
+writes the old record back unchanged. The reference model
 uses the same arithmetic, and a directed test checks the compare at the wrap
 (old = 2^32 - 50, new = 40, WINDOW = 100) and at both window edges.
 
@@ -150,8 +158,9 @@ Expiry sweep
 ~~~~~~~~~~~~
 
 Each bank has a sweep pointer. A sweep reads the record at the pointer and clears it
-when it is valid and EXPIRY < (ref - ts) mod 2^32 < 2^31. A record later than ref was
-written by a hit that passed an older one, and is kept. The pointer advances once the record
+when it is valid and either EXPIRY < (ref - ts) mod 2^32 < 2^31 or its age against
+`now` reads 2^31 or more (Age limit). A record later than ref was written by a hit
+that passed an older one, and is kept. The pointer advances once the record
 is known to need no write, or after its write. The sweep control stands south of the
 banks, so the sweep's results (pointer advance, end of the sweep, record cleared) reach
 it through registers in the RMW pipeline, one cycle after W. The bank's sweep stays busy
@@ -180,6 +189,20 @@ to stat_pileup takes the same register.
   therefore holds back the sweep of its quadrant. Every record that an on-time waiting decay can
   find has an age of at most WINDOW against that decay, and so at most EXPIRY against
   ref, so the sweep cannot clear it while other quadrants move `now` on.
+- Time hold. A hit can wait for event credit for any time, so ref can fall behind
+  `now` without bound. The quadrant raises now_hold from a flop while a hit waits and
+  (now - ref) mod 2^32 >= 2^29, and the distributor then takes no word. With no hit
+  waiting, ref follows `now` one cycle later, so a jump of `now` alone raises no hold.
+  One more word can be taken before the hold acts. A step is at most 2^30, and the
+  timestamp rate of the interface note allows at most 1 us more in those cycles, so
+  now - ref stays below 2^29 + 2^30 + 1. Every stored timestamp lies in
+  (now - 2^31, now] once the age limit is applied, so ref - ts lies in (-2^31, 2^31)
+  and the compare against ref reads it exactly. An on-time waiting hit is never older
+  than ref, so its own age stays below 2^31, and a late one below 2^32, where the age
+  limit still reads it. A record that an on-time waiting hit can find is at most
+  WINDOW older than ref, so for WINDOW <= 2^29 it stays below the age limit. Between
+  two visits of one record `now` moves on by at most one step and 1,914 us, so no
+  record can reach 2^32 unseen.
 - Power-up clear. After a core reset every bank writes all 256 addresses to zero, one
   per cycle, before hit_ready rises. stat_clear_done reports the end.
 
@@ -187,8 +210,9 @@ Candidate evaluator
 ~~~~~~~~~~~~~~~~~~~
 
 For each record read for the decay, one cycle after its capture, the evaluator forms
-the age (t - ts) mod 2^32, the candidate flag (valid, inside the quadrant and the
-detector, age <= WINDOW) and compares it with the other records of the same cycle and
+the age (t - ts) mod 2^32, the candidate flag (valid and within the age limit, inside
+the quadrant and the detector, age <= WINDOW, and the decay's own age against `now`
+below 2^31) and compares it with the other records of the same cycle and
 the best so far, keyed by {age, neighborhood index}. After the last read the best
 record and the decay form the result word. A decay inside one quadrant without a
 candidate gives no word and pulses stat_no_candidate. A seam decay always gives a word,
@@ -214,7 +238,9 @@ Quadrant result word (to the top, bits as the event data word unless listed):
    * - 120:117
      - neighborhood index of the winner
    * - 116:0
-     - pile-up, decay and implant fields (implant fields 0 when not found)
+     - pile-up, decay and implant fields
+
+Pile-up, index and implant fields are 0 when not found.
 
 Quadrant hit word (from the top): the hit word with bit 61 = late, bit 60 = seam and
 bits 59:58 = 0. Markers are never sent to a quadrant.
@@ -233,7 +259,9 @@ Top
 Time. `now` and TIME_VALID are registers in the distributor. The first word after a
 core reset loads `now` and is never late. Each later word is late when
 (ts - now) mod 2^32 >= 2^31; a word that is not late sets `now` to ts. The quadrants
-receive `now` from this register, in step with the hit words.
+receive `now` from this register. `now` changes only at an edge at which every
+quadrant takes the word offered at its hit port, or has none offered. No word is taken while
+any quadrant raises now_hold (Expiry sweep).
 
 Seam combiner. The head of every quadrant stream is looked at in turn. A word that is
 not a seam result moves to the merger input queue of its quadrant. A seam result waits
@@ -272,9 +300,16 @@ synchronizer, does the access, stores read data and an error flag in held regist
 without reset, and raises an acknowledge, which returns through a two-flop
 synchronizer. The request then falls and the acknowledge follows (four phases). The
 held values are stable from one handshake edge to the next, so they cross
-unsynchronized, qualified by it. The pclk side also synchronizes the inverted
-rst_core_n and answers with apb_pslverr = 1 while it reads 1, sampled on the same edge
-as the acknowledge. After a core reset the core side waits until it sees the request
+unsynchronized, qualified by it. The pclk side also synchronizes the core's own
+synchronized reset, inverted, into a flag. While the flag reads 1 no request is raised
+and an access is answered at once with apb_pslverr = 1, and a request that is already
+up ends with apb_pslverr = 1, sampled on the same edge as the acknowledge. Both the
+flag's and the acknowledge's synchronizers reset to 1 with presetn, so after presetn
+the slave neither starts nor refuses a transfer until both have taken two samples. Because the
+flag follows the core's synchronizer rather than the pin, the core side is always out
+of reset and sampling the request low before a request can rise, whatever the skew of
+the two rst_core_n wires. The flag falls at most two clk_core and two pclk edges after
+rst_core_n rises (65 ns). After a core reset the core side waits until it sees the request
 low before it takes a new one, so a request that was answered with an error is never
 done later.
 
@@ -538,12 +573,20 @@ keep it so:
      - in
      - top
      - distributor's `now` register
-     - a 2:1 mux into the sweep reference register
+     - a 2:1 mux into the sweep reference register, the time hold subtract, and a
+       copy register for the age limit
+   * - now_hold
+     - out
+     - quadrant
+     - distributor's in_ready
+     - time hold flop
    * - stat_clear_done, stat_pileup, stat_no_candidate, stat_expired
      - out
      - quadrant
      - the register file's sampling flops
-     - pulse and status flops
+     - pulse and status flops. stat_pileup, stat_no_candidate and stat_expired give
+       one pulse cycle per event, and events of one cycle are pulsed in the cycles
+       that follow.
 
 Two ports broke the first rule. The quadrant sign-off missed setup by 1.361 ns on 194
 endpoints from hit_valid into the hit queue's entry gates (Quadrant sign-off, first

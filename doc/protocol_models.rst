@@ -22,9 +22,10 @@ more.
 
 Time is kept relative to `now`, so `now` is always 0 and an advance shifts every
 timestamp. Timestamps count modulo 8, with half the range (4) standing for 2^31. `now`
-moves by 1 or 2 per step, and a hit arrives on time or up to 2 late. As the interface
-note requires, no record and no waiting hit gets older than half the range, so `now`
-stops before it would move a stamp past 4.
+moves by 1 or 2 per step, and a hit arrives on time or up to 2 late. The chip never
+reads a record or a waiting hit that is older than half the range (the plan, Age limit
+and Time hold), so the model stops `now` before it would move a stamp past 4, and
+leaves out what the chip does with such records.
 
 The record answers each message according to its state. A message that the state does
 not expect stops the run with an error.
@@ -425,8 +426,9 @@ The plan and the RTL now hold two rules, which the record model checks together:
 
 - ref moves to the timestamp of a granted hit only when that hit is the oldest entry of
   the hit queue. It still follows `now` while the queue is empty.
-- A sweep clears a record only when (ref - ts) mod 2^32 is above EXPIRY and below 2^31,
-  because with the first rule a record written by a younger hit can be later than ref.
+- A sweep clears a record by age only when (ref - ts) mod 2^32 is above EXPIRY and below
+  2^31, because with the first rule a record written by a younger hit can be later than
+  ref. (It also clears a record past the age limit, which the model never reaches.)
 
 The second rule uses bit 31 of the difference that the write stage already forms. With
 the first rule alone the model clears a record younger than ref (variant SERIAL_CLEAR).

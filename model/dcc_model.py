@@ -122,6 +122,10 @@ class Chip:
     def record_age(self, record):
         return self.advance - record.written + record.offset
 
+    def live(self, record):
+        """Valid and younger than 2^31 against `now`. An older record is never read as valid."""
+        return record.valid and self.record_age(record) < HALF
+
     def maybe_swept(self, record):
         return record.valid and not record.unswept and (record.swept or self.record_age(record) > self.expiry)
 
@@ -213,7 +217,10 @@ class Chip:
 
     def _implant(self, row, column, energy, timestamp):
         record = self.records[row][column]
-        result = self._implant_result(record, timestamp, record.valid)
+        if age(self.now, timestamp) >= HALF:
+            record.unswept = False
+            return
+        result = self._implant_result(record, timestamp, self.live(record))
         swept = self.maybe_swept(record)
         record.unswept = False
         if swept and self._implant_result(record, timestamp, False) != result:
@@ -230,11 +237,13 @@ class Chip:
     def candidates(self, row, column, timestamp):
         """(age, index, row, column, record) of every candidate of a decay."""
         found = []
+        if age(self.now, timestamp) >= HALF:
+            return found
         for index, (down, right) in enumerate(NEIGHBORHOOD):
             r, c = row + down, column + right
             if 0 <= r < SIZE and 0 <= c < SIZE:
                 record = self.records[r][c]
-                if record.valid and age(timestamp, record.timestamp) <= self.window:
+                if self.live(record) and age(timestamp, record.timestamp) <= self.window:
                     found.append((age(timestamp, record.timestamp), index, r, c, record))
         return sorted(found, key=lambda entry: entry[:2])
 

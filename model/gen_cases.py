@@ -53,6 +53,8 @@ FORCED_PENDING = 1024 + 64   # cycles from the end of the power-up clear to the 
 FIRST_GRANT = 6              # cycles from the end of the clear to the grant of a hit waiting at the port
 SWEEP_PERIOD = 16            # cycles between two sweeps of a bank that no window entry needs
 IDLE_PASS_CYCLES = 256 * SWEEP_PERIOD + 512   # an idle chip's pass over every record, with margin
+MICROSECOND_CYCLES = 137     # the fastest that timestamps may advance: 1 us per 137 cycles
+LEAP = (1 << 30) - 1         # us, a step of `now` just inside the interface's 2^30 between words
 
 
 class Case:
@@ -680,6 +682,146 @@ def wrap(case):
     case.counters()
     case.core_reset()
     case.send([dcc.decay(7, 7, 1, big), dcc.implant(7, 8, 2, big - 5), dcc.decay(7, 7, 3, big + 1)])
+    case.counters()
+
+    # records and late hits at the age limit of 2^31
+    case.core_reset()
+    longest_expiry(case)
+    bank_past_half(case)
+    case.core_reset()
+    late_past_half(case)
+    case.core_reset()
+    held_time(case)
+
+
+def leaps(case, target):
+    """Markers up to `target` in steps of at most LEAP, each after an idle pass that stands for the
+    real time of its step. An idle quadrant's sweep reads every record once in each pass."""
+    while case.now != target & MASK:
+        case.idle_pass()
+        case.send([dcc.marker(case.now + min(LEAP, target - case.now & MASK))])
+    case.idle_pass()
+
+
+def bank_past_half(case):
+    """Every record of one bank at an age of 2^31 - 2, then 2^31, with WINDOW = 100 and
+    EXPIRY = 2^30 - 1.
+
+    The idle sweep clears the records of a few addresses at 2^31 - 2 before `now` moves on
+    by 2 us. The rest reach 2^31, where a serial compare would read them as later than `now`:
+    new implants at half of them must replace them, and the sweep must clear the other half
+    before `now` has come round to 50 us past their timestamp.
+    """
+    rng = case.random
+    case.configure(dcc.WINDOW, 100)
+    case.configure(dcc.EXPIRY, LEAP)
+    t = case.now + 1_000
+    pixels = grid(1, 2, 1)
+    case.send([dcc.implant(*pixel, energy(rng), t) for pixel in pixels])
+
+    # age equal to EXPIRY is kept
+    case.send([dcc.marker(t + LEAP)])
+    for _ in range(3):
+        case.idle_pass()
+    case.expired(exact=True)
+
+    # 2^31 - 2, then 2^31 a few sweep addresses later
+    case.send([dcc.marker(t + 2 * LEAP)])
+    case.wait(2 * MICROSECOND_CYCLES)
+    case.send([dcc.marker(t + 2 * LEAP + 2)])
+    renewed = rng.sample(pixels, 128)
+    rest = [pixel for pixel in pixels if pixel not in renewed]
+    case.send([dcc.implant(*pixel, 77, case.now) for pixel in renewed])
+    case.wait(10 * MICROSECOND_CYCLES)
+    words = case.send([dcc.decay(*pixel, energy(rng), case.now + 10) for pixel in renewed])
+    assert len(words) == len(renewed) and all(word >> 32 & 0x3FFF == 77 for word in words)
+
+    leaps(case, t + (1 << 32) + 50)
+    words = case.send([dcc.decay(*pixel, energy(rng), case.now) for pixel in rest])
+    assert not words
+    case.configure(dcc.EXPIRY, 100_000)
+    case.configure(dcc.WINDOW, 1_000)
+    case.counters()
+
+
+def longest_expiry(case):
+    """A record with EXPIRY = 2^31 - 1, which no age below 2^31 exceeds, is cleared once its age
+    reaches 2^31 and is not found when `now` has come round to 50 us past it."""
+    rng = case.random
+    case.configure(dcc.WINDOW, 100)
+    case.configure(dcc.EXPIRY, (1 << 31) - 1)
+    pixel = in_quadrant(rng, 3, 1)
+    t = case.now + 1_000
+    case.send([dcc.implant(*pixel, energy(rng), t)])
+    leaps(case, t + 2 * LEAP)
+    case.send([dcc.marker(t + (1 << 31))])
+    leaps(case, t + (1 << 32) + 50)
+    assert not case.send([dcc.decay(*pixel, energy(rng), case.now)])
+    case.expired(exact=True)
+    case.counters()
+
+
+def late_past_half(case):
+    """A late implant of age 2^31 - 1, stored just after the idle sweep has passed its address, is
+    past 2^31 when the sweep comes back, and must be cleared then, timed from the end of the
+    power-up clear.
+
+    Every bank sweeps address k SWEEP_PERIOD * k cycles after the clear while it is idle, and a
+    hit taken i cycles after hit_ready rose is granted FIRST_GRANT + i cycles after it. The
+    implant to address 20 is granted 8 cycles after that address was swept, and `now` moves on
+    by 5 us every 685 cycles until the sweep has come round again.
+    """
+    rng = case.random
+    pixel = (3, 41)
+    address = (pixel[0] & 31) >> 1 << 4 | (pixel[1] & 31) >> 1
+    assert address == 20
+    now = 2_000_000_000
+    late = now - (1 << 31) + 1
+    hits = [dcc.marker(now)] * (SWEEP_PERIOD * address + 8 - FIRST_GRANT)
+    hits.append(dcc.implant(*pixel, energy(rng), late))
+    case.send(hits, FROM_CLEAR)
+    for _ in range(IDLE_PASS_CYCLES // (5 * MICROSECOND_CYCLES) + 1):
+        case.wait(5 * MICROSECOND_CYCLES)
+        case.send([dcc.marker(case.now + 5)])
+    leaps(case, late + (1 << 32) + 50)
+    assert not case.send([dcc.decay(*pixel, energy(rng), case.now)])
+    case.expired(exact=True)
+    case.counters()
+
+
+def held_time(case):
+    """Markers that would move `now` on by 3 (2^30 - 1) while decays with a winner wait in quadrant 0
+    for the stalled event port.
+
+    A first stall counts the decays that the chip takes before hit_ready falls, and the same
+    decays are then sent 6 short of that, so that a few wait for credit with room behind them.
+    The markers are offered with the event port still stalled, each step followed by markers of
+    its own time that give the time hold its cycles to act. The hold stops them at the port until
+    the waiting decays have gone on, and those decays still find their implants, 50 us before
+    them. An implant of the first time in the same quadrant must then be cleared before `now`
+    has come round to 50 us past it.
+    """
+    rng = case.random
+    t = 10_000
+    home, pixel = (10, 12), (20, 6)
+    case.send([dcc.implant(*home, energy(rng), t), dcc.implant(*pixel, energy(rng), t)])
+
+    def pattern(count):
+        return [dcc.decay(*home, energy(rng), t + 50) for _ in range(count)]
+
+    case.send(pattern(800), stall=True)
+    case.mode(ready=READY_LOW)
+    case.fill(pattern(800), 6)
+
+    # three leaps at the stalled chip
+    case.mode()
+    markers = [dcc.marker(case.now + step * LEAP) for step in (1, 2, 3) for _ in range(16)]
+    case.send(markers, stall=True)
+    case.counters()
+
+    # the first implant, 2^32 + 50 us on
+    leaps(case, t + (1 << 32) + 50)
+    assert not case.send([dcc.decay(*pixel, energy(rng), case.now)])
     case.counters()
 
 

@@ -11,7 +11,7 @@ module apb_slave (
   output logic [31:0] prdata,
   output logic        pready,
   output logic        pslverr,
-  input  logic        core_rst_n,         // the core reset pin, before its synchronizer
+  input  logic        core_rst_n,         // the core's synchronized reset
   output logic        request,
   output logic [9:0]  address_held,
   output logic        write_held,
@@ -42,8 +42,10 @@ module apb_slave (
     .synced (acknowledge_synced)
   );
 
+  // The core is taken as in reset until seen otherwise, so that a request raised
+  // just after presetn cannot meet a core that is still in reset.
   sync_bit #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -52,11 +54,16 @@ module apb_slave (
   );
 
   // HANDSHAKE
-  // The core reset flag is sampled on the same edge as the acknowledge; a seen
+  // No request is raised while the core reset flag is set, so the core's request
+  // synchronizer leaves reset before it can see one. Such an access ends with an
+  // error at once. The flag is sampled on the same edge as the acknowledge; a seen
   // acknowledge wins, because the core has then done the access.
-  assign start = psel & ~request & ~pready & ~acknowledge_synced;
+  logic refuse;
+
+  assign start = psel & ~request & ~pready & ~acknowledge_synced & ~core_in_reset;
+  assign refuse = psel & ~request & ~pready & ~acknowledge_synced & core_in_reset;
   assign finish_normal = request & acknowledge_synced;
-  assign finish_error = request & ~acknowledge_synced & core_in_reset;
+  assign finish_error = (request & ~acknowledge_synced & core_in_reset) | refuse;
   assign finish = finish_normal | finish_error;
 
   always_ff @(posedge clk or negedge rst_n) begin

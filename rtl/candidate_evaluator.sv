@@ -6,6 +6,7 @@ module candidate_evaluator
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic [30:0]             window,
+  input  logic [31:0]             now,
   input  logic                    decay_grant,
   input  logic                    decay_late,
   input  logic                    decay_seam,
@@ -13,6 +14,7 @@ module candidate_evaluator
   input  logic [3:0]              read_decay,
   input  logic [3:0][3:0]         read_index,
   input  logic [3:0][47:0]        read_record,
+  input  logic [3:0]              read_live,
   output logic                    result_valid,
   output logic [RESULT_WIDTH-1:0] result,
   output logic                    decay_drop,
@@ -70,9 +72,12 @@ module candidate_evaluator
   logic [31:0] upper_bound;
   logic [32:0] lower_difference;
   logic        bound_wraps;
+  logic [31:0] decay_age;
+  logic        decay_stale;      // age against now of 2^31 or more, so every record in its window is too
   logic        bound_clk;
 
   assign lower_difference = {1'b0, request[HIT_TS_HI:HIT_TS_LO]} - {2'b0, window};
+  assign decay_age = now - request[HIT_TS_HI:HIT_TS_LO];
 
   clock_gate u_bound_gate (
     .clk(clk),
@@ -86,6 +91,7 @@ module candidate_evaluator
     lower_bound <= lower_difference[31:0];
     upper_bound <= request[HIT_TS_HI:HIT_TS_LO];
     bound_wraps <= lower_difference[32];
+    decay_stale <= decay_age[31];
   end
 
   // CANDIDATES
@@ -98,7 +104,7 @@ module candidate_evaluator
     assign not_below[bank] = read_record[bank][REC_TS_HI:REC_TS_LO] >= lower_bound;
     assign not_above[bank] = read_record[bank][REC_TS_HI:REC_TS_LO] <= upper_bound;
     assign in_window[bank] = bound_wraps ? (not_below[bank] | not_above[bank]) : (not_below[bank] & not_above[bank]);
-    assign candidate[bank] = read_decay[bank] & read_record[bank][REC_VALID] & in_window[bank];
+    assign candidate[bank] = read_decay[bank] & read_live[bank] & ~decay_stale & in_window[bank];
   end
 
   // BEST SO FAR

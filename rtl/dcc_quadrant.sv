@@ -19,6 +19,7 @@ module dcc_quadrant
   input  logic [30:0]  cfg_window,
   input  logic [30:0]  cfg_expiry,
   input  logic [31:0]  now,
+  output logic         now_hold,
   output logic         stat_clear_done,
   output logic         stat_pileup,
   output logic         stat_no_candidate,
@@ -37,6 +38,14 @@ module dcc_quadrant
   always_ff @(posedge clk_core) begin
     window <= cfg_window;
     expiry <= cfg_expiry;
+  end
+
+  // TIME
+  // The record compares read a registered copy, because the port arrives late in the cycle.
+  logic [31:0] now_local;
+
+  always_ff @(posedge clk_core) begin
+    now_local <= now;
   end
 
   // HIT QUEUE
@@ -134,6 +143,7 @@ module dcc_quadrant
     .request_oldest(request_oldest),
     .request_timestamp(request_timestamp),
     .reference(reference),
+    .now_hold(now_hold),
     .clear_active(clear_active),
     .clear_address(clear_address),
     .clear_done(clear_done),
@@ -154,6 +164,13 @@ module dcc_quadrant
   assign stat_clear_done = clear_done;
 
   // RMW PIPELINES
+  // A late implant's age against now, once for the four pipelines
+  logic [31:0] request_age;
+  logic        request_stale;
+
+  assign request_age = now_local - request_timestamp;
+  assign request_stale = request_age[31];
+
   logic [3:0]       sram_mem_enable;
   logic [3:0]       sram_write_enable;
   logic [3:0]       sram_read_enable;
@@ -163,6 +180,7 @@ module dcc_quadrant
   logic [3:0]       read_decay;
   logic [3:0][3:0]  read_index;
   logic [3:0][47:0] read_record;
+  logic [3:0]       read_live;
   logic [3:0]       pileup;
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_rmw
@@ -183,7 +201,9 @@ module dcc_quadrant
       .issue_index(issue_index[bank]),
       .request_energy(request_energy),
       .request_timestamp(request_timestamp),
+      .request_stale(request_stale),
       .reference(reference),
+      .now(now_local),
       .inflight_implant(inflight_implant[bank]),
       .inflight_locked(inflight_locked[bank]),
       .inflight_address(inflight_address[bank]),
@@ -196,6 +216,7 @@ module dcc_quadrant
       .read_decay(read_decay[bank]),
       .read_index(read_index[bank]),
       .read_record(read_record[bank]),
+      .read_live(read_live[bank]),
       .pileup(pileup[bank]),
       .sweep_done(sweep_done[bank]),
       .sweep_advance(sweep_advance[bank]),
@@ -255,6 +276,7 @@ module dcc_quadrant
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .window(window),
+    .now(now_local),
     .decay_grant(decay_grant),
     .decay_late(window_entry[0].late),
     .decay_seam(window_entry[0].seam),
@@ -262,6 +284,7 @@ module dcc_quadrant
     .read_decay(read_decay),
     .read_index(read_index),
     .read_record(read_record),
+    .read_live(read_live),
     .result_valid(result_valid),
     .result(result),
     .decay_drop(decay_drop),

@@ -37,6 +37,7 @@ module dcc_top (
   logic [63:0]  quadrant_hit_data;
   logic [3:0]   quadrant_hit_ready;
   logic [31:0]  now;
+  logic [3:0]   now_hold;
   logic         time_valid;
   logic         hit_taken;
   logic         marker_taken;
@@ -93,11 +94,6 @@ module dcc_top (
     .clk            (apb_clk)
   );
 
-  // The APB side sees the raw core reset, held released in test mode like the core itself.
-  logic apb_core_rst_n;
-
-  assign apb_core_rst_n = rst_core_n | test_mode;
-
   reset_sync u_reset_sync_core (
     .clk          (core_clk),
     .rst_n        (rst_core_n),
@@ -139,6 +135,7 @@ module dcc_top (
     .quadrant_valid (quadrant_hit_valid),
     .quadrant_data  (quadrant_hit_data),
     .quadrant_ready (quadrant_hit_ready),
+    .now_hold       (now_hold),
     .now            (now),
     .time_valid     (time_valid),
     .hit_taken      (hit_taken),
@@ -163,6 +160,7 @@ module dcc_top (
     .cfg_window        (window),
     .cfg_expiry        (expiry),
     .now               (now),
+    .now_hold          (now_hold[0]),
     .stat_clear_done   (stat_clear_done[0]),
     .stat_pileup       (stat_pileup[0]),
     .stat_no_candidate (stat_no_candidate[0]),
@@ -185,6 +183,7 @@ module dcc_top (
     .cfg_window        (window),
     .cfg_expiry        (expiry),
     .now               (now),
+    .now_hold          (now_hold[1]),
     .stat_clear_done   (stat_clear_done[1]),
     .stat_pileup       (stat_pileup[1]),
     .stat_no_candidate (stat_no_candidate[1]),
@@ -207,6 +206,7 @@ module dcc_top (
     .cfg_window        (window),
     .cfg_expiry        (expiry),
     .now               (now),
+    .now_hold          (now_hold[2]),
     .stat_clear_done   (stat_clear_done[2]),
     .stat_pileup       (stat_pileup[2]),
     .stat_no_candidate (stat_no_candidate[2]),
@@ -229,6 +229,7 @@ module dcc_top (
     .cfg_window        (window),
     .cfg_expiry        (expiry),
     .now               (now),
+    .now_hold          (now_hold[3]),
     .stat_clear_done   (stat_clear_done[3]),
     .stat_pileup       (stat_pileup[3]),
     .stat_no_candidate (stat_no_candidate[3]),
@@ -320,7 +321,7 @@ module dcc_top (
     .prdata          (apb_prdata),
     .pready          (apb_pready),
     .pslverr         (apb_pslverr),
-    .core_rst_n      (apb_core_rst_n),
+    .core_rst_n      (core_rst_n),
     .request         (request),
     .address_held    (address_held),
     .write_held      (write_held),

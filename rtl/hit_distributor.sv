@@ -11,6 +11,7 @@ module hit_distributor
   output logic [3:0]  quadrant_valid,
   output logic [63:0] quadrant_data,
   input  logic [3:0]  quadrant_ready,
+  input  logic [3:0]  now_hold,
   output logic [31:0] now,
   output logic        time_valid,
   output logic        hit_taken,        // pulses for the counters
@@ -70,7 +71,8 @@ module hit_distributor
   // Every target takes the word as soon as its own hit_ready allows, and the next word
   // waits until all of them have. The quadrants' hit_ready is used here without a flop
   // of its own, because a registered copy would be one cycle late against their port.
-  assign in_ready = &(~quadrant_valid | quadrant_ready);
+  // No word is taken while a quadrant holds now.
+  assign in_ready = &(~quadrant_valid | quadrant_ready) & ~|now_hold;
   assign take = in_valid & in_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

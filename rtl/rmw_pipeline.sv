@@ -18,7 +18,9 @@ module rmw_pipeline
   input  logic [3:0]  issue_index,
   input  logic [13:0] request_energy,
   input  logic [31:0] request_timestamp,
+  input  logic        request_stale,
   input  logic [31:0] reference,
+  input  logic [31:0] now,
   output logic        inflight_implant,
   output logic        inflight_locked,
   output logic [7:0]  inflight_address,
@@ -31,6 +33,7 @@ module rmw_pipeline
   output logic        read_decay,
   output logic [3:0]  read_index,
   output logic [47:0] read_record,
+  output logic        read_live,
   output logic        pileup,
   output logic        sweep_done,
   output logic        sweep_advance,
@@ -83,6 +86,7 @@ module rmw_pipeline
   logic [3:0]  access_index;
   logic [13:0] access_energy;
   logic [31:0] access_timestamp;
+  logic        access_stale;
   logic        access_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,6 +121,7 @@ module rmw_pipeline
   always_ff @(posedge access_clk) begin
     access_energy <= request_energy;
     access_timestamp <= request_sweep ? reference : request_timestamp;
+    access_stale <= request_stale;
   end
 
   // An implant one stage behind a yielding sweep, at the same address, reads before the
@@ -136,6 +141,7 @@ module rmw_pipeline
   logic [3:0]  write_index;
   logic [13:0] write_energy;
   logic [31:0] write_timestamp;
+  logic        write_stale;
   logic        write_clk;
   logic        read_clk;
 
@@ -175,6 +181,7 @@ module rmw_pipeline
   always_ff @(posedge write_clk) begin
     write_energy <= access_energy;
     write_timestamp <= access_timestamp;
+    write_stale <= access_stale;
   end
 
   // read register at the DOUT pins
@@ -210,6 +217,10 @@ module rmw_pipeline
   logic [30:0] threshold;
   logic        below_threshold;
   logic        behind_close;
+  logic [31:0] record_age;
+  logic        record_stale;
+  logic        hit_stale;
+  logic        live;
   logic        close;
   logic        keep;
   logic        expired;
@@ -223,15 +234,28 @@ module rmw_pipeline
   assign threshold = write_sweep ? expiry : window;
   assign below_threshold = difference <= {1'b0, threshold};
   assign behind_close = difference_less_one >= {1'b1, ~window};
-  assign close = old_valid & (below_threshold | behind_close);
-  assign keep = write_keep | (old_valid & difference[31]);
+
+  // Nothing is stored later than now, so an age against now of 2^31 or more has passed
+  // the point where the serial compares would read it as a later time. Such a record
+  // counts as expired and is cleared by the sweep, and such an implant leaves the record
+  // as it is. The implant's own age was taken at its request stage, which is exact here
+  // because now moves by at most 1 us over the two stages.
+  assign record_age = now - old_timestamp;
+  assign record_stale = record_age[31];
+  assign hit_stale = write_implant & write_stale;
+  assign live = old_valid & ~record_stale;
+
+  assign close = live & ~hit_stale & (below_threshold | behind_close);
+  assign keep = write_keep | hit_stale | (live & difference[31]);
 
   // A record later than the reference was written by a hit that passed an older one.
-  assign expired = old_valid & ~below_threshold & ~difference[31];
+  assign expired = old_valid & (record_stale | (~below_threshold & ~difference[31]));
 
-  assign sram_write_data[REC_VALID] = write_keep ? old_valid & ~expired : 1'b1;
+  assign sram_write_data[REC_VALID] = write_keep ? old_valid & ~expired : ~keep | old_valid;
   assign sram_write_data[REC_PILEUP] = keep ? old_pileup | (close & ~write_keep) : close;
   assign sram_write_data[REC_ENERGY_HI:0] = keep ? read_record[REC_ENERGY_HI:0] : {write_energy, write_timestamp};
+
+  assign read_live = live;
 
   // RESULTS
   // The sweep control and the pile-up count stand south of the banks, so their results leave

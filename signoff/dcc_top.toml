@@ -59,9 +59,9 @@ reason = "request and acknowledge of the APB handshake, each a level taken throu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_core_n"]
+from = ["u_reset_sync_core.asserted"]
 to = ["u_apb_slave.u_core_reset_sync.stages"]
-reason = "the APB slave sees the core reset pin as a level, so that a transfer during a core reset ends with an error"
+reason = "the APB slave sees the core's synchronized reset as a level, so that a transfer during a core reset ends with an error"
 
 [[crossing]]
 scheme = "reset"

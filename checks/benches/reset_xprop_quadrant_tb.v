@@ -23,6 +23,7 @@ module reset_xprop_quadrant_tb;
   wire stat_pileup;
   wire stat_no_candidate;
   wire stat_expired;
+  wire now_hold;
 
   dcc_quadrant dut (
     .clk_core          (clk_core),
@@ -40,6 +41,7 @@ module reset_xprop_quadrant_tb;
     .cfg_window        (31'd1000),
     .cfg_expiry        (31'd100000),
     .now               (now),
+    .now_hold          (now_hold),
     .stat_clear_done   (stat_clear_done),
     .stat_pileup       (stat_pileup),
     .stat_no_candidate (stat_no_candidate),
@@ -52,7 +54,7 @@ module reset_xprop_quadrant_tb;
   // UNKNOWN OUTPUTS
   // Counting starts once the reset has been asserted, and every change of an
   // output is looked at, besides a sample every nanosecond.
-  localparam integer OUTPUTS = 6;
+  localparam integer OUTPUTS = 7;
 
   task look;
     begin
@@ -62,10 +64,11 @@ module reset_xprop_quadrant_tb;
       note(3, ^stat_pileup === 1'bx);
       note(4, ^stat_no_candidate === 1'bx);
       note(5, ^stat_expired === 1'bx);
+      note(6, ^now_hold === 1'bx);
     end
   endtask
 
-  always @(hit_ready or event_valid or stat_clear_done or stat_pileup or stat_no_candidate or stat_expired)
+  always @(hit_ready or event_valid or stat_clear_done or stat_pileup or stat_no_candidate or stat_expired or now_hold)
     #0.001 look;
 
   // The time input follows the timestamp of the hit on offer.
@@ -109,6 +112,7 @@ module reset_xprop_quadrant_tb;
     $display("xprop stat_pileup unknown %0d first %0.3f", unknown[3], first_unknown[3]);
     $display("xprop stat_no_candidate unknown %0d first %0.3f", unknown[4], first_unknown[4]);
     $display("xprop stat_expired unknown %0d first %0.3f", unknown[5], first_unknown[5]);
+    $display("xprop now_hold unknown %0d first %0.3f", unknown[6], first_unknown[6]);
     $display("end at %0.3f ns", $realtime);
     $finish;
   end
