@@ -137,9 +137,11 @@ Same-pixel read to write-back is two cycles; the limit is four. A_WEN does not d
 on the read data: an implant always writes, and a sweep writes the record back with
 valid cleared when it has expired. So only A_DIN carries the compare, and the write
 path is read register, a 32-bit subtract, two 32-bit compares in parallel and a
-48-bit mux. The ages of the stored record and of the new implant against `now` are two
-more subtracts beside the first, taken against a copy of `now` that the quadrant
-registers, because the port arrives late in the cycle.
+48-bit mux. The age of the stored record against `now` is one more subtract beside the
+first, taken against a copy of `now` that each pipeline registers beside its bank,
+because the port arrives late in the cycle and the banks stand far apart. The new
+implant's own age against `now` is taken at its request stage, once for the four
+pipelines, and travels down the pipeline as a flag.
 
 Implant compare. With d = (new - old) mod 2^32, close = old_valid and (d <= WINDOW or
 (2^32 - d) mod 2^32 <= WINDOW). If old_valid and d >= 2^31 the old record is kept with
@@ -573,8 +575,9 @@ keep it so:
      - in
      - top
      - distributor's `now` register
-     - a 2:1 mux into the sweep reference register, the time hold subtract, and a
-       copy register for the age limit
+     - a 2:1 mux into the sweep reference register, the time hold subtract, the age
+       subtracts of the implant request and the decay, and a copy register in each RMW
+       pipeline for the age limit
    * - now_hold
      - out
      - quadrant

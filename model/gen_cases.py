@@ -148,6 +148,7 @@ class Case:
         words = self.take(hits)
         assert words and hits[-1] >> 63 and words[-1] >> 58 & (1 << 58) - 1 == hits[-1] & (1 << 58) - 1
         self.op(TIMED, len(hits), len(words), cycles)
+        return words
 
     def hold(self, hit, cycles):
         assert not self.chip.take(hit)
@@ -463,6 +464,8 @@ def directed(case):
     case.counters()
     edge_slots(case)
     case.counters()
+    seam_beside_plain(case)
+    case.counters()
 
 
 def every_bank(case):
@@ -532,6 +535,34 @@ def edge_slots(case):
         hits = [dcc.decay(row, column, energy(rng), t), dcc.implant(*implanted, energy(rng), t),
                 dcc.decay(*target, energy(rng), t)]
         case.timed(hits, 20)
+
+
+def seam_beside_plain(case):
+    """Seam decays joined in the cycle in which a plain word of a lower quadrant moves, for every
+    pair of a plain quadrant and a higher home quadrant, timed at the event port.
+
+    Decay E in quadrant q has no candidate and holds decay D, inside q, to the grant four cycles
+    after its own (the plan, Bank slots). Seam decay S, taken right after D, is homed in a higher
+    quadrant and reads no record of q. D and S each find one implant sent before them. D and both
+    parts of S are granted in the same cycle, so D's plain word and S's parts reach the heads of
+    their top streams together. The plain word moves while S joins (the plan, Top: Seam
+    combiner), so one round holds both, D's word first, and S's word leaves one cycle later than
+    an uncontended decay: 4 + 16 + 1 cycles after E was taken.
+    """
+    rng = case.random
+    pairs = [(0, (31, rng.randrange(33, 63))), (0, (rng.randrange(33, 63), 31)), (0, (32, rng.randrange(33, 63))),
+             (1, (rng.randrange(33, 63), 31)), (1, (rng.randrange(33, 63), 32)), (2, (32, rng.randrange(33, 63)))]
+    for number, seam in pairs:
+        assert dcc.quadrant(*seam) > number and all(dcc.quadrant(*pixel) != number for pixel in neighbors(*seam))
+        t = case.now + 1_500
+        held, plain = distinct_pixels(rng, 2, lambda: in_quadrant(rng, number, 1), spacing=3)
+        linked = rng.choice(list(neighbors(*plain)))
+        case.send([dcc.implant(*linked, energy(rng), t - rng.randrange(1, 20)),
+                   dcc.implant(*rng.choice(list(neighbors(*seam))), energy(rng), t - rng.randrange(1, 20))])
+        hits = [dcc.decay(*held, energy(rng), t), dcc.marker(t), dcc.marker(t), dcc.decay(*plain, energy(rng), t),
+                dcc.decay(*seam, energy(rng), t)]
+        words = case.timed(hits, 21)
+        assert len(words) == 2
 
 
 def issue_window(case):

@@ -40,14 +40,6 @@ module dcc_quadrant
     expiry <= cfg_expiry;
   end
 
-  // TIME
-  // The record compares read a registered copy, because the port arrives late in the cycle.
-  logic [31:0] now_local;
-
-  always_ff @(posedge clk_core) begin
-    now_local <= now;
-  end
-
   // HIT QUEUE
   logic             clear_done;
   logic [ISSUE_WINDOW-1:0]       grant;
@@ -168,7 +160,7 @@ module dcc_quadrant
   logic [31:0] request_age;
   logic        request_stale;
 
-  assign request_age = now_local - request_timestamp;
+  assign request_age = now - request_timestamp;
   assign request_stale = request_age[31];
 
   logic [3:0]       sram_mem_enable;
@@ -203,7 +195,7 @@ module dcc_quadrant
       .request_timestamp(request_timestamp),
       .request_stale(request_stale),
       .reference(reference),
-      .now(now_local),
+      .now(now),
       .inflight_implant(inflight_implant[bank]),
       .inflight_locked(inflight_locked[bank]),
       .inflight_address(inflight_address[bank]),
@@ -276,7 +268,7 @@ module dcc_quadrant
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .window(window),
-    .now(now_local),
+    .now(now),
     .decay_grant(decay_grant),
     .decay_late(window_entry[0].late),
     .decay_seam(window_entry[0].seam),

@@ -207,6 +207,15 @@ module rmw_pipeline
   assign sram_read_enable = request_read;
   assign sram_address = write_enable ? write_address : request_address;
 
+  // TIME
+  // A copy of now beside the bank for the age limit, because the port arrives late in the
+  // cycle and the RMW pipelines stand far apart.
+  logic [31:0] now_copy;
+
+  always_ff @(posedge clk) begin
+    now_copy <= now;
+  end
+
   // RECORD UPDATE
   // With d = new - old, the test -d <= WINDOW is made as d - 1 >= ~WINDOW on the same operands.
   logic        old_valid;
@@ -240,7 +249,7 @@ module rmw_pipeline
   // counts as expired and is cleared by the sweep, and such an implant leaves the record
   // as it is. The implant's own age was taken at its request stage, which is exact here
   // because now moves by at most 1 us over the two stages.
-  assign record_age = now - old_timestamp;
+  assign record_age = now_copy - old_timestamp;
   assign record_stale = record_age[31];
   assign hit_stale = write_implant & write_stale;
   assign live = old_valid & ~record_stale;

@@ -23,14 +23,21 @@ proofs_rmw_pipeline = env PROOF_REFERENCE=$(PROOFS_REFERENCE_FILE) PROOF_REVISED
   $(PROOFS_YOSYS) -q -l $(2)/yosys.log -c checks/proofs/rmw_pipeline.tcl
 
 # RMW PIPELINE
+# The record age limit came later and changes the results on purpose, so the proof
+# takes a copy with it taken out (checks/proofs/age_limit_out.py): everything else
+# must still equal the reference.
+PROOFS_AGE_LIMIT_OUT := python3 checks/proofs/age_limit_out.py
+
 proofs-rmw-pipeline:
 	@mkdir -p $(PROOFS_BUILD)/rmw_pipeline
-	$(call proofs_rmw_pipeline,rtl/rmw_pipeline.sv,$(PROOFS_BUILD)/rmw_pipeline)
+	$(PROOFS_AGE_LIMIT_OUT) rtl/rmw_pipeline.sv $(PROOFS_BUILD)/rmw_pipeline/rmw_pipeline.sv
+	$(call proofs_rmw_pipeline,$(PROOFS_BUILD)/rmw_pipeline/rmw_pipeline.sv,$(PROOFS_BUILD)/rmw_pipeline)
 
 # The yield no longer compares the addresses.
 proofs-fault-rmw-pipeline:
 	@mkdir -p $(PROOFS_BUILD)/fault
-	sed 's/(request_address == access_address)/1'\''b1/' rtl/rmw_pipeline.sv > $(PROOFS_BUILD)/fault/rmw_pipeline.sv
-	! cmp -s rtl/rmw_pipeline.sv $(PROOFS_BUILD)/fault/rmw_pipeline.sv
+	$(PROOFS_AGE_LIMIT_OUT) rtl/rmw_pipeline.sv $(PROOFS_BUILD)/fault/age_limit_out.sv
+	sed 's/(request_address == access_address)/1'\''b1/' $(PROOFS_BUILD)/fault/age_limit_out.sv > $(PROOFS_BUILD)/fault/rmw_pipeline.sv
+	! cmp -s $(PROOFS_BUILD)/fault/age_limit_out.sv $(PROOFS_BUILD)/fault/rmw_pipeline.sv
 	$(PROOFS_EXPECT) --fault "yield without address compare" --expect "counterexample at the ports" \
 	  --log $(PROOFS_BUILD)/fault/proof.log -- $(call proofs_rmw_pipeline,$(PROOFS_BUILD)/fault/rmw_pipeline.sv,$(PROOFS_BUILD)/fault)

@@ -117,7 +117,7 @@ whose clock gates are enabled from flops, so that no port reaches a clock gate's
 through logic, and brings hit port to event port to 16 cycles; 250baf8 (from
 q-signoff-9's worst path) forms the RMW pipeline's yield from stage registers and keeps
 the hit queue's occupancy as a thermometer register. `make proofs` proves the new
-pipeline equal to the previous one and `make cosim` runs both hit queues for 4,000,000
+pipeline, with the later record age limit taken out, equal to the previous one and `make cosim` runs both hit queues for 4,000,000
 cycles with no difference, each with a fault case that must fail, both in CI. The die
 outline is 3,447.36 x 1,723.68 um (2.0000:1) with the quadrant at 839.52 x 1,205.82 um,
 and the quadrant's starting utilization was 52.90% at freeze, all measured by the area
