@@ -111,3 +111,7 @@ top-patch-3,dcc_top,patch,,,,,,,2026-12-28,7aadb45+wt,"top patch on top-interim-
 top-patch-4,dcc_top,patch,-6.904,-7569.270,0.075,,0,,2026-12-28,7aadb45+wt,"top patch on top-interim-2 with PATCH_GRT_ITERATIONS = 0 and congested guides rewritten: repair +0.101 ns on its figure, 1703 nets routed, no violation, no antenna net, but detours again (out_data[6] Q net 0.852 pF): setup -6.904 ns; the stage kept its input; not a design figure"
 q-patch-3,dcc_quadrant,final,0.032,0.000,0.051,,4,443966,2026-12-28,7aadb45,"make from an empty build folder through five ECO rounds and the patch stage (gate trim, antenna split, 54 nets routed over stored wires): detailed routing ended at the iteration cap with 4 Metal2 shorts at gen_entry[4]'s gate delay net; antenna check 0 nets; no net in pieces; final extraction setup +0.032 ns, hold +0.198 / +0.051 ns"
 q-signoff-21,dcc_quadrant,signoff,0.032,0.000,,,7,443970,2026-12-28,7aadb45,"signoff run -j 12 --record on q-patch-3: SIGNOFF FAIL, 24 passed; slack and antenna now pass (fail only on their pending rows); routing 7 spacing faults, drc M2.b/M3.b/M3.e 5 markers, lvs 4 shorts, all at the restored trunk wires; PATCH = 0 again"
+q-route-28,dcc_quadrant,repair_timing,-2.973,-84.548,,,,,2026-12-28,b719fbb,"record age limit, one copy of now south of the banks: 45 sg13g2_buf_1 rebuffer cells in series from the band's age compare to sweep_advance; stopped at global route"
+q-route-29,dcc_quadrant,repair_timing,-3.064,-376.240,0.211,,,455962,2026-12-28,0364e3e,"a copy of now in each RMW pipeline: the rebuffer chain again (read_record to sweep_advance); starting utilization 57.32%; stopped at global route"
+q-route-30,dcc_quadrant,repair_timing,-2.982,-208.172,0.211,,,452121,2026-12-28,0364e3e+wt,"second tree-stage repair without buffering: repair -1.258 ns, legalization moved cells up to 534.7 um (delta HPWL 10%), worst paths event_ready into the event queue; central region full in the south-west; stopped in global route"
+q-route-31,dcc_quadrant,repair_timing,-1.584,-83.480,0.215,,,444628,2026-12-28,0364e3e+wt,"BAND_UTILIZATION 44, 6 threads, build/scratch/qx1: legalization up to 292.6 um (delta HPWL 2%); worst paths the band's in-flight signals into the hit queue's entry gate enables"

@@ -52,8 +52,12 @@ export CHANNEL_BUFFER      = sg13g2_buf_4
 # region was full, and global routing did not converge (q-route-14); at 45% the
 # central region gains 30 um of rows. At 45% the cut across the band's west
 # end, which every net to the channel crosses, was 111 over after the first
-# global route (q-route-20); at 40% the band gains 15 um of rows there.
-export BAND_UTILIZATION    = 40
+# global route (q-route-20); at 40% the band gains 15 um of rows there. The
+# record age limit added 16,000 um2, and at 40% the central region's south-west
+# filled up: legalization after the tree-stage repair moved cells up to 535 um
+# and read -2.982 ns (q-route-30). At 44% it moved them up to 293 um and read
+# -1.584 ns (q-route-31).
+export BAND_UTILIZATION    = 44
 # One tie cell serves up to TIE_MAX_FANOUT pins within TIE_REACH um. With one
 # a pin, the 3,215 tie-high cells on the reset pins of registers without a
 # reset took 23,000 um2, and at global route q-route-16 filled 93% of the

@@ -16,7 +16,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -s
 
 # REBUFFER CHAINS
 # Setup repair can string a dozen single-load rebuffer cells in series on a
-# path and then stop on it. Such chains go, and setup is repaired once more.
+# path and then stop on it. Such chains go, and setup is repaired once more
+# without new buffers, since a second pass that may buffer strung 45 of them
+# again on the age compare of the band's RMW pipeline (q-route-28).
 set chained {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match rebuffer* [file tail [$inst getName]]]} {
@@ -37,8 +39,8 @@ puts "Rebuffer cells in chains: [llength $chained]"
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -match_cell_footprint \
-    -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering \
+    -match_cell_footprint -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -match_cell_footprint -verbose

@@ -22,7 +22,19 @@ lists every run with its commit.
 
 ## Status
 
-The design is **not signed off** at either level. The figures below name their runs;
+The design is **not signed off** at either level.
+
+The RTL changed after the layouts of record, to mend two design faults: a record whose
+age passed 2^31 between sweep visits was never cleared and was then read as a later
+time, and an APB transfer could hang when the core's reset synchronizer saw rst_core_n
+rise more than about 3 ns after the APB side did. Commits b719fbb and 0364e3e add the
+record age limit and the time hold (a new quadrant output, now_hold), take the APB
+side's view of the core reset from the core's own synchronizer, and add the tests that
+fail on the previous RTL. Every layout, sign-off and own-check figure below is of the
+RTL before that change (the quadrant of commit eadb16d's RTL, the top of commit
+419e78b's); they stand until both levels have been built and signed off again on the
+mended RTL. That rebuild has started: see Open items.
+ The figures below name their runs;
 runs/runs.csv gives each run's commit. The quadrant of record is q-eco-24 (q-route-27,
 commit eadb16d, with five ECO rounds of commits 19462f0 and 582ff31), signed off as
 q-signoff-20 (`--record`, flow of commit 931ebd5); the top of record is
@@ -132,11 +144,11 @@ test.
 | hit port to event port, uncontended | <= 16 cycles | 16 (with the quadrant's input stage) | bench workload, commit 88b9415; q-signoff-20 |
 | event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-20 |
 | bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.5% and 99.5% | `signoff run --only coverage`, commit 0fcbf6e |
-| mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | `signoff run --only mutants`, commit 88b9415 |
-| mutants caught, quadrant draw | 26 of 30, 14 of 20 | pass | q-signoff-20 |
+| mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants`, commit 0364e3e |
+| mutants caught, quadrant draw | 26 of 30, 14 of 20 | pass, no survivor | `make bench` (CI), commit b719fbb |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
-| partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); **54.64%**, above the target, on the same outline after the two RTL changes (floorplan check of q-route-20, within its 2 points) | own floorplan and area checks |
+| partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); 54.64% on the same outline after the two RTL changes (q-route-20, within the floorplan check's 2 points); **57.32%** with the record age limit (q-route-29, pending) | own floorplan and area checks |
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
 | quadrant global-route overflow | 0 | **54 gcells** at the band's west end and the channel's west edge, which detailed routing takes round (q-route-25) | global route, 50 rounds |
 | quadrant detailed routing | 0 faults | none after routing and after each ECO round's reroute (q-route-27, q-eco-24) | detailed route and ECO stages; sign-off routing, q-signoff-20 |
@@ -196,9 +208,9 @@ Open items, largest first:
   either the skew goes into the skew table as a scheduled offset with its reason, or
   the enable paths are shortened so that the skew is not needed. Own checks across
   both levels were not run on the current databases.
-- The quadrant's starting utilization is 54.64% against the specification's 53% on
-  the outline of RTL freeze, since the two RTL changes after freeze; the outline is
-  held as the die-area goal requires.
+- The quadrant's starting utilization is 57.32% against the specification's 53% on
+  the outline of RTL freeze, since the two RTL changes after freeze and the record
+  age limit; the outline is held as the die-area goal requires (pending).
 - The own flat timing reads 0.14 to 0.15 ns worse than sign-off on the same quadrant
   (kit's Liberty in the checks, the ORFS platform's copy in the flow); not traced.
 
