@@ -115,3 +115,6 @@ q-route-28,dcc_quadrant,repair_timing,-2.973,-84.548,,,,,2026-12-28,b719fbb,"rec
 q-route-29,dcc_quadrant,repair_timing,-3.064,-376.240,0.211,,,455962,2026-12-28,0364e3e,"a copy of now in each RMW pipeline: the rebuffer chain again (read_record to sweep_advance); starting utilization 57.32%; stopped at global route"
 q-route-30,dcc_quadrant,repair_timing,-2.982,-208.172,0.211,,,452121,2026-12-28,0364e3e+wt,"second tree-stage repair without buffering: repair -1.258 ns, legalization moved cells up to 534.7 um (delta HPWL 10%), worst paths event_ready into the event queue; central region full in the south-west; stopped in global route"
 q-route-31,dcc_quadrant,repair_timing,-1.584,-83.480,0.215,,,444628,2026-12-28,0364e3e+wt,"BAND_UTILIZATION 44, 6 threads, build/scratch/qx1: legalization up to 292.6 um (delta HPWL 2%); worst paths the band's in-flight signals into the hit queue's entry gate enables"
+q-route-32,dcc_quadrant,global_route,-4.095,-551.0,,3537,,,2026-12-28,2b338e8,"BAND_UTILIZATION 44 through make, 8 threads: tree stage -1.584 ns as q-route-31; global route 21 minutes, four rounds of 50 iterations, 3,537 over (q-route-25: 54), over b1, b2, the west channel and the band, part of the hit queue and scheduler placed west of b0; repair on the routed estimate at -4.095 ns when stopped"
+q-route-33,dcc_quadrant,repair_timing,-4.499,-422.028,0.230,,,,2026-12-28,2b338e8+wt,"test: age compare from the now port without the per-pipeline copies (not committed): starting utilization 56.23%; repair -3.361 ns at gen_rmw[1] sweep_advance from the now port; the copies stay"
+q-route-34,dcc_quadrant,global_route,-2.336,-49.542,0.187,2300,,,2026-12-28,2b338e8,"BAND_UTILIZATION 50 (command line), 8 threads, build/scratch/qx2: band 113.4 um; tree stage repair -0.730 ns, -2.336 ns after legalization; global route 2,300 over at the band's west end and the channel; stopped"

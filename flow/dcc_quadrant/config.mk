@@ -56,7 +56,8 @@ export CHANNEL_BUFFER      = sg13g2_buf_4
 # record age limit added 16,000 um2, and at 40% the central region's south-west
 # filled up: legalization after the tree-stage repair moved cells up to 535 um
 # and read -2.982 ns (q-route-30). At 44% it moved them up to 293 um and read
-# -1.584 ns (q-route-31).
+# -1.584 ns (q-route-31), but global routing ended 3,537 over (q-route-32); at 50%
+# it ended 2,300 over at the band's west end (q-route-34).
 export BAND_UTILIZATION    = 44
 # One tie cell serves up to TIE_MAX_FANOUT pins within TIE_REACH um. With one
 # a pin, the 3,215 tie-high cells on the reset pins of registers without a

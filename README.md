@@ -179,6 +179,17 @@ merger queues (1,178 each).
 
 Open items, largest first:
 
+- Rebuild on the mended RTL. Both levels must be built, signed off and checked again
+  on the RTL of commit 0364e3e before any figure below applies to it. The quadrant
+  does not route yet: the age limit added 16,000 um2 (57.43% starting utilization on
+  the fixed outline), the central region filled up, part of the hit queue and
+  scheduler went to the corner west of b0, and global routing ended 3,537 gcells over
+  (q-route-32, against 54 in q-route-25), after -1.584 ns at the tree stage (q-route-27:
+  -0.204 ns). Without the per-pipeline copies of `now` the tree stage read -4.499 ns
+  (q-route-33). Records q-route-28 to q-route-33 in runs/dcc_quadrant_closure.rst. The
+  next step is room for the central region's logic on the outline: the band's share,
+  or fewer band-to-central nets.
+
 - Top setup, -0.229 ns (above): the stream skids of the west quadrants sit up to
   1.7 mm from the seam combiner and the merger. Gate lift took the skid gates'
   enables out of the worst paths; what is left are data paths whose launch and
