@@ -118,3 +118,4 @@ q-route-31,dcc_quadrant,repair_timing,-1.584,-83.480,0.215,,,444628,2026-12-28,0
 q-route-32,dcc_quadrant,global_route,-4.095,-551.0,,3537,,,2026-12-28,2b338e8,"BAND_UTILIZATION 44 through make, 8 threads: tree stage -1.584 ns as q-route-31; global route 21 minutes, four rounds of 50 iterations, 3,537 over (q-route-25: 54), over b1, b2, the west channel and the band, part of the hit queue and scheduler placed west of b0; repair on the routed estimate at -4.095 ns when stopped"
 q-route-33,dcc_quadrant,repair_timing,-4.499,-422.028,0.230,,,,2026-12-28,2b338e8+wt,"test: age compare from the now port without the per-pipeline copies (not committed): starting utilization 56.23%; repair -3.361 ns at gen_rmw[1] sweep_advance from the now port; the copies stay"
 q-route-34,dcc_quadrant,global_route,-2.336,-49.542,0.187,2300,,,2026-12-28,2b338e8,"BAND_UTILIZATION 50 (command line), 8 threads, build/scratch/qx2: band 113.4 um; tree stage repair -0.730 ns, -2.336 ns after legalization; global route 2,300 over at the band's west end and the channel; stopped"
+q-route-35,dcc_quadrant,global_route,-2.104,-16.216,0.220,226,,,2026-12-28,78e6ff8+wt,"diagnostic, not a design: the band's RMW pipelines fed request_timestamp in place of now (no now bus into the band), BAND_UTILIZATION 44: global route 226 over against 3,537 in q-route-32; the now bus through the west channel is the main cause"

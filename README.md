@@ -186,9 +186,11 @@ Open items, largest first:
   scheduler went to the corner west of b0, and global routing ended 3,537 gcells over
   (q-route-32, against 54 in q-route-25), after -1.584 ns at the tree stage (q-route-27:
   -0.204 ns). Without the per-pipeline copies of `now` the tree stage read -4.499 ns
-  (q-route-33). Records q-route-28 to q-route-33 in runs/dcc_quadrant_closure.rst. The
-  next step is room for the central region's logic on the outline: the band's share,
-  or fewer band-to-central nets.
+  (q-route-33). A diagnostic run without the 32 wires of `now` into the band ended
+  global route 226 over (q-route-35), so that bus, through the west channel, is the
+  main cause. Records q-route-28 to q-route-35 in runs/dcc_quadrant_closure.rst. The
+  next step is to bring `now` to the band over fewer wires (a copy there may lag `now`
+  by up to six cycles).
 
 - Top setup, -0.229 ns (above): the stream skids of the west quadrants sit up to
   1.7 mm from the seam combiner and the merger. Gate lift took the skid gates'
