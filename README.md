@@ -34,13 +34,13 @@ fail on the previous RTL. Every layout, sign-off and own-check figure below is o
 RTL before that change (the quadrant of commit eadb16d's RTL, the top of commit
 419e78b's); they stand until both levels have been built and signed off again on the
 mended RTL. That rebuild has started: see Open items.
- The figures below name their runs;
-runs/runs.csv gives each run's commit. The quadrant of record is q-eco-24 (q-route-27,
+
+The figures below name their runs; runs/runs.csv gives each run's commit. The quadrant of record is q-eco-24 (q-route-27,
 commit eadb16d, with five ECO rounds of commits 19462f0 and 582ff31), signed off as
 q-signoff-20 (`--record`, flow of commit 931ebd5); the top of record is
 top-route-17 (commit 419e78b's flow on q-eco-24's views, without its ECO stage), signed off as top-signoff-12 (`--record`). RTL, testbench, reference model and both Murphi protocol models are
 complete at full size and pass. Both levels run from synthesis to a routed GDS by
-`make`, and every figure was measured on the machine that this session ran on.
+`make`, and every figure was measured on a machine of this kind.
 Every sign-off miss stands in signoff/pending with its figure, cause and attempts.
 
 - Quadrant (q-signoff-20): **SIGNOFF FAIL**, 27 passed, with two misses, both in
@@ -119,8 +119,9 @@ Every sign-off miss stands in signoff/pending with its figure, cause and attempt
   top-route-11 with q-eco-9 (checks_t23): 24 passed, 4 failed (starting
   utilization, flat setup at slow -0.340 ns, the top's clock tree at slow: 5.424 ns
   against 5.1 ns, spread 0.929 ns against 0.8 ns); not run on the current databases.
-- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221, 7aadb45 and f96c95b with an
-  empty HOME and a bare PATH printed "ci: 7 passed, 0 failed" on this machine.
+- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221, 7aadb45, f96c95b, 0364e3e
+  and 53758ce with an empty HOME and a bare PATH printed "ci: 7 passed, 0 failed" on
+  machines of this kind (53758ce in 17 minutes, with mutants at both levels).
 
 **RTL freeze** was declared at commit 1e211b1. Two commits changed the RTL after it,
 each for a reason from a sign-off report, and the outline of the freeze is kept:
