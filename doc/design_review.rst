@@ -208,8 +208,9 @@ DR-17 to DR-20.
      - The hold acts at a lag of 2^29, so the lag stays below 2^29 + 2^30 + 1 and every
        record within WINDOW <= 2^29 of a waiting hit stays below the age limit. For a
        larger WINDOW the loss is stated in the interface note (Time).
-     - bench run wrap (held decays under a stall)
-     - open
+     - bench run wrap (held decays under a stall; with the hold at 2^30 seven of them
+       lost their winners)
+     - closed
    * - DR-18
      - With WINDOW = EXPIRY = 2^31 - 1, a decay whose candidate is 2^31 - 1 older waits
        137 cycles, `now` moves on by 1 us, and the candidate reaches the age limit.
@@ -224,8 +225,8 @@ DR-17 to DR-20.
        of ref, which follows it, and the hold rises for a cycle on an idle chip.
      - low
      - The hold is raised only while a hit waits in the quadrant.
-     - bench run wrap
-     - open
+     - plan, Time hold
+     - open: no test looks for the missing hold on an idle chip
    * - DR-20
      - The plan's sweep clear rule read as counting invalid records past the age limit
        (every empty slot after the first word with ts >= 2^31); and the 1,914 us between
