@@ -225,8 +225,9 @@ DR-17 to DR-20.
        of ref, which follows it, and the hold rises for a cycle on an idle chip.
      - low
      - The hold is raised only while a hit waits in the quadrant.
-     - plan, Time hold
-     - open: no test looks for the missing hold on an idle chip
+     - bench run wrap (bursts timed at the event port right after jumps of `now` on an
+       idle chip; the unqualified hold loses a cycle and fails them)
+     - closed
    * - DR-20
      - The plan's sweep clear rule read as counting invalid records past the age limit
        (every empty slot after the first word with ts >= 2^31); and the 1,914 us between

@@ -55,6 +55,7 @@ SWEEP_PERIOD = 16            # cycles between two sweeps of a bank that no windo
 IDLE_PASS_CYCLES = 256 * SWEEP_PERIOD + 512   # an idle chip's pass over every record, with margin
 MICROSECOND_CYCLES = 137     # the fastest that timestamps may advance: 1 us per 137 cycles
 LEAP = (1 << 30) - 1         # us, a step of `now` just inside the interface's 2^30 between words
+LATENCY_CYCLES = 16          # an uncontended decay, from the edge that takes it to its word
 
 
 class Case:
@@ -723,6 +724,8 @@ def wrap(case):
     late_past_half(case)
     case.core_reset()
     held_time(case)
+    case.core_reset()
+    idle_jumps(case)
 
 
 def leaps(case, target):
@@ -853,6 +856,41 @@ def held_time(case):
     # the first implant, 2^32 + 50 us on
     leaps(case, t + (1 << 32) + 50)
     assert not case.send([dcc.decay(*pixel, energy(rng), case.now)])
+    case.counters()
+
+
+def idle_jumps(case):
+    """Jumps of `now` by 2^29 us or more with no hit waiting, each followed at once by hits to
+    every quadrant, timed at the event port.
+
+    With no hit waiting, ref follows `now` one cycle later, so a jump of `now` alone raises no
+    time hold (the plan, Expiry sweep). The first word after the core reset loads `now` with
+    3,000,000,000; after an idle pass, a marker moves it on by 2^30 - 1. Each burst writes a
+    winner in quadrant 3, then implants to the other quadrants, then a decay beside the winner.
+    The winner is written four cycles before the decay's grant, and no other hit goes to
+    quadrant 3 (the plan, Bank slots). The hits go back to back, so the decay is taken
+    len(hits) - 1 cycles after the first hit, and with nothing ahead of it its word leaves
+    LATENCY_CYCLES later (the plan, Pipeline and latency). A hold raised by the jump alone
+    would lose a cycle at the port.
+    """
+    rng = case.random
+
+    def burst(t, lead=()):
+        winner = in_quadrant(rng, 3, 2)
+        hits = list(lead) + [dcc.implant(*winner, energy(rng), t)]
+        hits += [dcc.implant(*in_quadrant(rng, number), energy(rng), t) for _ in range(2) for number in range(3)]
+        hits.append(dcc.decay(*rng.choice(list(neighbors(*winner))), energy(rng), t))
+        [word] = case.timed(hits, len(hits) - 1 + LATENCY_CYCLES)
+        assert word & (1 << 58) - 1 == hits[len(lead)] & (1 << 58) - 1
+
+    # the first word after the core reset
+    burst(3_000_000_000)
+    case.counters()
+
+    # a marker after an idle pass
+    case.idle_pass()
+    t = case.now + LEAP & MASK
+    burst(t, [dcc.marker(t)])
     case.counters()
 
 
