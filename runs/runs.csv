@@ -120,3 +120,4 @@ q-route-33,dcc_quadrant,repair_timing,-4.499,-422.028,0.230,,,,2026-12-28,2b338e
 q-route-34,dcc_quadrant,global_route,-2.336,-49.542,0.187,2300,,,2026-12-28,2b338e8,"BAND_UTILIZATION 50 (command line), 8 threads, build/scratch/qx2: band 113.4 um; tree stage repair -0.730 ns, -2.336 ns after legalization; global route 2,300 over at the band's west end and the channel; stopped"
 q-route-35,dcc_quadrant,global_route,-2.104,-16.216,0.220,226,,,2026-12-28,78e6ff8+wt,"diagnostic, not a design: the band's RMW pipelines fed request_timestamp in place of now (no now bus into the band), BAND_UTILIZATION 44: global route 226 over against 3,537 in q-route-32; the now bus through the west channel is the main cause"
 top-interim-3,dcc_top,final,-1.069,-326.888,0.186,,,,2026-12-28,53758ce,"top of the mended RTL on interim views from q-route-31 (a quadrant that does not route yet), 6 threads, build/scratch/ti3: the flow runs to GDS with the new pin and APB reset bound; 2 Metal5 shorts left in detailed routing; worst paths the west stream skids into the merger queues; not a design figure"
+q-route-36,dcc_quadrant,global_route,-1.103,-45.560,0.196,709,,,2026-12-28,a1392c4+wt,"diagnostic, not a design: only 16 wires of now into the band (high half from request_timestamp), BAND_UTILIZATION 44: global route 709 over (32 wires: 3,537; none: 226)"

@@ -187,11 +187,11 @@ Open items, largest first:
   scheduler went to the corner west of b0, and global routing ended 3,537 gcells over
   (q-route-32, against 54 in q-route-25), after -1.584 ns at the tree stage (q-route-27:
   -0.204 ns). Without the per-pipeline copies of `now` the tree stage read -4.499 ns
-  (q-route-33). A diagnostic run without the 32 wires of `now` into the band ended
-  global route 226 over (q-route-35), so that bus, through the west channel, is the
-  main cause. Records q-route-28 to q-route-35 in runs/dcc_quadrant_closure.rst. The
-  next step is to bring `now` to the band over fewer wires (a copy there may lag `now`
-  by up to six cycles).
+  (q-route-33). Diagnostic runs with 16 and with none of the 32 wires of `now` into
+  the band ended global route 709 and 226 over (q-route-36, -35), so that bus, through
+  the west channel, is the main cause. Records q-route-28 to q-route-36 in
+  runs/dcc_quadrant_closure.rst. The next step is to bring `now` to the band over 8 or
+  16 wires in beats (a copy there may lag `now` by up to six cycles).
 
 - Top setup, -0.229 ns (above): the stream skids of the west quadrants sit up to
   1.7 mm from the seam combiner and the merger. Gate lift took the skid gates'
