@@ -421,7 +421,8 @@ Registers
 
 APB3 with wait states: apb_pready stays 0 during the access phase until the transfer
 has crossed to the core clock and back. At the rated clocks this takes at most 4 wait
-states, and at most 6 when a core reset meets the transfer. apb_pslverr is
+states, at most 6 when a core reset meets the transfer, and at most 7 when the access
+phase starts within 3 pclk cycles after presetn rises. apb_pslverr is
 1 for an unmapped address, a write to a read-only register, and a transfer that meets
 a core reset. An erroring read returns 0, and an erroring write changes nothing.
 
