@@ -232,13 +232,17 @@ an implant is not stored and leaves the record as it was, and a decay finds no
 candidate.
 
 A hit that waits in a quadrant holds back that quadrant's expiry sweep (see Expiry).
-Once `now` has moved on by 2^29 us or more from the time at which the sweep stopped,
-the chip takes no word until the waiting hits have gone on, and hit_ready falls when
-the two-entry input buffer is full. This happens only when the event port stalls for
-about 9 minutes while words keep arriving. With WINDOW up to 2^29, a hit that waits
-therefore finds the same records as it would have found at once. With a larger WINDOW,
-a record in its window may reach the age limit of 2^31 while it waits, and is then
-missing to it.
+Once `now` has moved on by 2^29 - 2^24 us (520,093,696 us) or more from the time at
+which the sweep stopped, the chip takes no word until the waiting hits have gone on, and
+hit_ready falls when the two-entry input buffer is full. This happens only when the event
+port stalls for about 9 minutes while words keep arriving. While a hit waits, `now` stays
+less than 2^29 + 2^30 - 1 us past the time at which the sweep stopped, whatever the words
+that waited in the input buffer carry. With WINDOW up to 2^29, a hit that waits therefore
+finds the same records as it would have found at once. With a larger WINDOW, a record in
+its window may reach the age limit of 2^31 while it waits, and is then missing to it.
+A word whose timestamp lies 2^24 us or more after `now`, and is not late, waits one
+cycle in the input buffer when the word before it was taken, not late, at the previous
+edge.
 
 Function
 --------

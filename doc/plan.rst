@@ -193,18 +193,23 @@ to stat_pileup takes the same register.
   ref, so the sweep cannot clear it while other quadrants move `now` on.
 - Time hold. A hit can wait for event credit for any time, so ref can fall behind
   `now` without bound. The quadrant raises now_hold from a flop while a hit waits and
-  (now - ref) mod 2^32 >= 2^29, and the distributor then takes no word. With no hit
-  waiting, ref follows `now` one cycle later, so a jump of `now` alone raises no hold.
-  One more word can be taken before the hold acts. A step is at most 2^30, and the
-  timestamp rate of the interface note allows at most 1 us more in those cycles, so
-  now - ref stays below 2^29 + 2^30 + 1. Every stored timestamp lies in
-  (now - 2^31, now] once the age limit is applied, so ref - ts lies in (-2^31, 2^31)
-  and the compare against ref reads it exactly. An on-time waiting hit is never older
-  than ref, so its own age stays below 2^31, and a late one below 2^32, where the age
-  limit still reads it. A record that an on-time waiting hit can find is at most
-  WINDOW older than ref, so for WINDOW <= 2^29 it stays below the age limit. Between
-  two visits of one record `now` moves on by at most one step and 1,914 us, so no
-  record can reach 2^32 unseen.
+  (now - ref) mod 2^32 >= 2^29 - 2^24, and the distributor then takes no word. With no
+  hit waiting, ref follows `now` one cycle later, so a jump of `now` alone raises no hold.
+  The hold that the distributor sees at an edge comes from `now` as it was two edges
+  before, so the word taken right after the one that crossed is not held. The
+  distributor therefore takes a word that moves `now` by a long step (2^24 or more, not
+  late) only when `now` did not move at the previous edge, and of the two moves that the
+  hold does not see, at most one is long. A step is at most 2^30, whatever time its word
+  waited in the input buffer, so now - ref stays at or below
+  (2^29 - 2^24 - 1) + 2^30 + (2^24 - 1) = 2^29 + 2^30 - 2.
+  Every stored timestamp lies in (now - 2^31, now] once the age limit is applied, so
+  ref - ts lies in (-2^31, 2^31) and the compare against ref reads it exactly. An
+  on-time waiting hit is never older than ref, so its own age stays below 2^31, and a
+  late one below 2^32, where the age limit still reads it. A record that an on-time
+  waiting hit can find is at most WINDOW older than ref, so for WINDOW <= 2^29 its age
+  stays at or below 2^31 - 2, below the age limit. The long-step wait costs one cycle
+  only after a gap of 2^24 us, and never under load. Between two visits of one record
+  `now` moves on by at most one step and 1,914 us, so no record can reach 2^32 unseen.
 - Power-up clear. After a core reset every bank writes all 256 addresses to zero, one
   per cycle, before hit_ready rises. stat_clear_done reports the end.
 
@@ -263,7 +268,8 @@ core reset loads `now` and is never late. Each later word is late when
 (ts - now) mod 2^32 >= 2^31; a word that is not late sets `now` to ts. The quadrants
 receive `now` from this register. `now` changes only at an edge at which every
 quadrant takes the word offered at its hit port, or has none offered. No word is taken while
-any quadrant raises now_hold (Expiry sweep).
+any quadrant raises now_hold, and a word whose step from `now` is 2^24 or more waits while
+`now` moved at the previous edge (Expiry sweep, Time hold).
 
 Seam combiner. The head of every quadrant stream is looked at in turn. A word that is
 not a seam result moves to the merger input queue of its quadrant. A seam result waits

@@ -100,6 +100,7 @@ class Case:
         words = self.take(hits)
         assert len(words) == len(hits), "the bench adjusts HITS and EVENTS for decays with a winner only"
         self.op(FILL, len(hits), len(words), margin)
+        return words
 
     def load(self, count, decaying, timestamp, shift):
         """Made by the bench: hit i goes to quadrant i % 4. A quadrant in the mask `decaying` gets
@@ -726,6 +727,10 @@ def wrap(case):
     held_time(case)
     case.core_reset()
     idle_jumps(case)
+    case.core_reset()
+    buffered_steps(case)
+    case.core_reset()
+    held_window_edge(case)
 
 
 def leaps(case, target):
@@ -892,6 +897,102 @@ def idle_jumps(case):
     t = case.now + LEAP & MASK
     burst(t, [dcc.marker(t)])
     case.counters()
+
+
+def winners(words):
+    """(row, column, timestamp) of the implant in each data word."""
+    return [(word >> 52 & 63, word >> 46 & 63, word & MASK) for word in words]
+
+
+def buffered_steps(case):
+    """Two markers, each 2^30 us on from the last, that reach the chip while decays with a winner
+    wait in quadrant 2 for the stalled event port, with WINDOW = 100 and EXPIRY = 1,000.
+
+    Implants at every pixel of the lower half of quadrant 2 load `now` with 5,000, and decays at
+    that time go to the same pixels. A first stall counts the decays that the chip takes before
+    hit_ready falls, and the same decays are then sent one short of that: the distributor holds
+    a decay that the full quadrant does not take, and the last decay waits in the input buffer
+    behind it, so HITS, read once the quadrant has settled, is one less than the port took.
+    Marker X at 5,000 + 2^30 then fills the input buffer, and marker Y at 5,000 + 2^31 waits at
+    the port, with NOW still at 5,000. Once the event port is released, X moves `now` on, and
+    the time hold must stop Y until the decays in the quadrant have gone on. Every decay gives
+    the word of the implant at its own pixel.
+    """
+    rng = case.random
+    case.configure(dcc.WINDOW, 100)
+    case.configure(dcc.EXPIRY, 1_000)
+    t = 5_000
+    half = [(row, column) for row in range(48, 64) for column in range(32)]
+    case.send([dcc.implant(*pixel, energy(rng), t) for pixel in half])
+    homes = [pixel for pixel in half if pixel[1] != 31]
+
+    def pattern(count):
+        return [dcc.decay(*homes[index % len(homes)], energy(rng), t) for index in range(count)]
+
+    case.send(pattern(800), stall=True)
+    case.mode(ready=READY_LOW)
+    decays = pattern(800)
+    words = case.fill(decays, 1)
+    assert winners(words) == [(hit >> 52 & 63, hit >> 46 & 63, t) for hit in decays]
+    case.wait(64)
+    case.op(READ, dcc.HITS, case.chip.counters["hits"] - 1)
+
+    # X into the input buffer, Y at the port
+    assert not case.send([dcc.marker(t + (1 << 30))])
+    case.op(READ, dcc.NOW, t)
+    case.mode()
+    assert not case.send([dcc.marker(t + (1 << 31))], stall=True)
+    assert case.now == t + (1 << 31)
+    case.counters()
+    case.configure(dcc.EXPIRY, 100_000)
+    case.configure(dcc.WINDOW, 1_000)
+
+
+def held_window_edge(case):
+    """A decay whose only candidate is exactly WINDOW old waits in quadrant 3 for the stalled event
+    port while markers would move `now` on by 2^29 - 1, 2^30 and 1, with WINDOW = EXPIRY = 2^29.
+
+    The implant at (43, 44) goes 2^29 us before `now` = T, which the implant at (54, 56) sets.
+    Its age against the sweep's reference is then EXPIRY, so it is kept. A first stall counts the
+    decays at (54, 56) that the chip takes before hit_ready falls, and the same decays are then
+    sent 6 short of that, so that the decay at (44, 44), sent after them, is taken into the
+    quadrant and waits there with the distributor free. The quadrant takes the last decays only
+    as it grants those before them, so NOW is read 64 cycles after the first marker, which must
+    have passed and raised the time hold. The other two are offered back to back after it, with
+    markers of the last time behind them, and must wait at the port until the decays have gone
+    on. The decay at (44, 44) then gives the word of the implant at (43, 44), 2^29 us old.
+    """
+    rng = case.random
+    edge = 1 << 29
+    case.configure(dcc.WINDOW, edge)
+    case.configure(dcc.EXPIRY, edge)
+    t = 1_500_000_000
+    pixel, old, home = (44, 44), (43, 44), (54, 56)
+    assert old in neighbors(*pixel) and max(abs(home[0] - pixel[0]), abs(home[1] - pixel[1])) > 2
+    case.send([dcc.implant(*old, energy(rng), t - edge)])
+    case.send([dcc.implant(*home, energy(rng), t)])
+    assert case.chip.record_age(case.chip.records[old[0]][old[1]]) == case.chip.expiry
+
+    def pattern(count):
+        return [dcc.decay(*home, energy(rng), t) for _ in range(count)]
+
+    case.send(pattern(800), stall=True)
+    case.mode(ready=READY_LOW)
+    words = case.fill(pattern(800), 6)
+    assert set(winners(words)) == {(*home, t)}
+    words = case.send([dcc.decay(*pixel, energy(rng), t)])
+    assert winners(words) == [(*old, t - edge)]
+
+    # 2^29 - 1 on, then 2^30 and 1 more
+    case.send([dcc.marker(t + edge - 1)])
+    case.wait(64)
+    case.read(dcc.NOW)
+    case.mode()
+    markers = [dcc.marker(t + edge - 1 + (1 << 30))] + [dcc.marker(t + edge + (1 << 30))] * 5
+    case.send(markers, stall=True)
+    case.counters()
+    case.configure(dcc.EXPIRY, 100_000)
+    case.configure(dcc.WINDOW, 1_000)
 
 
 def sweep(case):

@@ -30,7 +30,10 @@ module hit_distributor
   logic [3:0]  implant_targets;
   logic [3:0]  targets;
   logic        seam;
+  logic [31:0] step;
   logic        late;
+  logic        long_step;
+  logic        moved;
   logic        take;
   logic        word_load;
   logic        now_load;
@@ -65,14 +68,21 @@ module hit_distributor
   assign seam = kind & (row_halves == 2'b11 | column_halves == 2'b11);
 
   // TIME
-  assign late = time_valid & ~serial_not_before(timestamp, now);
+  // A word is late when its timestamp lies before `now` in serial order. A long step is one of
+  // 2^24 us or more that is not late.
+  assign step = timestamp - now;
+  assign late = time_valid & step[31];
+  assign long_step = ~step[31] & (|step[30:24]);
 
   // HANDSHAKE
   // Every target takes the word as soon as its own hit_ready allows, and the next word
   // waits until all of them have. The quadrants' hit_ready is used here without a flop
   // of its own, because a registered copy would be one cycle late against their port.
-  // No word is taken while a quadrant holds now.
-  assign in_ready = &(~quadrant_valid | quadrant_ready) & ~|now_hold;
+  // No word is taken while a quadrant holds now. A quadrant raises now_hold from a flop, one
+  // cycle after `now` moves, so a word that would move `now` by a long step waits while `now`
+  // moved at the last edge. Between two looks of the time hold, `now` then moves by at most one
+  // step of up to 2^30 and one of less than 2^24 (the plan, Time hold).
+  assign in_ready = &(~quadrant_valid | quadrant_ready) & ~|now_hold & ~(moved & long_step);
   assign take = in_valid & in_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,12 +92,14 @@ module hit_distributor
       hit_taken <= 1'b0;
       marker_taken <= 1'b0;
       late_taken <= 1'b0;
+      moved <= 1'b0;
     end else begin
       quadrant_valid <= take ? targets : quadrant_valid & ~quadrant_ready;
       time_valid <= time_valid | take;
       hit_taken <= take & ~marker;
       marker_taken <= take & marker;
       late_taken <= take & late;
+      moved <= now_load;
     end
   end
 

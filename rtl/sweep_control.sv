@@ -130,11 +130,12 @@ module sweep_control
   end
 
   // TIME HOLD
-  // The top takes no word while a waiting hit has let the reference fall 2^29 us or more
-  // behind now. A hit that waits for the event port can hold the reference for any time,
-  // and one more step of up to 2^30 us still leaves every compared age below 2^31. With
-  // no hit waiting the reference catches up in the next cycle, so a jump of now alone
-  // raises no hold.
+  // The top takes no word while a waiting hit has let the reference fall 2^29 - 2^24 us or more
+  // behind now. A hit that waits for the event port can hold the reference for any time. The
+  // flop acts one cycle after `now` moves, and the distributor lets no long step (2^24 us or
+  // more) follow a move of `now` at once, so now - reference stays below 2^29 + 2^30 - 1 while
+  // a hit waits (the plan, Time hold). With no hit waiting the reference catches up in the next
+  // cycle, so a jump of now alone raises no hold.
   logic [31:0] lag;
 
   assign lag = now - reference;
@@ -143,7 +144,7 @@ module sweep_control
     if (!rst_n) begin
       now_hold <= 1'b0;
     end else begin
-      now_hold <= ~queue_empty & (|lag[31:29]);
+      now_hold <= ~queue_empty & ((|lag[31:29]) | (&lag[28:24]));
     end
   end
 
