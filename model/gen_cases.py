@@ -731,6 +731,10 @@ def wrap(case):
     buffered_steps(case)
     case.core_reset()
     held_window_edge(case)
+    case.core_reset()
+    held_window_bound(case)
+    case.core_reset()
+    held_long_step(case)
 
 
 def leaps(case, target):
@@ -990,6 +994,112 @@ def held_window_edge(case):
     case.mode()
     markers = [dcc.marker(t + edge - 1 + (1 << 30))] + [dcc.marker(t + edge + (1 << 30))] * 5
     case.send(markers, stall=True)
+    case.counters()
+    case.configure(dcc.EXPIRY, 100_000)
+    case.configure(dcc.WINDOW, 1_000)
+
+
+def held_window_bound(case):
+    """A decay whose only candidate is exactly WINDOW old waits in quadrant 1 for the stalled event
+    port while markers move `now` on by 2^29 - 2^24 - 1, 2^30 and 2^24 - 1, with WINDOW = EXPIRY =
+    2^29. That is the most that `now` can move past the sweep's reference while a hit waits (the
+    plan, Time hold).
+
+    The implant at (11, 45) goes 2^29 us before `now` = T = 3,000,000,000, which the implant at
+    (22, 56) sets, so the long step of the markers crosses 2^32. The decays at (22, 56) fill the
+    quadrant as in held_window_edge, and the decay at (12, 44), sent after them, waits there with
+    the distributor free. The first marker stays just below the time hold. The second waits one
+    cycle, as `now` has just moved, and is then taken, since the hold sees only the first; the
+    third, a short step, is taken at once, before the hold has seen the second, and 64 cycles
+    later NOW must read T + 2^29 + 2^30 - 2. Markers 1 us on must then wait at the port until the
+    decays have gone on, and the decay at (12, 44) gives the word of the implant at (11, 45),
+    2^31 - 2 us old against `now` by then.
+    """
+    rng = case.random
+    edge = 1 << 29
+    case.configure(dcc.WINDOW, edge)
+    case.configure(dcc.EXPIRY, edge)
+    t = 3_000_000_000
+    pixel, old, home = (12, 44), (11, 45), (22, 56)
+    assert old in neighbors(*pixel) and max(abs(home[0] - pixel[0]), abs(home[1] - pixel[1])) > 2
+    case.send([dcc.implant(*old, energy(rng), t - edge)])
+    case.send([dcc.implant(*home, energy(rng), t)])
+    assert case.chip.record_age(case.chip.records[old[0]][old[1]]) == case.chip.expiry
+
+    def pattern(count):
+        return [dcc.decay(*home, energy(rng), t) for _ in range(count)]
+
+    case.send(pattern(800), stall=True)
+    case.mode(ready=READY_LOW)
+    words = case.fill(pattern(800), 6)
+    assert set(winners(words)) == {(*home, t)}
+    words = case.send([dcc.decay(*pixel, energy(rng), t)])
+    assert winners(words) == [(*old, t - edge)]
+
+    # just below the hold, then a long step and a short one
+    first = t + edge - (1 << 24) - 1
+    times = [first, first + (1 << 30), t + edge + (1 << 30) - 2]
+    assert not case.send([dcc.marker(time & MASK) for time in times])
+    assert case.now == t + edge + (1 << 30) - 2 & MASK
+    case.wait(64)
+    case.read(dcc.NOW)
+    case.mode()
+    case.send([dcc.marker(t + edge + (1 << 30) - 1 & MASK)] * 5, stall=True)
+    case.counters()
+    case.configure(dcc.EXPIRY, 100_000)
+    case.configure(dcc.WINDOW, 1_000)
+
+
+def held_long_step(case):
+    """A decay whose only candidate is exactly WINDOW old waits in quadrant 2 for the stalled event
+    port while markers move `now` on by 2^29 - 2^24 - 1 and 2^30, and a third would move it on by
+    exactly 2^24, with WINDOW = EXPIRY = 2^29. A step of 2^24 is long, so the third may not follow
+    the second at once, and one cycle later the time hold sees the second (the plan, Time hold).
+
+    The implant at (45, 11) goes 2^29 us before `now` = T = 2,690,000,000, which the implant at
+    (56, 22) sets, so that only the third step crosses 2^32. The decays at (56, 22) fill the
+    quadrant as in held_window_edge, and the decay at (44, 12), sent after them, waits there with
+    the distributor free. The three markers go back to back, and the port takes all of them, the
+    third into the input buffer. The first stays just below the time hold, and the second waits one
+    cycle, as `now` has just moved, and is then taken. The third must wait, and 64 cycles later NOW
+    must read T + 2^29 + 2^30 - 2^24 - 1. Markers of the third time must then wait at the port until
+    the decays have gone on, and the decay at (44, 12) gives the word of the implant at (45, 11),
+    2^31 - 1 us old against `now` by then.
+    """
+    rng = case.random
+    edge = 1 << 29
+    case.configure(dcc.WINDOW, edge)
+    case.configure(dcc.EXPIRY, edge)
+    t = 2_690_000_000
+    pixel, old, home = (44, 12), (45, 11), (56, 22)
+    assert old in neighbors(*pixel) and max(abs(home[0] - pixel[0]), abs(home[1] - pixel[1])) > 2
+    case.send([dcc.implant(*old, energy(rng), t - edge)])
+    case.send([dcc.implant(*home, energy(rng), t)])
+    assert case.chip.record_age(case.chip.records[old[0]][old[1]]) == case.chip.expiry
+
+    def pattern(count):
+        return [dcc.decay(*home, energy(rng), t) for _ in range(count)]
+
+    case.send(pattern(800), stall=True)
+    case.mode(ready=READY_LOW)
+    words = case.fill(pattern(800), 6)
+    assert set(winners(words)) == {(*home, t)}
+    words = case.send([dcc.decay(*pixel, energy(rng), t)])
+    assert winners(words) == [(*old, t - edge)]
+
+    # just below the hold, then a long step and one of exactly 2^24
+    first = t + edge - (1 << 24) - 1
+    second = first + (1 << 30)
+    third = second + (1 << 24)
+    assert second < 1 << 32 <= third
+    assert not case.send([dcc.marker(time & MASK) for time in (first, second, third)])
+    case.wait(64)
+    # The model has taken the third marker as well, as it takes every word in port order, so
+    # the read expects the second marker's time.
+    case.op(READ, dcc.NOW, second)
+    case.mode()
+    case.send([dcc.marker(third & MASK)] * 5, stall=True)
+    assert case.now == third & MASK
     case.counters()
     case.configure(dcc.EXPIRY, 100_000)
     case.configure(dcc.WINDOW, 1_000)
