@@ -952,26 +952,16 @@ def buffered_steps(case):
     case.configure(dcc.WINDOW, 1_000)
 
 
-def held_window_edge(case):
-    """A decay whose only candidate is exactly WINDOW old waits in quadrant 3 for the stalled event
-    port while markers would move `now` on by 2^29 - 1, 2^30 and 1, with WINDOW = EXPIRY = 2^29.
-
-    The implant at (43, 44) goes 2^29 us before `now` = T, which the implant at (54, 56) sets.
-    Its age against the sweep's reference is then EXPIRY, so it is kept. A first stall counts the
-    decays at (54, 56) that the chip takes before hit_ready falls, and the same decays are then
-    sent 6 short of that, so that the decay at (44, 44), sent after them, is taken into the
-    quadrant and waits there with the distributor free. The quadrant takes the last decays only
-    as it grants those before them, so NOW is read 64 cycles after the first marker, which must
-    have passed and raised the time hold. The other two are offered back to back after it, with
-    markers of the last time behind them, and must wait at the port until the decays have gone
-    on. The decay at (44, 44) then gives the word of the implant at (43, 44), 2^29 us old.
-    """
+def window_edge_wait(case, t, pixel, old, home):
+    """With WINDOW = EXPIRY = 2^29, an implant at `old` 2^29 us before t and one at `home` at t,
+    then decays at `home` that fill the quadrant with event_ready held low, 6 short of what the
+    last stall took, and a decay at `pixel`, whose only candidate is the implant at `old`. It is
+    taken into the quadrant and waits there for credit with the distributor free. The implant
+    at `old` is then exactly EXPIRY old against the sweep's reference, so it is kept."""
     rng = case.random
     edge = 1 << 29
     case.configure(dcc.WINDOW, edge)
     case.configure(dcc.EXPIRY, edge)
-    t = 1_500_000_000
-    pixel, old, home = (44, 44), (43, 44), (54, 56)
     assert old in neighbors(*pixel) and max(abs(home[0] - pixel[0]), abs(home[1] - pixel[1])) > 2
     case.send([dcc.implant(*old, energy(rng), t - edge)])
     case.send([dcc.implant(*home, energy(rng), t)])
@@ -986,6 +976,25 @@ def held_window_edge(case):
     assert set(winners(words)) == {(*home, t)}
     words = case.send([dcc.decay(*pixel, energy(rng), t)])
     assert winners(words) == [(*old, t - edge)]
+
+
+def held_window_edge(case):
+    """A decay whose only candidate is exactly WINDOW old waits in quadrant 3 for the stalled event
+    port while markers would move `now` on by 2^29 - 1, 2^30 and 1, with WINDOW = EXPIRY = 2^29.
+
+    The implant at (43, 44) goes 2^29 us before `now` = T, which the implant at (54, 56) sets.
+    Its age against the sweep's reference is then EXPIRY, so it is kept. A first stall counts the
+    decays at (54, 56) that the chip takes before hit_ready falls, and the same decays are then
+    sent 6 short of that, so that the decay at (44, 44), sent after them, is taken into the
+    quadrant and waits there with the distributor free. The quadrant takes the last decays only
+    as it grants those before them, so NOW is read 64 cycles after the first marker, which must
+    have passed and raised the time hold. The other two are offered back to back after it, with
+    markers of the last time behind them, and must wait at the port until the decays have gone
+    on. The decay at (44, 44) then gives the word of the implant at (43, 44), 2^29 us old.
+    """
+    edge = 1 << 29
+    t = 1_500_000_000
+    window_edge_wait(case, t, (44, 44), (43, 44), (54, 56))
 
     # 2^29 - 1 on, then 2^30 and 1 more
     case.send([dcc.marker(t + edge - 1)])
@@ -1015,26 +1024,9 @@ def held_window_bound(case):
     decays have gone on, and the decay at (12, 44) gives the word of the implant at (11, 45),
     2^31 - 2 us old against `now` by then.
     """
-    rng = case.random
     edge = 1 << 29
-    case.configure(dcc.WINDOW, edge)
-    case.configure(dcc.EXPIRY, edge)
     t = 3_000_000_000
-    pixel, old, home = (12, 44), (11, 45), (22, 56)
-    assert old in neighbors(*pixel) and max(abs(home[0] - pixel[0]), abs(home[1] - pixel[1])) > 2
-    case.send([dcc.implant(*old, energy(rng), t - edge)])
-    case.send([dcc.implant(*home, energy(rng), t)])
-    assert case.chip.record_age(case.chip.records[old[0]][old[1]]) == case.chip.expiry
-
-    def pattern(count):
-        return [dcc.decay(*home, energy(rng), t) for _ in range(count)]
-
-    case.send(pattern(800), stall=True)
-    case.mode(ready=READY_LOW)
-    words = case.fill(pattern(800), 6)
-    assert set(winners(words)) == {(*home, t)}
-    words = case.send([dcc.decay(*pixel, energy(rng), t)])
-    assert winners(words) == [(*old, t - edge)]
+    window_edge_wait(case, t, (12, 44), (11, 45), (22, 56))
 
     # just below the hold, then a long step and a short one
     first = t + edge - (1 << 24) - 1
@@ -1066,26 +1058,9 @@ def held_long_step(case):
     the decays have gone on, and the decay at (44, 12) gives the word of the implant at (45, 11),
     2^31 - 1 us old against `now` by then.
     """
-    rng = case.random
     edge = 1 << 29
-    case.configure(dcc.WINDOW, edge)
-    case.configure(dcc.EXPIRY, edge)
     t = 2_690_000_000
-    pixel, old, home = (44, 12), (45, 11), (56, 22)
-    assert old in neighbors(*pixel) and max(abs(home[0] - pixel[0]), abs(home[1] - pixel[1])) > 2
-    case.send([dcc.implant(*old, energy(rng), t - edge)])
-    case.send([dcc.implant(*home, energy(rng), t)])
-    assert case.chip.record_age(case.chip.records[old[0]][old[1]]) == case.chip.expiry
-
-    def pattern(count):
-        return [dcc.decay(*home, energy(rng), t) for _ in range(count)]
-
-    case.send(pattern(800), stall=True)
-    case.mode(ready=READY_LOW)
-    words = case.fill(pattern(800), 6)
-    assert set(winners(words)) == {(*home, t)}
-    words = case.send([dcc.decay(*pixel, energy(rng), t)])
-    assert winners(words) == [(*old, t - edge)]
+    window_edge_wait(case, t, (44, 12), (45, 11), (56, 22))
 
     # just below the hold, then a long step and one of exactly 2^24
     first = t + edge - (1 << 24) - 1
