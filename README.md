@@ -24,16 +24,19 @@ lists every run with its commit.
 
 The design is **not signed off** at either level.
 
-The RTL changed after the layouts of record, to mend two design faults: a record whose
+The RTL changed after the layouts of record, to mend three design faults: a record whose
 age passed 2^31 between sweep visits was never cleared and was then read as a later
-time, and an APB transfer could hang when the core's reset synchronizer saw rst_core_n
-rise more than about 3 ns after the APB side did. Commits b719fbb and 0364e3e add the
-record age limit and the time hold (a new quadrant output, now_hold), take the APB
-side's view of the core reset from the core's own synchronizer, and add the tests that
-fail on the previous RTL. Every layout, sign-off and own-check figure below is of the
-RTL before that change (the quadrant of commit eadb16d's RTL, the top of commit
+time, an APB transfer could hang when the core's reset synchronizer saw rst_core_n
+rise more than about 3 ns after the APB side did, and the time hold let a second word
+through after the one that moved `now` past a held sweep, so that decays waiting for
+event credit lost their records. Commits b719fbb and 0364e3e add the record age limit
+and the time hold (a new quadrant output, now_hold) and take the APB side's view of
+the core reset from the core's own synchronizer; dd50025 lets no long step of `now`
+follow a move at once and raises the hold at 2^29 - 2^24; each adds tests that fail on
+the previous RTL. Every layout, sign-off and own-check figure below is of the RTL
+before these changes (the quadrant of commit eadb16d's RTL, the top of commit
 419e78b's); they stand until both levels have been built and signed off again on the
-mended RTL. That rebuild has started: see Open items.
+mended RTL. The quadrant does not yet route on it: see Open items.
 
 The figures below name their runs; runs/runs.csv gives each run's commit. The quadrant of record is q-eco-24 (q-route-27,
 commit eadb16d, with five ECO rounds of commits 19462f0 and 582ff31), signed off as
@@ -119,9 +122,9 @@ Every sign-off miss stands in signoff/pending with its figure, cause and attempt
   top-route-11 with q-eco-9 (checks_t23): 24 passed, 4 failed (starting
   utilization, flat setup at slow -0.340 ns, the top's clock tree at slow: 5.424 ns
   against 5.1 ns, spread 0.929 ns against 0.8 ns); not run on the current databases.
-- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221, 7aadb45, f96c95b, 0364e3e
-  and 53758ce with an empty HOME and a bare PATH printed "ci: 7 passed, 0 failed" on
-  machines of this kind (53758ce in 17 minutes, with mutants at both levels).
+- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221, 7aadb45, f96c95b, 0364e3e,
+  53758ce and 79081fc with an empty HOME and a bare PATH printed "ci: 7 passed, 0 failed" on
+  machines of this kind (79081fc in 15 minutes, with mutants at both levels).
 
 **RTL freeze** was declared at commit 1e211b1. Two commits changed the RTL after it,
 each for a reason from a sign-off report, and the outline of the freeze is kept:
@@ -144,9 +147,9 @@ test.
 | cycles per decay, one quadrant | <= 4.04 | 4.00 | bench workload; q-signoff-20 |
 | hit port to event port, uncontended | <= 16 cycles | 16 (with the quadrant's input stage) | bench workload, commit 88b9415; q-signoff-20 |
 | event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-20 |
-| bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.5% and 99.5% | `signoff run --only coverage`, commit 0fcbf6e |
-| mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants`, commit 0364e3e |
-| mutants caught, quadrant draw | 26 of 30, 14 of 20 | pass, no survivor | `make bench` (CI), commit b719fbb |
+| bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.6% and 99.6% | `signoff run --only coverage` in CI, commit 79081fc |
+| mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants` in CI, commit 79081fc |
+| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` (CI), commit 79081fc |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
 | partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); 54.64% on the same outline after the two RTL changes (q-route-20, within the floorplan check's 2 points); **57.32%** with the record age limit (q-route-29, pending) | own floorplan and area checks |
