@@ -3,6 +3,7 @@ model in model/dcc_model.py: `make cases`, that is `python3 model/gen_cases.py -
 The files are generated and must not be edited; tests/test_model.py fails when they are stale.
 """
 import argparse
+import copy
 import pathlib
 import random
 import sys
@@ -35,6 +36,7 @@ LOAD = 0x12          # a hits, b seed, c decaying quadrants and shift << 8, d fi
 SEED = 0x13          # a bench seed
 TEST_MODE = 0x14     # a test_mode
 TIMED = 0x15         # a hits, b words, c cycles from the first hit taken to the word of the last decay
+TIMED_WRITE = 0x16   # a offset and hits << 16, b data, c cycles, link phase << 8 and ACCEPT check << 16, d words
 
 # FLAGS
 MEASURE_DECAY, MEASURE_EVENTS, FROM_CLEAR = 2, 4, 8   # FROM_CLEAR: first hit taken with the first hit_ready
@@ -56,6 +58,8 @@ IDLE_PASS_CYCLES = 256 * SWEEP_PERIOD + 512   # an idle chip's pass over every r
 MICROSECOND_CYCLES = 137     # the fastest that timestamps may advance: 1 us per 137 cycles
 LEAP = (1 << 30) - 1         # us, a step of `now` just inside the interface's 2^30 between words
 LATENCY_CYCLES = 16          # an uncontended decay, from the edge that takes it to its word
+SETTLE_CYCLES = 8            # a new CONTROL, WINDOW or EXPIRY applies to hits taken this many cycles after the write
+LINK_PHASES = 4              # beats of the band link's frame, which runs from the core reset
 
 
 class Case:
@@ -172,6 +176,19 @@ class Case:
     def write(self, offset, value):
         error = self.chip.write(offset, value)
         self.op(WRITE, offset, value, error)
+
+    def timed_write(self, offset, value, hits=(), cycles=SETTLE_CYCLES, phase=0, check_accept=False):
+        """A write with the chip idle, done in the core in a cycle w whose place in the band link's
+        frame, (w - the cycle in which hit_ready first rose) mod LINK_PHASES, is `phase`. The first
+        of `hits` is taken at the port exactly `cycles` after w and the rest follow back to back.
+        check_accept: a write of CONTROL, which hit_ready must follow at its edge."""
+        hits = list(hits)
+        assert not self.chip.write(offset, value)
+        assert len(hits) < 256 and 0 <= phase < LINK_PHASES and (cycles > 0 or not hits)
+        assert not (check_accept and (hits or offset != dcc.CONTROL))
+        words = self.take(hits)
+        self.op(TIMED_WRITE, offset | len(hits) << 16, value, cycles | phase << 8 | check_accept << 16, len(words))
+        return words
 
     def configure(self, offset, value):
         """A configuration change with the chip idle, and the 8-cycle settling time after it."""
@@ -1438,6 +1455,54 @@ def apb(case):
     case.send(random_traffic(case, 400))
     case.op(BACKGROUND, 0)
     case.mode()
+    case.counters()
+
+    settled_window(case)
+
+
+def settled_window(case):
+    """WINDOW written with the chip idle, with a hit taken at the port exactly SETTLE_CYCLES after
+    the write is done in the core, at each of the four places of the write in the band link's
+    frame and in every bank. Banks b0 and b1 take WINDOW over the link (the plan, RMW pipeline);
+    b2 and b3 take the quadrant's copy. An implant whose step from the stored record at its pixel
+    lies between the old and the new WINDOW is compared in its bank's RMW pipeline and shows in the
+    pile-up flag of the next decay's word. A decay whose only candidate has an age between the two
+    is compared in the evaluator and gives a word or none. Each hit takes the new value, once for
+    a WINDOW that grows and once for one that shrinks; the generator checks that the old value
+    gives another result. Writes of CONTROL show the bench's cycle of the write at hit_ready.
+    """
+    rng = case.random
+    narrow, wide = 100, 300
+    for phase in range(LINK_PHASES):
+        case.timed_write(dcc.CONTROL, 0, phase=phase, check_accept=True)
+        case.timed_write(dcc.CONTROL, 1, phase=phase, check_accept=True)
+    case.configure(dcc.WINDOW, narrow)
+
+    def settled(value, hits, phase):
+        before = copy.deepcopy(case.chip)
+        old = [word for hit in hits for word in before.take(hit)]
+        words = case.timed_write(dcc.WINDOW, value, hits, SETTLE_CYCLES, phase)
+        assert words != old, "the old WINDOW must give another result"
+        return words
+
+    t = case.now + 10_000
+    for phase in range(LINK_PHASES):
+        for bank in range(4):
+            number = (bank + phase) % 4
+            pixels = distinct_pixels(rng, 4, lambda: bank_pixel(rng, number, bank, 2), spacing=2)
+            case.send([dcc.implant(*pixel, energy(rng), t) for pixel in pixels])
+            grown, shrunk, found, missed = pixels
+            step = (narrow + wide) // 2
+            [word] = settled(wide, [dcc.implant(*grown, energy(rng), t + step),
+                                    dcc.decay(*grown, energy(rng), t + step + 1)], phase)
+            assert word >> 116 & 1, "an implant within the new WINDOW is close"
+            [word] = settled(narrow, [dcc.implant(*shrunk, energy(rng), t + step + 2),
+                                      dcc.decay(*shrunk, energy(rng), t + step + 3)], phase)
+            assert not word >> 116 & 1, "an implant outside the new WINDOW is not close"
+            assert settled(wide, [dcc.decay(*found, energy(rng), t + step + 4)], phase)
+            assert not settled(narrow, [dcc.decay(*missed, energy(rng), t + step + 5)], phase)
+            t += 1_000
+    case.configure(dcc.WINDOW, 1000)
     case.counters()
 
 

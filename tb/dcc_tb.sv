@@ -26,6 +26,7 @@ module dcc_tb;
   localparam logic [7:0] OP_SEED = 8'h13;
   localparam logic [7:0] OP_TEST_MODE = 8'h14;
   localparam logic [7:0] OP_TIMED = 8'h15;
+  localparam logic [7:0] OP_TIMED_WRITE = 8'h16;
 
   localparam int PROGRAM_SIZE = 4096;
   localparam int HIT_SIZE = 16384;
@@ -190,6 +191,7 @@ module dcc_tb;
   int unsigned ready_cycle = 0;         // first cycle of hit_ready after the last power-up clear
   int timed_hit = -1;                   // hit to be taken in that cycle
   int unsigned timed_cycle = 0;
+  realtime core_edge_time = 0.0;        // time of the clk_core edge that `cycle` counts last
 
   function automatic void error(string message);
     errors++;
@@ -347,6 +349,7 @@ module dcc_tb;
     bit accepted;
     logic [63:0] word;
     cycle++;
+    core_edge_time = $realtime;
     taken = hit_valid && hit_ready === 1'b1;
     accepted = event_valid === 1'b1 && event_ready;
 
@@ -1016,6 +1019,112 @@ module dcc_tb;
     end
   endtask
 
+  // TIMED REGISTER WRITES
+  // A write to a configuration register is done in the core at the clk_core edge at which the
+  // register takes its new value. The request that the APB side raises at the pclk edge that ends
+  // the setup phase passes the core's two-flop synchronizer, and the core does the access at the
+  // next edge (the plan, Top, Registers and APB). So the bench takes the write as done at the
+  // third clk_core edge after that pclk edge. It reaches no signal inside the design for this: a
+  // write of CONTROL shows that edge at the port, since hit_ready comes from a flip-flop that
+  // follows ACCEPT, and is sampled with the new value first ACCEPT_TO_READY edges after the write.
+  localparam int REQUEST_TO_WRITE = 3;      // clk_core edges from the request's pclk edge to the write
+  localparam int ACCEPT_TO_READY = 2;       // edges from the write of CONTROL to hit_ready sampled with the new ACCEPT
+  localparam real EDGE_MARGIN_NS = 0.5;     // least distance of the request's pclk edge from a clk_core edge
+  localparam int LINK_BEATS = 4;            // cycles of the band link's frame (the plan, RMW pipeline)
+
+  // The cycle number of the nth clk_core edge after time `at`, or -1 when a clk_core edge lies
+  // within EDGE_MARGIN_NS of `at`. It holds for times after the last edge counted, in the
+  // functional mode.
+  function automatic int core_edge_after(realtime at, int nth);
+    real span = (at - core_edge_time) / period_ns;
+    int whole = int'($floor(span));
+    real left = (span - real'(whole)) * period_ns;
+    if (left < EDGE_MARGIN_NS || period_ns - left < EDGE_MARGIN_NS) return -1;
+    return int'(cycle) + whole + nth;
+  endfunction
+
+  // Writes `value` to `address` with the chip idle, so that the write is done in the core in a
+  // cycle w with (w - ready_cycle) mod LINK_BEATS = phase, and releases the next `count` hits of
+  // the case file so that the first of them is taken at the port exactly `offset` cycles after w.
+  // With check_accept, the write is one of CONTROL and hit_ready must follow it at its edge.
+  task automatic timed_write(logic [11:0] address, logic [31:0] value, int count, int words, int offset,
+                             int phase, bit check_accept);
+    logic [31:0] read_data;
+    bit slave_error, abandoned;
+    realtime access_time, done_time;
+    realtime request_time = 0.0;
+    int predicted = -1;
+    int written = -1;
+    int ready_seen = -1;
+    int tries = 0;
+    if (test_mode || gap_percent != 0) fail("a timed write needs the functional mode and a port without gaps");
+    if (count > 0 && offset < 1) fail("a timed write releases its hits at least one cycle after the write");
+    if (count > 0 && check_accept) fail("a timed write of CONTROL releases no hits");
+    drain(32);
+    timed_hit = -1;
+    apb_claim();
+    // The transfer below raises the request at the second pclk edge from here.
+    while (predicted < 0 || (predicted - int'(ready_cycle)) % LINK_BEATS != phase) begin
+      @(posedge apb_clock);
+      #0.01;
+      if (++tries > 64) fail($sformatf("timed write of %03h: no pclk edge gives link phase %0d", address, phase));
+      predicted = core_edge_after($realtime - 0.01 + 2.0 * PCLK_NS, REQUEST_TO_WRITE);
+    end
+    fork
+      apb_transfer(1'b1, address, value, read_data, slave_error, abandoned, access_time, done_time);
+      begin
+        @(posedge apb_psel);
+        @(posedge apb_clock);
+        request_time = $realtime;
+        #0.01;
+        written = core_edge_after(request_time, REQUEST_TO_WRITE);
+        if (written != predicted)
+          error($sformatf("timed write of %03h: the request rose at %0.3f ns, which gives the write in cycle %0d, not %0d",
+                          address, request_time, written, predicted));
+        else begin
+          if (check_accept)
+            for (int edges = 0; edges < 64 && ready_seen < 0; edges++) begin
+              @(posedge core_clock);
+              if (hit_ready === value[0]) begin
+                #0.01;
+                ready_seen = int'(cycle);
+              end
+            end
+          if (count > 0) begin
+            while (int'(cycle) < written + offset - 1) begin
+              @(posedge core_clock);
+              #0.01;
+            end
+            if (int'(cycle) != written + offset - 1 || hit_next != hits_released)
+              error($sformatf("timed write of %03h: its hits could not be released in cycle %0d", address,
+                              written + offset - 1));
+            timed_hit = hits_released;
+            release_hits(count, words);
+          end
+        end
+      end
+    join
+    apb_busy = 1'b0;
+    if (abandoned || slave_error !== 1'b0)
+      error($sformatf("timed write of %08h to %03h: pslverr %b, abandoned %b", value, address, slave_error, abandoned));
+    if (check_accept) begin
+      $display("timed write of %03h = %0d: done in the core in cycle %0d (link phase %0d), hit_ready reads %0d from cycle %0d, %0d after it",
+               address, value, written, phase, value[0], ready_seen, ready_seen - written);
+      if (ready_seen < 0 || ready_seen - written != ACCEPT_TO_READY)
+        error($sformatf("timed write of CONTROL = %0d: hit_ready reads %0d %0d cycles after the write, expected %0d",
+                        value, value[0], ready_seen - written, ACCEPT_TO_READY));
+    end
+    if (count > 0) begin
+      wait_taken();
+      $display("timed write of %03h = %0d: done in the core in cycle %0d (link phase %0d), first of %0d hits taken in cycle %0d, %0d after it",
+               address, value, written, phase, count, timed_cycle, int'(timed_cycle) - written);
+      if (int'(timed_cycle) - written != offset)
+        error($sformatf("timed write of %03h = %0d: its first hit was taken %0d cycles after the write, expected %0d",
+                        address, value, int'(timed_cycle) - written, offset));
+      timed_hit = -1;
+    end
+  endtask
+
   // BENCH-MADE GROUPS
   // Timed groups that the case files do not hold, made here after the program of the directed and
   // sweep runs. Their words are simple enough to form here, and their timing follows from the
@@ -1438,6 +1547,10 @@ module dcc_tb;
         OP_TIMED: begin
           step_name = "timed group";
           timed_step(int'(a), int'(b), int'(c));
+        end
+        OP_TIMED_WRITE: begin
+          step_name = $sformatf("timed write %03h", a[11:0]);
+          timed_write(a[11:0], b, int'(a[23:16]), int'(d), int'(c[7:0]), int'(c[9:8]), c[16]);
         end
         OP_STALL: begin
           step_name = "stall";

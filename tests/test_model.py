@@ -239,3 +239,38 @@ def test_case_files_are_current(tmp_path):
     assert written == sorted(path.name for path in folder.glob("*.hex"))
     for file_name in written:
         assert (tmp_path / file_name).read_bytes() == (folder / file_name).read_bytes(), f"{file_name} is stale"
+
+
+def test_window_writes_are_timed_at_the_settling_edge():
+    """The apb case writes WINDOW with a hit taken 8 cycles after the write is done in the core
+    (the interface note, Registers), for an implant and a decay, a WINDOW that grows and one that
+    shrinks, in every bank and at every place of the write in the band link's frame."""
+    import gen_cases
+    case = gen_cases.Case("apb", 1)
+    gen_cases.CASES["apb"](case)
+    consumed = {gen_cases.HITS: lambda a: a, gen_cases.HOLD: lambda a: 1,
+                gen_cases.TIMED_WRITE: lambda a: a >> 16}
+    reading = {gen_cases.END, gen_cases.WAIT, gen_cases.DRAIN, gen_cases.WRITE, gen_cases.READ,
+               gen_cases.READ_RANGE, gen_cases.MODE, gen_cases.WAIT_READY, gen_cases.BACKGROUND}
+    seen = set()
+    controls = set()
+    window = dcc.DEFAULTS[dcc.WINDOW]
+    index = 0
+    for code, a, b, c, d in case.program:
+        assert code in consumed or code in reading, f"step {code:02x} is not followed here"
+        if code == gen_cases.TIMED_WRITE and a & 0xFFF == dcc.CONTROL:
+            assert c >> 16 & 1 and a >> 16 == 0
+            controls.add((c >> 8 & 3, b))
+        elif code == gen_cases.TIMED_WRITE:
+            assert a & 0xFFF == dcc.WINDOW and c & 0xFF == 8 and a >> 16 > 0
+            first = case.hits[index]
+            bank = (first >> 52 & 1) << 1 | first >> 46 & 1
+            seen.add((c >> 8 & 3, bank, first >> 63, b > window))
+        if code == gen_cases.WRITE and a & 0xFFC == dcc.WINDOW or code == gen_cases.TIMED_WRITE and a & 0xFFF == dcc.WINDOW:
+            window = b
+        if code in consumed:
+            index += consumed[code](a)
+    assert index == len(case.hits)
+    assert seen == {(phase, bank, kind, grows) for phase in range(4) for bank in range(4)
+                    for kind in (0, 1) for grows in (False, True)}
+    assert controls == {(phase, value) for phase in range(4) for value in (0, 1)}
