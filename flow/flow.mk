@@ -20,7 +20,11 @@ SIGNOFF      ?= signoff
 # The patch stage (13_patch) then mends what the last round's reroute left,
 # routing only the nets that it touches (flow/scripts/patch.tcl; PATCH = 0
 # passes the database through).
-ECO_ROUNDS ?= 5
+# Three rounds are the default: on the two-channel floorplan the fourth
+# round's repair stops on a net whose global route reaches one of its three
+# pins (RSZ-0074, q-eco-25), and rounds 1 to 3 left setup where detailed
+# routing had it. Rounds 4 and 5 ran last at commit 582ff31 (q-eco-24).
+ECO_ROUNDS ?= 3
 FLOW_STAGES := 2_floorplan 3_scan_replace 4_power_grid 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
   9_clock_tree 10_repair_timing 11_global_route 12_detail_route 13_eco $(if $(filter 2 3 4 5,$(ECO_ROUNDS)),13_eco2) \
   $(if $(filter 3 4 5,$(ECO_ROUNDS)),13_eco3) $(if $(filter 4 5,$(ECO_ROUNDS)),13_eco4) \

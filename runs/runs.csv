@@ -138,3 +138,9 @@ q-route-50,dcc_quadrant,global_route,-2.339,-290.7,,9346,,,2026-12-29,85b0a65+wt
 q-route-51,dcc_quadrant,global_route,-2.748,-226.564,0.204,54,,463020,2026-12-29,85b0a65+wt,"link, channels west and east of b0 to b2 (116.80 and 116.64 um), b3 flush with the east edge, BAND_UTILIZATION 56, build/scratch/tc2: starting utilization 58.90%; -2.009 ns after legalization (TNS -93.1, 232.5 um); first global route 2 min, 54 over (Metal1 9, Metal2 19, Metal3 6, Metal4 14, Metal5 6), the rest at b0's south-east corner; the stage 11 min; estimate -2.748 ns at u_evaluator best_record[35]; the chain removal removed 4 of 8 named cells (names with brackets not found); stopped after global route"
 q-route-52,dcc_quadrant,repair_timing,,,,,,,2026-12-29,650c36b,"make dcc_quadrant-gds, 8 threads, build/flow: the tree stage's chain removal passed its cells as one list argument, remove_buffers found no such instance and removed all 5,180 buffers (RSZ-0026); stopped, fixed in be6ad3c"
 q-route-53,dcc_quadrant,detail_route,-1.633,-73.570,0.253,0,4,463236,2026-12-29,be6ad3c,"make dcc_quadrant-gds, 8 threads, build/flow: starting utilization 58.90%; stage 7 removed all 2,770 placement buffers (324 had stayed before, their names not found); tree stage -0.969 ns after legalization (TNS -14.6, cells moved up to 235.7 um); first global route 29 s, no overflow on any layer; repair at global route stopped at -1.632 ns on u_evaluator best_record[46], a 10-cell chain taken out; hold +0.253 / +0.080 ns; detailed routing 411 violations after the first pass, 4 at its end (2 Metal spacing, 2 shorts), 2 nets over the antenna rule; the first ECO round under way at the session's end"
+q-eco-25,dcc_quadrant,final,-1.135,-33.354,0.038,,0,469821,2026-12-29,be6ad3c,"ECO rounds on q-route-53, 8 threads, build/flow: extracted after detailed routing -1.089 ns (TNS -32.4); round 1 -1.135, round 2 -1.159, round 3 -1.140 ns, hold +0.166 slow / +0.038 fast; round 4 stopped in its repair (RSZ-0074: the global route of net13505 reached 1 of its 3 pins); make then ran with ECO_ROUNDS = 3 on the command line (patch stage passed through, fill, final, views): final extraction setup -1.135 ns (TNS -33.4) at the RMW pipeline of b3 into u_evaluator best_record[46], hold +0.166 / +0.038 ns, hold buffers 0.90%"
+q-route-54,dcc_quadrant,global_place,,,,,,,2026-12-30,be6ad3c+wt,"central fence (runs/q-route-54-57_central_fence.diff): the sweep control, scheduler, hit queue, evaluator and the RMW pipelines of b2 and b3 held to the central region (132.64 to 694.50 um, full width), build/scratch/wt1: global placement stopped at once (GPL-0301, 632.8%): the placer keeps every cell out of a fence it does not belong to, which left the event queue and the top's own cells only the rows beside b0"
+q-route-55,dcc_quadrant,global_place,,,,,,,2026-12-30,be6ad3c+wt,"as q-route-54 with the event queue, the config gate and the banks' tie cells in the fence (74.6%, density raised to 0.75 by the placer): the top's own 364 cells (7,661 um2) stayed outside with only the rows beside b0, their overflow stuck at 0.22, and global placement diverged at iteration 2,220 (GPL-0305)"
+q-route-56,dcc_quadrant,detail_place,,,,,,,2026-12-30,be6ad3c+wt,"every cell outside the band's fence held to the central region (18,814 cells, 76.3%, density raised to 0.77; a first try that also took the channels' fixed filler into the fence, 92.9%, was stopped): the timing-driven pass reverted to iteration 921 at overflow 0.195 (placement area +16.6%), and detailed placement after the electrical repair's 2,394 buffers found no site for many fanout buffers of the event queue and the evaluator (DPL-0036)"
+q-route-57,dcc_quadrant,global_route,-1.056,-38.940,,935,,,2026-12-30,be6ad3c+wt,"the evaluator alone held to a box of its own where q-route-53 had placed it (270.24 to 580.32 by 441.00 to 694.26 um, 67.6%), 4 threads: tree stage -1.056 ns after legalization (q-route-53: -0.969), repair after the tree -0.593 ns at the evaluator's best-record clock gate; first global route 935 over (q-route-53: none); stopped"
+q-signoff-22,dcc_quadrant,signoff,-1.188,-33.67,0.042,,0,469821,2026-12-30,9f96450,"signoff run -j 3 --record on q-eco-25 (build/flow, flow of be6ad3c): SIGNOFF OPEN, 27 passed; open slack (-1.188 ns at slow, 81 of 7,689 endpoints, now[2] through the west channel to u_sweep/now_hold) and antenna (1 net: hit_data[22], ratio 466.4); hold +0.042 ns (fast); drc with the kit's extra rules, lvs, routing, clocks (port registers 0.420 ns from the mean at slow), electrical, ir, power 17.48 mW, gatesim, bench, coverage 100/100 and mutants 100/100 pass"

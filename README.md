@@ -12,81 +12,76 @@ reaches the configuration and counters.
 ![routed top](runs/dcc_top_routed.png)
 
 The picture is the routed top of run top-route-17 (commit 419e78b) on the quadrant views
-of q-eco-24: the four hardened quadrants along the north edge, the strip south of them
-with the event buffer's four SRAM pairs, the event merger and seam combiner east of
-them, and the ports on the west edge. The quadrant's own routed picture is
-runs/dcc_quadrant_routed.png (q-eco-24, one row between banks b1 and b2), and
-the top on the quadrant with one row between them, before this run, is runs/dcc_top_t14_routed.png (top-route-14).
-The records are runs/dcc_quadrant_closure.rst and runs/dcc_top_route.rst; runs/runs.csv
+of q-eco-24, the quadrant before the mended RTL: the four hardened quadrants along the
+north edge, the strip south of them with the event buffer's four SRAM pairs, the event
+merger and seam combiner east of them, and the ports on the west edge. The quadrant of
+record on the current RTL is runs/dcc_quadrant_q53_routed.png (q-eco-25: banks b0 to b2
+between two channels, b3 flush with the east edge, the ports' corner west of b3). The
+records are runs/dcc_quadrant_closure.rst and runs/dcc_top_route.rst; runs/runs.csv
 lists every run with its commit.
 
 ## Status
 
 The design is **not signed off** at either level.
 
-The RTL changed after the layouts of record, to mend three design faults: a record whose
-age passed 2^31 between sweep visits was never cleared and was then read as a later
-time, an APB transfer could hang when the core's reset synchronizer saw rst_core_n
-rise more than about 3 ns after the APB side did, and the time hold let a second word
-through after the one that moved `now` past a held sweep, so that decays waiting for
-event credit lost their records. Commits b719fbb and 0364e3e add the record age limit
-and the time hold (a new quadrant output, now_hold) and take the APB side's view of
-the core reset from the core's own synchronizer; dd50025 lets no long step of `now`
-follow a move at once and raises the hold at 2^29 - 2^24; each adds tests that fail on
-the previous RTL. A later change, for routing, sends WINDOW and EXPIRY to the
-band's two RMW pipelines over a 16-wire link in four beats (the plan's RMW pipeline
-section); the bench passes with it at both levels. Every layout, sign-off and own-check figure below is of the RTL
-before these changes (the quadrant of commit eadb16d's RTL, the top of commit
-419e78b's); they stand until both levels have been built and signed off again on the
-mended RTL. The quadrant has not yet been routed on it: see Open items.
+The RTL mends three design faults found after the earlier layouts: a record whose age
+passed 2^31 between sweep visits was never cleared and was then read as a later time,
+an APB transfer could hang when the core's reset synchronizer saw rst_core_n rise more
+than about 3 ns after the APB side did, and the time hold let a second word through
+after the one that moved `now` past a held sweep, so that decays waiting for event
+credit lost their records. Commits b719fbb and 0364e3e add the record age limit and the
+time hold (a new quadrant output, now_hold) and take the APB side's view of the core
+reset from the core's own synchronizer; dd50025 lets no long step of `now` follow a
+move at once and raises the hold at 2^29 - 2^24; each adds tests that fail on the
+previous RTL. A later change, for routing, sends WINDOW and EXPIRY to the band's two
+RMW pipelines over a 16-wire link in four beats (the plan's RMW pipeline section); the
+bench tests its bound with a hit taken exactly 8 cycles after a WINDOW write, in every
+bank and at every phase of the link (commit 9f96450).
 
-The figures below name their runs; runs/runs.csv gives each run's commit. The quadrant of record is q-eco-24 (q-route-27,
-commit eadb16d, with five ECO rounds of commits 19462f0 and 582ff31), signed off as
-q-signoff-20 (`--record`, flow of commit 931ebd5); the top of record is
-top-route-17 (commit 419e78b's flow on q-eco-24's views, without its ECO stage), signed off as top-signoff-12 (`--record`). RTL, testbench, reference model and both Murphi protocol models are
-complete at full size and pass. Both levels run from synthesis to a routed GDS by
-`make`, and every figure was measured on a machine of this kind.
-Every sign-off miss stands in signoff/pending with its figure, cause and attempts.
+The quadrant has been laid out and signed off on this RTL: q-eco-25 (q-route-53,
+commit be6ad3c, three ECO rounds), signed off as q-signoff-22 (`--record`, commit
+9f96450). The top has not yet been rebuilt on it: its layout of record is still
+top-route-17 (commit 419e78b's flow on the views of q-eco-24, the quadrant of commit
+eadb16d's RTL), signed off as top-signoff-12, and the own checks were last run on the
+quadrant of q-eco-24 and the top of top-route-11. Those top and own-check figures are
+of the RTL before the mends and stand until the top is rebuilt. The figures below
+name their runs; runs/runs.csv gives each run's commit. RTL, testbench, reference
+model and both Murphi protocol models are complete at full size and pass. Both levels
+run from synthesis to a routed GDS by `make`, and every figure was measured on a
+machine of this kind. Every sign-off miss stands in signoff/pending with its figure,
+cause and attempts.
 
-- Quadrant (q-signoff-20): **SIGNOFF FAIL**, 27 passed, with two misses, both in
-  signoff/pending with their attempts:
-  - setup -0.030 ns at slow on one endpoint of 7,157: from the band's RMW pipeline
-    (gen_rmw[1] inflight_implant) through the west channel and the scheduler into
-    the hit queue's entry clock gate of gen_entry[0]. That gate already takes its
-    clock three delay steps late, as far as its registers, which capture the hit
-    port, may sit from the registers' mean clock arrival (sign-off's bar, 0.5 ns).
-  - two nets over the antenna limit (request_timestamp[17] at ratio 277.6 and
-    net13935 at 263.4, limit 200, on Metal2 at the RMW pipelines' muxes), which
-    the last round's diode rounds did not mend.
-  - hold +0.038 ns, clocks (port registers within the bar), electrical, drc with the
-    kit's extra rules on the floorplan with one row between banks b1 and b2, lvs,
-    routing, ir, power (15.16 mW), gatesim, bench, coverage and mutants pass.
+- Quadrant (q-signoff-22 on q-eco-25): **SIGNOFF OPEN** (not signed off), 27 passed,
+  open slack and antenna, both in signoff/pending with their attempts:
+  - setup -1.188 ns at slow on 81 of 7,689 endpoints (TNS -33.67 ns); typical and
+    fast meet it. Its paths cross a channel: from the `now` port through the west
+    channel to the time hold's flag in the rows west of b0, and from the RMW pipeline
+    of b3 into the evaluator's best record by way of evaluator cells in the rows east
+    of b0 (-1.135 ns in the flow's extraction). The rows beside b0 hold 15,400 um2 of
+    central logic, which the fixed outline needs there.
+  - one net over the antenna limit (hit_data[22], ratio 466.4 on Metal2, limit 200).
+  - hold +0.042 ns (fast), clocks (port registers within 0.420 ns of the mean at
+    slow, bar 0.5 ns), electrical, drc with the kit's extra rules, lvs, routing, ir,
+    power (17.48 mW), gatesim, bench, coverage and mutants pass.
 - How the quadrant got there, all through `make` (records in
-  runs/dcc_quadrant_closure.rst): q-route-27 routed at -0.655 ns; two repair rounds
-  reached -0.389 ns (q-eco-13); a third round delays the clock of clock gates whose
-  enables miss setup (flow/scripts/gate_skew.tcl), bounded so that the gated
-  registers on port paths stay within 0.4 ns of the mean of all registers, counted
-  as sign-off counts them (commit 19462f0; 901 registers against sign-off's 902); a
-  fourth round repairs on the third's routed database; a fifth takes skew back where
-  the routed clock ran past 0.46 ns and splits antenna nets with a buffer halfway
-  (flow/scripts/eco_corrections.tcl), and drivers over their capacitance limit take
-  the next drive strength in rounds 3 to 5 (flow/scripts/eco_cap.tcl). Setup after
-  the rounds: -0.389, -0.158, -0.049 and -0.030 ns (q-eco-23, q-eco-24). Each round
-  reroutes the whole block, and each reroute leaves a few new hundredths and a few
-  new antenna nets. A patch stage that reroutes only the nets that it touches
-  (flow/scripts/patch.tcl) mended both antenna nets with no routing fault, but its
-  extraction read -0.141 ns (q-patch-1): the router's incremental pass had rewritten
-  parts of 29 untouched clock trunk nets, whose extraction then fell apart. The stage
-  now restores their stored wires, checks its extraction for nets in pieces
-  (flow/spef_split.py), and trims the clock of a gate whose enable still misses by
-  resizing its delay buffers: -0.031 ns and -0.005 ns in two tests outside make
-  (q-patch-test-1 and -2); the run through make (q-patch-2) was cut off by the
-  machine's shutdown. q-patch-3 (through make from an empty build folder) met setup
-  (+0.032 ns) and the antenna rule in q-signoff-21, but the trunk wires that it
-  restores after its route short with signal nets that the router had moved into their
-  space (routing 7 spacing faults, drc 5 markers, lvs 4 shorts), so PATCH = 0 is the
-  default again and q-eco-24 stays the quadrant of record. The next form keeps the
-  trunk nets out of the patch's route instead of restoring them.
+  runs/dcc_quadrant_closure.rst): the age limit's buses and 16,000 um2 on the fixed
+  outline left global routing 2,300 to 3,500 over with one channel west of the banks
+  (q-route-32 to q-route-49). The band link (2,352 against 3,180 over) and a channel
+  on each side of b0 to b2, with b3 flush east, brought the first global route to no
+  overflow (q-route-53: -0.969 ns at the tree stage, -1.633 ns at the global-route
+  estimate). Detailed routing ended with no fault after the ECO rounds; extracted it
+  read -1.089 ns, and three ECO rounds read -1.135, -1.159 and -1.140 ns. The fourth
+  round stopped in its repair (RSZ-0074, a net whose global route reached one of its
+  three pins), so ECO_ROUNDS is 3 by default; rounds 4 and 5 and the patch stage
+  (PATCH = 0) stay in the tree and ran last at commits 582ff31 and 7aadb45 (q-eco-24,
+  q-patch-3). Four ways of keeping the central logic out of the rows beside b0 failed
+  (q-route-54 to q-route-57): the global placer keeps every cell out of a fence that
+  it does not belong to, so fences either left cells nowhere to go or packed the
+  central region to 76%, and the evaluator alone in a box of its own read worse at the
+  tree stage and 935 over at global route.
+- The quadrant before the mended RTL, q-eco-24 (q-route-27 with five ECO rounds),
+  read setup -0.030 ns, two antenna nets and hold +0.038 ns in q-signoff-20; it is the
+  quadrant under the top of record.
 - Top (top-signoff-12 on top-route-17): **SIGNOFF OPEN** (not signed off): 28 passed; open: slack and levels, both pending. Setup
   -0.229 ns at slow on 192 of 9,214 endpoints (pending), from the west quadrants'
   stream skids through the seam combiner into the event merger's queue entries;
@@ -146,28 +141,28 @@ test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| implants per cycle, one quadrant, random pixels | >= 0.99 | 0.9983 | bench workload, commit 1e211b1; q-signoff-20 |
-| cycles per decay, one quadrant | <= 4.04 | 4.00 | bench workload; q-signoff-20 |
-| hit port to event port, uncontended | <= 16 cycles | 16 (with the quadrant's input stage) | bench workload, commit 88b9415; q-signoff-20 |
-| event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-20 |
+| implants per cycle, one quadrant, random pixels | >= 0.99 | 0.9983 | bench workload, commit 1e211b1; q-signoff-22 |
+| cycles per decay, one quadrant | <= 4.04 | 4.00 | bench workload; q-signoff-22 |
+| hit port to event port, uncontended | <= 16 cycles | 16 (with the quadrant's input stage) | bench workload, commit 88b9415; q-signoff-22 |
+| event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-22 |
 | bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.6% and 99.6% | `signoff run --only coverage` in CI, commit be6ad3c |
 | mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants` in CI, commit be6ad3c |
-| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` (CI), commit be6ad3c |
+| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` (CI), commit be6ad3c; q-signoff-22 |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
-| partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); 54.64% on the same outline after the two RTL changes (q-route-20, within the floorplan check's 2 points); **57.32%** with the record age limit (q-route-29, pending) | own floorplan and area checks |
+| partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); **58.90%** with the record age limit, the time hold and the band link on the two-channel floorplan (q-route-53, pending) | own floorplan and area checks |
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
-| quadrant global-route overflow | 0 | **54 gcells** at the band's west end and the channel's west edge, which detailed routing takes round (q-route-25) | global route, 50 rounds |
-| quadrant detailed routing | 0 faults | none after routing and after each ECO round's reroute (q-route-27, q-eco-24) | detailed route and ECO stages; sign-off routing, q-signoff-20 |
-| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | **-0.030 ns**, 1 endpoint (pending) | q-signoff-20 on q-eco-24 |
-| quadrant hold, routed | WNS >= 0 | +0.038 ns | q-signoff-20 |
-| quadrant port registers against the mean clock arrival | within 0.5 ns | pass | q-signoff-20 clocks |
-| quadrant DRC (the kit's main and extra rules) and LVS | 0 | pass, with one row between b1 and b2 | q-signoff-20 |
-| quadrant antenna | 0 nets over 200 | **2 nets** (ratio 277.6 and 263.4; pending) | q-signoff-20 |
-| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | **2.911 ns**, spread **0.806 ns** at slow (the gate skew's entry registers); 1.281 ns, 0.391 ns at fast | own clock-tree check, q-eco-24 (checks_q24) |
-| quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from q-eco-24 (bank offsets -0.777 to -0.852 ns at slow); each bank -0.21 to -0.72 ns against its own read and write registers at both corners (limit 1.2 ns) | own skew check, q-eco-24 (checks_q24) |
-| quadrant scan shift, reset X propagation, clock pin slew | pass | pass (2 chains of 1,716 and 1,717 cells) | own checks, q-eco-12; not run on q-eco-24 |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed: slack and antenna | q-signoff-20 |
+| quadrant global-route overflow | 0 | 0 after the first pass (q-route-53) | global route |
+| quadrant detailed routing | 0 faults | 4 after routing (two spacing, two shorts), none after the ECO rounds' reroutes (q-eco-25) | detailed route and ECO stages; sign-off routing, q-signoff-22 |
+| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | **-1.188 ns**, 81 endpoints (pending) | q-signoff-22 on q-eco-25 |
+| quadrant hold, routed | WNS >= 0 | +0.042 ns | q-signoff-22 |
+| quadrant port registers against the mean clock arrival | within 0.5 ns | pass (0.420 ns at slow) | q-signoff-22 clocks |
+| quadrant DRC (the kit's main and extra rules) and LVS | 0 | pass | q-signoff-22 |
+| quadrant antenna | 0 nets over 200 | **1 net** (hit_data[22], ratio 466.4; pending) | q-signoff-22 |
+| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | not run on q-eco-25; on q-eco-24 **2.911 ns**, spread **0.806 ns** at slow (the gate skew's entry registers), 1.281 ns and 0.391 ns at fast | own clock-tree check (checks_q24) |
+| quadrant skew table against the routed tree | within 0.1 ns | not run on q-eco-25; the table is written from q-eco-24, and its check passed there within 0.001 ns at both corners | own skew check, q-eco-24 (checks_q24) |
+| quadrant scan shift, reset X propagation, clock pin slew | pass | pass on q-eco-12 (2 chains of 1,716 and 1,717 cells); not run on q-eco-25 | own checks |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off), 27 passed: slack and antenna | q-signoff-22 |
 | top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-17; sign-off routing and antenna, top-signoff-12 |
 | top setup at the slow corner, routed and extracted | WNS >= 0 | **-0.229 ns**, 192 endpoints (pending) | top-signoff-12 on top-route-17 |
 | top hold, both modes, every corner | WNS >= 0 | pass | top-signoff-12 |
@@ -177,7 +172,7 @@ test.
 | top sign-off, both modes, three corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off), 28 passed; open: slack, levels | top-signoff-12 |
 | insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | **5.424 ns**, spread **0.929 ns** at slow; fast passes (not run on top-route-17) | own flat clock check, top-route-11 with q-eco-9 |
 | top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup **-0.340 ns** (not run on top-route-17) | own flat timing, top-route-11 with q-eco-9 |
-| hold-buffer area | <= 10% per level | 2.81% quadrant (q-eco-24), 0.96% top (top-route-11) | own area check (checks_q24, checks_t23) |
+| hold-buffer area | <= 10% per level | 0.90% quadrant (q-eco-25, flow report), 0.96% top (top-route-11) | final stage report; own area check (checks_t23) |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
 16,337 at 9 and 17,216 at 10, and 10 lies nearest the estimate of 17,000. The top's own
@@ -186,24 +181,18 @@ merger queues (1,178 each).
 
 Open items, largest first:
 
-- Rebuild on the mended RTL. Both levels must be built, signed off and checked again
-  on the mended RTL before any figure below applies to it. The quadrant did not route
-  on it with one channel west of the banks: the age limit's `now` bus and 16,000 um2 on
-  the fixed outline (58.8% starting utilization with the band link) left global
-  routing 2,300 to 3,500 gcells over at the channel's two mouths (q-route-32 to
-  q-route-49). WINDOW and EXPIRY now reach the band over a 16-wire link (2,352 against
-  3,180 over, q-route-39 and -40), and the floorplan has a channel on each side of
-  b0 to b2, with b3 flush east. Through make (q-route-53, commit be6ad3c) the
-  quadrant's global route has no overflow on any layer, after -0.969 ns at the tree
-  stage; the global-route estimate reads -1.633 ns (u_evaluator best_record[46]) and
-  hold passes. Detailed routing ended with 4 violations (two spacing, two shorts) and
-  two antenna nets, which the ECO rounds had not yet reached when the session ended. Records
-  q-route-28 to q-route-53 in runs/dcc_quadrant_closure.rst; the picture of the
-  scratch run q-route-51 at global route is runs/dcc_quadrant_q51_global_route.png.
-  Next: detailed routing, the ECO rounds and sign-off of the quadrant, then the top
-  on its views. The band link and the two-channel floorplan change the plan and have not
-  been through a design review of their own.
-
+- The top on the mended RTL. The top must be built, signed off and checked on the
+  views of q-eco-25 before its figures apply to the current RTL; the own checks across
+  both levels likewise. A top run on those views (top-route-19) was under way when
+  this README was written: see the top's record.
+- Quadrant setup, -1.188 ns (above). The paths that miss cross a channel between the
+  rows beside b0 and the central region. Fences do not keep the central logic out of
+  those rows on this outline (q-route-54 to q-route-57), and the ECO rounds do not move
+  the figure. Not tried: shorter logic on both paths, that is the record's 32-bit age
+  subtract ahead of the evaluator's ranking in the same cycle, and the time hold's
+  subtract on the `now` port, which arrives late in the cycle. Either is an RTL change
+  and needs the proofs, bench and a new layout. The band link and the two-channel
+  floorplan change the plan and have not been through a design review of their own.
 - Top setup, -0.229 ns (above): the stream skids of the west quadrants sit up to
   1.7 mm from the seam combiner and the merger. Gate lift took the skid gates'
   enables out of the worst paths; what is left are data paths whose launch and
@@ -223,19 +212,17 @@ Open items, largest first:
   up to 4 mm, with and without congestion rounds (top-patch-2 -7.214 ns, top-patch-4
   -6.904 ns; its keep-better rule passed the input on). The cause is not found; the
   top's last violations therefore have no working ECO yet.
-- Quadrant setup, -0.030 ns on one endpoint (above). Structural options not tried:
-  shortening the path from the band to the hit queue's entry gate enables, or
-  clocking the launching RMW register earlier.
-- Quadrant antenna, two nets (above): the patch stage that routes only the touched
-  nets mends them (q-patch-1, q-patch-test-1); not yet shown by a sign-off run.
+- Quadrant antenna, one net (above): the fifth ECO round's split is the flow's mend
+  for such nets, and the fourth round before it stops on this floorplan (RSZ-0074).
 - The quadrant's clock tree at slow misses its insertion (2.911 ns, limit 2.7) and
   spread (0.806 ns, limit 0.6) targets on the gate skew's delayed entry registers;
   either the skew goes into the skew table as a scheduled offset with its reason, or
   the enable paths are shortened so that the skew is not needed. Own checks across
   both levels were not run on the current databases.
-- The quadrant's starting utilization is 57.32% against the specification's 53% on
-  the outline of RTL freeze, since the two RTL changes after freeze and the record
-  age limit; the outline is held as the die-area goal requires (pending).
+- The quadrant's starting utilization is 58.90% against the specification's 53% on
+  the outline of RTL freeze, since the two RTL changes after freeze, the record age
+  limit and the band link; the outline is held as the die-area goal requires
+  (pending).
 - The own flat timing reads 0.14 to 0.15 ns worse than sign-off on the same quadrant
   (kit's Liberty in the checks, the ORFS platform's copy in the flow); not traced.
 
