@@ -144,3 +144,4 @@ q-route-55,dcc_quadrant,global_place,,,,,,,2026-12-30,be6ad3c+wt,"as q-route-54 
 q-route-56,dcc_quadrant,detail_place,,,,,,,2026-12-30,be6ad3c+wt,"every cell outside the band's fence held to the central region (18,814 cells, 76.3%, density raised to 0.77; a first try that also took the channels' fixed filler into the fence, 92.9%, was stopped): the timing-driven pass reverted to iteration 921 at overflow 0.195 (placement area +16.6%), and detailed placement after the electrical repair's 2,394 buffers found no site for many fanout buffers of the event queue and the evaluator (DPL-0036)"
 q-route-57,dcc_quadrant,global_route,-1.056,-38.940,,935,,,2026-12-30,be6ad3c+wt,"the evaluator alone held to a box of its own where q-route-53 had placed it (270.24 to 580.32 by 441.00 to 694.26 um, 67.6%), 4 threads: tree stage -1.056 ns after legalization (q-route-53: -0.969), repair after the tree -0.593 ns at the evaluator's best-record clock gate; first global route 935 over (q-route-53: none); stopped"
 q-signoff-22,dcc_quadrant,signoff,-1.188,-33.67,0.042,,0,469821,2026-12-30,9f96450,"signoff run -j 3 --record on q-eco-25 (build/flow, flow of be6ad3c): SIGNOFF OPEN, 27 passed; open slack (-1.188 ns at slow, 81 of 7,689 endpoints, now[2] through the west channel to u_sweep/now_hold) and antenna (1 net: hit_data[22], ratio 466.4); hold +0.042 ns (fast); drc with the kit's extra rules, lvs, routing, clocks (port registers 0.420 ns from the mean at slow), electrical, ir, power 17.48 mW, gatesim, bench, coverage 100/100 and mutants 100/100 pass"
+checks_q25,dcc_quadrant,checks,,,,,,469821,2026-12-30,081537b,"make signoff-checks CHECKS_LEVELS=dcc_quadrant on q-eco-25: 8 passed, 6 failed (starting utilization 58.80%; clock tree at slow 2.818 ns insertion, 0.808 ns spread; four flat-timing steps without the top's netlist); scan shift, X propagation, clock at fast, clock slew and skew pass; skew table then written from q-eco-25, skew check within 0.001 ns"

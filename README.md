@@ -105,24 +105,27 @@ cause and attempts.
   top-signoff-10) is the quadrants' own recorded power counted four times (14.32 mW
   each from q-signoff-16), which top-signoff-10 did not have; the top's own cells
   read 10.3 mW in both.
-- Own checks on the quadrant of q-eco-24 (checks_q24: clock tree, skew table, area):
-  the insertion delay at slow reads **2.911 ns** (limit 2.7 ns) and the spread of
-  unscheduled sinks **0.806 ns** (limit 0.6 ns), both at the hit queue's entry
-  registers behind the delayed clock gates, which the own check counts as
-  unscheduled; the fast corner passes. The gate skew and the tree's targets conflict
-  as built (q-eco-12, without gate skew, met them). The starting utilization reads
-  54.93% (target 53%). Hold buffers are 2.81% of the standard-cell area.
-- The skew table (doc/skew_table.rst) is written by flow/skew_table.py from q-eco-24's
+- Own checks on the quadrant of q-eco-25 (checks_q25, `make signoff-checks
+  CHECKS_LEVELS=dcc_quadrant`): 8 passed, 6 failed. Scan shift, reset X
+  propagation, the clock tree at fast, clock pin slew in both modes at both corners
+  and the skew table pass. The insertion delay at slow reads **2.818 ns** (limit
+  2.7 ns) and the spread of unscheduled sinks **0.808 ns** (limit 0.6 ns), both at
+  the hit queue's entry registers behind the delayed clock gates, which the own check
+  counts as unscheduled; the gate skew and the tree's targets conflict as built. The
+  starting utilization reads 58.80% (target 53%, pending). The four flat-timing steps
+  failed for want of the top's netlist and parasitics (the top was not yet rebuilt).
+  Hold buffers are 0.90% of the standard-cell area.
+- The skew table (doc/skew_table.rst) is written by flow/skew_table.py from q-eco-25's
   tree and final stage, and the own skew check holds the routed tree to it within
-  0.001 ns at both corners (checks_q24).
+  0.001 ns at both corners (checks_q25).
 - Own checks across both levels (`make signoff-checks`) were last run on
   top-route-11 with q-eco-9 (checks_t23): 24 passed, 4 failed (starting
   utilization, flat setup at slow -0.340 ns, the top's clock tree at slow: 5.424 ns
   against 5.1 ns, spread 0.929 ns against 0.8 ns); not run on the current databases.
 - CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221, 7aadb45, f96c95b, 0364e3e,
-  53758ce, 79081fc and be6ad3c with an empty HOME and a bare PATH printed "ci: 7 passed, 0
-  failed" on machines of this kind (be6ad3c in 20 minutes beside a quadrant run, with
-  mutants at both levels).
+  53758ce, 79081fc, be6ad3c and 081537b with an empty HOME and a bare PATH printed "ci: 7
+  passed, 0 failed" on machines of this kind (081537b in about 16 minutes beside a top
+  run and the quadrant's own checks, with mutants at both levels).
 
 **RTL freeze** was declared at commit 1e211b1. Two commits changed the RTL after it,
 each for a reason from a sign-off report, and the outline of the freeze is kept:
@@ -145,12 +148,12 @@ test.
 | cycles per decay, one quadrant | <= 4.04 | 4.00 | bench workload; q-signoff-22 |
 | hit port to event port, uncontended | <= 16 cycles | 16 (with the quadrant's input stage) | bench workload, commit 88b9415; q-signoff-22 |
 | event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-22 |
-| bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.6% and 99.6% | `signoff run --only coverage` in CI, commit be6ad3c |
-| mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants` in CI, commit be6ad3c |
+| bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.6% and 99.6% | `signoff run --only coverage` in CI, commit 081537b; q-signoff-22 |
+| mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants` in CI, commit 081537b |
 | mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` (CI), commit be6ad3c; q-signoff-22 |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
-| partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); **58.90%** with the record age limit, the time hold and the band link on the two-channel floorplan (q-route-53, pending) | own floorplan and area checks |
+| partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); **58.80%** with the record age limit, the time hold and the band link on the two-channel floorplan (q-route-53; 58.90% in the flow's floorplan report; pending) | own area check, checks_q25 |
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
 | quadrant global-route overflow | 0 | 0 after the first pass (q-route-53) | global route |
 | quadrant detailed routing | 0 faults | 4 after routing (two spacing, two shorts), none after the ECO rounds' reroutes (q-eco-25) | detailed route and ECO stages; sign-off routing, q-signoff-22 |
@@ -159,9 +162,9 @@ test.
 | quadrant port registers against the mean clock arrival | within 0.5 ns | pass (0.420 ns at slow) | q-signoff-22 clocks |
 | quadrant DRC (the kit's main and extra rules) and LVS | 0 | pass | q-signoff-22 |
 | quadrant antenna | 0 nets over 200 | **1 net** (hit_data[22], ratio 466.4; pending) | q-signoff-22 |
-| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | not run on q-eco-25; on q-eco-24 **2.911 ns**, spread **0.806 ns** at slow (the gate skew's entry registers), 1.281 ns and 0.391 ns at fast | own clock-tree check (checks_q24) |
-| quadrant skew table against the routed tree | within 0.1 ns | not run on q-eco-25; the table is written from q-eco-24, and its check passed there within 0.001 ns at both corners | own skew check, q-eco-24 (checks_q24) |
-| quadrant scan shift, reset X propagation, clock pin slew | pass | pass on q-eco-12 (2 chains of 1,716 and 1,717 cells); not run on q-eco-25 | own checks |
+| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | **2.818 ns**, spread **0.808 ns** at slow (the hit queue's entry registers behind the gate skew); 1.200 ns and 0.338 ns at fast | own clock-tree check, q-eco-25 (checks_q25) |
+| quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from q-eco-25 (bank offsets -0.695 to -0.862 ns at slow); each bank -0.65 to -0.85 ns against its own read and write registers at slow (limit 1.2 ns) | own skew check, q-eco-25 (checks_q25) |
+| quadrant scan shift, reset X propagation, clock pin slew | pass | pass (2 chains of 1,850 cells) | own checks, q-eco-25 (checks_q25) |
 | quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off), 27 passed: slack and antenna | q-signoff-22 |
 | top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-17; sign-off routing and antenna, top-signoff-12 |
 | top setup at the slow corner, routed and extracted | WNS >= 0 | **-0.229 ns**, 192 endpoints (pending) | top-signoff-12 on top-route-17 |
@@ -172,7 +175,7 @@ test.
 | top sign-off, both modes, three corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off), 28 passed; open: slack, levels | top-signoff-12 |
 | insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | **5.424 ns**, spread **0.929 ns** at slow; fast passes (not run on top-route-17) | own flat clock check, top-route-11 with q-eco-9 |
 | top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup **-0.340 ns** (not run on top-route-17) | own flat timing, top-route-11 with q-eco-9 |
-| hold-buffer area | <= 10% per level | 0.90% quadrant (q-eco-25, flow report), 0.96% top (top-route-11) | final stage report; own area check (checks_t23) |
+| hold-buffer area | <= 10% per level | 0.90% quadrant (q-eco-25), 0.96% top (top-route-11) | own area check (checks_q25, checks_t23) |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
 16,337 at 9 and 17,216 at 10, and 10 lies nearest the estimate of 17,000. The top's own
@@ -214,8 +217,8 @@ Open items, largest first:
   top's last violations therefore have no working ECO yet.
 - Quadrant antenna, one net (above): the fifth ECO round's split is the flow's mend
   for such nets, and the fourth round before it stops on this floorplan (RSZ-0074).
-- The quadrant's clock tree at slow misses its insertion (2.911 ns, limit 2.7) and
-  spread (0.806 ns, limit 0.6) targets on the gate skew's delayed entry registers;
+- The quadrant's clock tree at slow misses its insertion (2.818 ns, limit 2.7) and
+  spread (0.808 ns, limit 0.6) targets (q-eco-25) on the gate skew's delayed entry registers;
   either the skew goes into the skew table as a scheduled offset with its reason, or
   the enable paths are shortened so that the skew is not needed. Own checks across
   both levels were not run on the current databases.
