@@ -145,3 +145,4 @@ q-route-56,dcc_quadrant,detail_place,,,,,,,2026-12-30,be6ad3c+wt,"every cell out
 q-route-57,dcc_quadrant,global_route,-1.056,-38.940,,935,,,2026-12-30,be6ad3c+wt,"the evaluator alone held to a box of its own where q-route-53 had placed it (270.24 to 580.32 by 441.00 to 694.26 um, 67.6%), 4 threads: tree stage -1.056 ns after legalization (q-route-53: -0.969), repair after the tree -0.593 ns at the evaluator's best-record clock gate; first global route 935 over (q-route-53: none); stopped"
 q-signoff-22,dcc_quadrant,signoff,-1.188,-33.67,0.042,,0,469821,2026-12-30,9f96450,"signoff run -j 3 --record on q-eco-25 (build/flow, flow of be6ad3c): SIGNOFF OPEN, 27 passed; open slack (-1.188 ns at slow, 81 of 7,689 endpoints, now[2] through the west channel to u_sweep/now_hold) and antenna (1 net: hit_data[22], ratio 466.4); hold +0.042 ns (fast); drc with the kit's extra rules, lvs, routing, clocks (port registers 0.420 ns from the mean at slow), electrical, ir, power 17.48 mW, gatesim, bench, coverage 100/100 and mutants 100/100 pass"
 checks_q25,dcc_quadrant,checks,,,,,,469821,2026-12-30,081537b,"make signoff-checks CHECKS_LEVELS=dcc_quadrant on q-eco-25: 8 passed, 6 failed (starting utilization 58.80%; clock tree at slow 2.818 ns insertion, 0.808 ns spread; four flat-timing steps without the top's netlist); scan shift, X propagation, clock at fast, clock slew and skew pass; skew table then written from q-eco-25, skew check within 0.001 ns"
+top-route-19,dcc_top,global_route,-0.014,-87.5,,0,,,2026-12-30,081537b,"make top-gds QUADRANT_VIEWS=build/flow/dcc_quadrant/views ECO_ROUNDS=3, 8 threads, on q-eco-25's views (the first top on the mended RTL), build/flow: tree stage -1.705 ns, repair after the tree -0.461 ns (worst at u_quadrant_3/now[2], the quadrant's now input, whose view carries the time hold's path), hold +0.195 / +0.080 ns; first global route no overflow, estimate -2.248 ns (TNS -316.4, 1,436 endpoints, merger queue entries); the repair at global route reached -0.014 ns (u_event_merger queue 2 entry 1); the incremental global route after the legalization that followed had run 70 minutes without output at the session's landing; detailed routing, extraction and sign-off not reached"

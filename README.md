@@ -186,8 +186,12 @@ Open items, largest first:
 
 - The top on the mended RTL. The top must be built, signed off and checked on the
   views of q-eco-25 before its figures apply to the current RTL; the own checks across
-  both levels likewise. A top run on those views (top-route-19) was under way when
-  this README was written: see the top's record.
+  both levels likewise. The first top run on those views (top-route-19, commit
+  081537b) repaired to -0.014 ns at global route, with its worst path after the tree
+  at the quadrant's `now` input, whose view carries the time hold's path; its
+  incremental global route after the repair's legalization had run 70 minutes when
+  this was written, and detailed routing, extraction and sign-off were not reached
+  (runs/dcc_top_route.rst).
 - Quadrant setup, -1.188 ns (above). The paths that miss cross a channel between the
   rows beside b0 and the central region. Fences do not keep the central logic out of
   those rows on this outline (q-route-54 to q-route-57), and the ECO rounds do not move
