@@ -40,11 +40,12 @@ bank and at every phase of the link (commit 9f96450).
 
 The quadrant has been laid out and signed off on this RTL: q-eco-25 (q-route-53,
 commit be6ad3c, three ECO rounds), signed off as q-signoff-22 (`--record`, commit
-9f96450). The top has not yet been rebuilt on it: its layout of record is still
-top-route-17 (commit 419e78b's flow on the views of q-eco-24, the quadrant of commit
-eadb16d's RTL), signed off as top-signoff-12, and the own checks were last run on the
-quadrant of q-eco-24 and the top of top-route-11. Those top and own-check figures are
-of the RTL before the mends and stand until the top is rebuilt. The figures below
+9f96450), and the quadrant's own checks ran on it (checks_q25). The top has not yet
+been routed and signed off on it (top-route-19 reached global route): its layout of
+record is still top-route-17 (commit 419e78b's flow on the views of q-eco-24, the
+quadrant of commit eadb16d's RTL), signed off as top-signoff-12, and the own checks
+across both levels were last run on top-route-11. Those top figures are of the RTL
+before the mends and stand until the top is rebuilt. The figures below
 name their runs; runs/runs.csv gives each run's commit. RTL, testbench, reference
 model and both Murphi protocol models are complete at full size and pass. Both levels
 run from synthesis to a routed GDS by `make`, and every figure was measured on a
