@@ -10,7 +10,7 @@ include flow/integration.mk
 include checks/proofs/proofs.mk
 include checks/cosim/cosim.mk
 
-.PHONY: all ci test model cases bench quadrant top early check signoff signoff-quadrant signoff-top clean handoff integration-tables
+.PHONY: all ci test model cases bench bench-random bench-random-fault quadrant top early check signoff signoff-quadrant signoff-top clean handoff integration-tables
 
 all: quadrant top
 
@@ -28,6 +28,29 @@ bench:
 	$(SIGNOFF) run signoff/dcc_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench_top
 	$(SIGNOFF) run signoff/dcc_quadrant.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench_quadrant
 
+# RANDOM STARTS
+# The bench from all ones and from random power-up states of three seeds
+# (checks/random_start.py), and the same from one seed on a copy of the RTL
+# whose event queue keeps its entry count through reset, which it must fail
+# at the ports: the copy is built without the design's assertions, so that
+# the bench's own BENCH FAIL catches it.
+RANDOM_START_BUILD  ?= build/random_start
+RANDOM_START_MODELS := checks/models/sg13g2_clock_gates.v checks/models/sg13g2_clock_mux.v $(CHECKS_SRAM_MODELS)
+RANDOM_START = $(PYTHON) checks/random_start.py $(addprefix --model ,$(RANDOM_START_MODELS)) --jobs $(JOBS)
+
+bench-random:
+	$(RANDOM_START) --work $(RANDOM_START_BUILD)/rtl
+
+bench-random-fault:
+	rm -rf $(RANDOM_START_BUILD)/fault
+	mkdir -p $(RANDOM_START_BUILD)/fault
+	cp -r rtl $(RANDOM_START_BUILD)/fault/rtl
+	sed -i "s/^      count <= '0;$$/      ;/" $(RANDOM_START_BUILD)/fault/rtl/event_queue.sv
+	! cmp -s rtl/event_queue.sv $(RANDOM_START_BUILD)/fault/rtl/event_queue.sv
+	$(PYTHON) checks/faults/expect_failure.py --fault "event queue count kept through reset" --expect "BENCH FAIL" \
+	  --log $(RANDOM_START_BUILD)/fault/check.log -- \
+	  $(RANDOM_START) --no-assert --rtl-dir $(RANDOM_START_BUILD)/fault/rtl --start 1 --work $(RANDOM_START_BUILD)/fault/work
+
 # LEVELS
 quadrant: dcc_quadrant-reports
 top: top-count top-power
@@ -40,7 +63,7 @@ check: dcc_quadrant-check dcc_quadrant-check-fault
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := test proofs cosim bench quadrant early check
+CI_STEPS := test proofs cosim bench bench-random bench-random-fault quadrant early check
 
 ci:
 	@passed=0; failed=0; \
