@@ -3,6 +3,7 @@ CHECKS_THREADS ?= 3
 CHECKS_PYTHON  ?= python3
 CHECKS_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECKS_TIMEOUT ?= 3600
+CHECKS_ANTENNA_TIMEOUT ?= 10800
 CHECKS_SDC_DIR ?= constraints
 
 # KIT
@@ -41,6 +42,7 @@ CHECK_dcc_quadrant_SCAN_REPORT ?= $(CHECK_dcc_quadrant_FLOW)/reports/scan_chains
 CHECK_dcc_quadrant_TREE_REPORT ?= $(CHECK_dcc_quadrant_FLOW)/reports/9_clock_tree.txt
 CHECK_dcc_quadrant_TREE_DB ?= $(CHECK_dcc_quadrant_FLOW)/9_clock_tree.odb
 CHECK_dcc_quadrant_FINAL_OFFSETS ?= $(CHECK_dcc_quadrant_FLOW)/reports/15_final_sram_offsets.txt
+CHECK_dcc_quadrant_GDS ?= $(CHECK_dcc_quadrant_FLOW)/15_final.gds
 
 CHECK_dcc_top_FLOW ?= build/flow/dcc_top
 CHECK_dcc_top_DB ?= $(CHECK_dcc_top_FLOW)/final.odb
@@ -99,7 +101,7 @@ check_spef_input = $(if $(filter estimate,$(CHECK_$(1)_PARASITICS)),,--input $(C
 
 # $(1) level
 define checks_level
-.PHONY: checks-scan-$(1) checks-xprop-$(1) checks-area-$(1)
+.PHONY: checks-scan-$(1) checks-xprop-$(1) checks-area-$(1) checks-antenna-$(1)
 
 # SCAN SHIFT
 checks-scan-$(1):
@@ -114,6 +116,14 @@ checks-xprop-$(1):
 	$(CHECKS_PYTHON) checks/reset_xprop.py --level $(1) $$(CHECK_$(1)_XPROP_NETLISTS) \
 	  $$(foreach model,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS),--model $$(model)) \
 	  --work $(CHECKS_BUILD)/$(1)/xprop --timeout $(CHECKS_TIMEOUT)
+
+# ANTENNA RATIOS ON THE GDS
+# With the metal and gates inside the SRAMs and quadrants, a diode or driver
+# counting only from the metal that joins it (checks/antenna_strict.py). The
+# kit's deck takes over half an hour on the quadrant.
+checks-antenna-$(1):
+	$(CHECKS_PYTHON) checks/antenna_strict.py --gds $$(CHECK_$(1)_GDS) --top $(1) --name $(1) \
+	  --work $(CHECKS_BUILD)/$(1)/antenna --threads $(CHECKS_THREADS) --timeout $(CHECKS_ANTENNA_TIMEOUT)
 
 # UTILIZATION, OUTLINE AND HOLD BUFFERS
 checks-area-$(1):
@@ -255,6 +265,7 @@ checks-skew:
 # ALL CHECKS
 # Every step runs even after a failure, and the last line counts them.
 CHECKS_LEVEL_STEPS = $(foreach level,$(CHECKS_LEVELS),checks-scan-$(level) checks-xprop-$(level) checks-area-$(level) \
+  checks-antenna-$(level) \
   $(foreach corner,$(CHECKS_CORNERS),checks-clock-$(level)-$(corner)) \
   $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),checks-slew-$(level)-$(mode)-$(corner))))
 CHECKS_STEPS = $(CHECKS_LEVEL_STEPS) \
@@ -281,7 +292,7 @@ signoff-checks:
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 CHECKS_EXPECT = $(CHECKS_PYTHON) checks/faults/expect_failure.py
 CHECKS_OPENROAD = openroad -exit -no_splash -threads $(CHECKS_THREADS)
-CHECKS_FAULT_STEPS := fault-scan fault-xprop fault-timing fault-clock fault-area fault-slew fault-tm2-db fault-tm2-gds fault-skew fault-skew-own \
+CHECKS_FAULT_STEPS := fault-scan fault-xprop fault-antenna fault-timing fault-clock fault-area fault-slew fault-tm2-db fault-tm2-gds fault-skew fault-skew-own \
   fault-shift-exceptions
 .PHONY: $(addprefix checks-,$(CHECKS_FAULT_STEPS))
 
@@ -301,6 +312,15 @@ checks-fault-xprop:
 	$(CHECKS_EXPECT) --fault "hit queue without reset" --expect "dcc_quadrant hit_ready" --log $(CHECKS_FAULTS)/xprop.log -- \
 	  $(MAKE) --no-print-directory checks-xprop-dcc_quadrant CHECK_dcc_quadrant_NETLIST=$(CHECKS_FAULTS)/no_reset.v \
 	  CHECKS_BUILD=$(CHECKS_FAULTS)
+
+# One kit inverter whose input joins a Metal1 plate and no diode
+# (checks/faults/antenna_gds.py).
+checks-fault-antenna:
+	@mkdir -p $(CHECKS_FAULTS)
+	$(CHECKS_KLAYOUT_PYTHON) checks/faults/antenna_gds.py $(CHECKS_FAULTS)/antenna_fault.gds
+	$(CHECKS_EXPECT) --fault "gate on a Metal1 plate" --expect "antenna_fault antenna" --log $(CHECKS_FAULTS)/antenna.log -- \
+	  $(CHECKS_PYTHON) checks/antenna_strict.py --gds $(CHECKS_FAULTS)/antenna_fault.gds --top antenna_fault \
+	  --name antenna_fault --work $(CHECKS_FAULTS)/antenna --threads $(CHECKS_THREADS) --timeout 600
 
 # The core clock's period is cut to 2 ns in a copy of the level's SDC.
 checks-fault-timing:
