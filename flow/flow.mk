@@ -47,7 +47,7 @@ FLOW_FILES_9_clock_tree     := flow/scripts/timing_util.tcl flow/scripts/band_re
 FLOW_FILES_10_repair_timing := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl flow/scripts/channel_split.tcl \
   flow/top/buffer_chains.tcl
 FLOW_FILES_11_global_route  := flow/scripts/timing_util.tcl flow/scripts/band_regions.tcl flow/scripts/channel_split.tcl \
-  flow/top/buffer_chains.tcl
+  flow/top/buffer_chains.tcl flow/scripts/macro_antennas.tcl
 FLOW_FILES_12_detail_route  := flow/scripts/timing_util.tcl
 FLOW_FILES_13_eco           := flow/scripts/timing_util.tcl
 FLOW_FILES_13_eco2          := flow/scripts/timing_util.tcl flow/scripts/eco.tcl
@@ -87,7 +87,7 @@ FLOW_VARS_10_repair_timing := $(FLOW_SESSION_VARS) CHANNEL_BUFFER MACRO_PLACEMEN
   HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 FLOW_VARS_11_global_route  := $(FLOW_SESSION_VARS) CHANNEL_BUFFER MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CHANNEL_ADJUSTMENTS GRT_INCREMENTAL_ITERATIONS BUFFER_CHAIN_LIMIT \
   SLEW_MARGIN CAP_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \
-  DIODE_CELL ANTENNA_RATIO_MARGIN
+  DIODE_CELL ANTENNA_RATIO_MARGIN CLOCK_PORT
 FLOW_VARS_12_detail_route  := $(FLOW_SESSION_VARS) MACRO_PLACEMENT_TCL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_END_ITER \
   DIODE_CELL ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS
 FLOW_VARS_13_eco           := $(FLOW_SESSION_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RC_CORNER_FACTORS \

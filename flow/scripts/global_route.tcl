@@ -3,10 +3,19 @@ source flow/scripts/timing_util.tcl
 source flow/scripts/band_regions.tcl
 source flow/scripts/channel_split.tcl
 source flow/top/buffer_chains.tcl
+source flow/scripts/macro_antennas.tcl
 set ::clock_tree_built 1
 flow_open
 band_regions_remove
 quadrant_bank_blockages
+
+# MACRO ANTENNAS
+# Diodes beside the SRAMs' inputs and the gates that the SRAMs and the input
+# ports drive (flow/scripts/macro_antennas.tcl), placed before the route so
+# that every route of these nets has them.
+macro_antennas
+detailed_placement -max_displacement {1500 300}
+check_placement -verbose
 
 # CLOCK RULES
 # The leaf trees' nets carry double-spacing rules from the tree builder. With
@@ -81,6 +90,7 @@ global_route -end_incremental -congestion_report_file $congestion -congestion_it
 # Repaired after detailed routing. Here, with overflow left, the repair's
 # reroute searched the congested gcells for over 20 minutes a round.
 check_placement -verbose
+macro_antenna_report $::env(FLOW_REPORTS)/11_global_route_macro_antennas.txt
 check_antennas -report_file $::env(FLOW_REPORTS)/11_global_route_antennas.txt
 
 estimate_parasitics -global_routing
