@@ -157,6 +157,11 @@ export GRT_SETUP_SLACK_MARGIN = 0.05
 # Repair buffers in a row, each driving only the next, that the global-route
 # stage takes out again (flow/top/buffer_chains.tcl).
 export BUFFER_CHAIN_LIMIT = 4
+# Rounds of the incremental global route after the repair's legalization. With
+# the default, that route ran for over 70 minutes without output on the views
+# of q-eco-25 (top-route-19) or stopped on its overflow (GRT-0232), as the
+# quadrant's had run for 45 minutes (q-route-23).
+export GRT_INCREMENTAL_ITERATIONS = 5
 # Passes of the register groups' balance on a global route's parasitics
 # (flow/top/route_balance.tcl, with TOP_ROUTE_BALANCE = 1 in flow/top.mk).
 export TOP_GRT_CLOCK_PASSES = 2

@@ -87,10 +87,18 @@ if {[top_remove_buffer_chains $::env(BUFFER_CHAIN_LIMIT)]} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# After the repair the incremental route leaves a few gcells one track over
+# in the event buffer's strip (top-interim-4: about 160, each over by 1), and
+# with its default rounds it stopped on them (GRT-0232) or ran for over 70
+# minutes (top-route-19). Few rounds, and overflow allowed: the detailed
+# router takes what is left, and the congestion report lists it.
+global_route -end_incremental -congestion_report_file $congestion \
+  -congestion_iterations $::env(GRT_INCREMENTAL_ITERATIONS) -allow_congestion
 
 # ANTENNAS
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# Repaired after detailed routing (flow/top/detail_route.tcl), as in the
+# quadrant: here, with that overflow left, the repair's own reroute ran for
+# over an hour after placing its diodes (top-interim-4).
 check_placement -verbose
 check_antennas -report_file $::env(FLOW_REPORTS)/global_route_antennas.txt
 
