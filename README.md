@@ -15,8 +15,9 @@ The picture is the routed top of run top-route-17 (commit 419e78b) on the quadra
 of q-eco-24, the quadrant before the mended RTL: the four hardened quadrants along the
 north edge, the strip south of them with the event buffer's four SRAM pairs, the event
 merger and seam combiner east of them, and the ports on the west edge. The quadrant of
-record on the current RTL is runs/dcc_quadrant_q53_routed.png (q-eco-25: banks b0 to b2
-between two channels, b3 flush with the east edge, the ports' corner west of b3). The
+record on the current RTL and flow is runs/dcc_quadrant_q58_routed.png (q-eco-26, commit
+6e24d3a's flow: banks b0 to b2 between two channels, b3 flush with the east edge, the
+ports' corner west of b3). The
 records are runs/dcc_quadrant_closure.rst and runs/dcc_top_route.rst; runs/runs.csv
 lists every run with its commit.
 
@@ -38,32 +39,39 @@ RMW pipelines over a 16-wire link in four beats (the plan's RMW pipeline section
 bench tests its bound with a hit taken exactly 8 cycles after a WINDOW write, in every
 bank and at every phase of the link (commit 9f96450).
 
-The quadrant has been laid out and signed off on this RTL: q-eco-25 (q-route-53,
-commit be6ad3c, three ECO rounds), signed off as q-signoff-22 (`--record`, commit
-9f96450), and the quadrant's own checks ran on it (checks_q25). The top has not yet
-been routed and signed off on it (top-route-19 reached global route): its layout of
-record is still top-route-17 (commit 419e78b's flow on the views of q-eco-24, the
-quadrant of commit eadb16d's RTL), signed off as top-signoff-12, and the own checks
-across both levels were last run on top-route-11. Those top figures are of the RTL
-before the mends and stand until the top is rebuilt. The figures below
+The quadrant has been laid out and signed off on this RTL with antenna diodes beside
+every SRAM input and every gate that an SRAM or an input port drives: q-eco-26
+(q-route-58, commit 6e24d3a, three ECO rounds), signed off as q-signoff-23 (`--record`,
+commit a47244f), with the quadrant's own checks on it (checks_q26). The top has not yet
+been routed and signed off on it: top-route-20 (commit a47244f, the views of q-eco-26)
+was in its global-route stage when this was written. The top's layout of record is
+still top-route-17 (commit 419e78b's flow on the views of q-eco-24, the quadrant of
+commit eadb16d's RTL), signed off as top-signoff-12, and the own checks across both
+levels were last run on top-route-11. Those top figures are of the RTL before the
+mends and stand until the top is rebuilt. The figures below
 name their runs; runs/runs.csv gives each run's commit. RTL, testbench, reference
 model and both Murphi protocol models are complete at full size and pass. Both levels
 run from synthesis to a routed GDS by `make`, and every figure was measured on a
 machine of this kind. Every sign-off miss stands in signoff/pending with its figure,
 cause and attempts.
 
-- Quadrant (q-signoff-22 on q-eco-25): **SIGNOFF OPEN** (not signed off), 27 passed,
-  open slack and antenna, both in signoff/pending with their attempts:
-  - setup -1.188 ns at slow on 81 of 7,689 endpoints (TNS -33.67 ns); typical and
+- Quadrant (q-signoff-23 on q-eco-26): not signed off. 27 groups passed and slack is
+  open (pending). The run printed SIGNOFF FAIL because the antenna group passed while
+  its pending row still stood; the row is removed, and `signoff run --only
+  lock,antenna` then passes. The whole run has not been repeated since, so the
+  expected verdict, SIGNOFF OPEN, is not yet printed by a full run.
+  - setup -1.293 ns at slow on 88 of 7,689 endpoints (TNS -37.76 ns); typical and
     fast meet it. Its paths cross a channel: from the `now` port through the west
     channel to the time hold's flag in the rows west of b0, and from the RMW pipeline
     of b3 into the evaluator's best record by way of evaluator cells in the rows east
-    of b0 (-1.135 ns in the flow's extraction). The rows beside b0 hold 15,400 um2 of
-    central logic, which the fixed outline needs there.
-  - one net over the antenna limit (hit_data[22], ratio 466.4 on Metal2, limit 200).
-  - hold +0.042 ns (fast), clocks (port registers within 0.420 ns of the mean at
+    of b0 (-1.240 ns in the flow's extraction; -1.135 ns on q-eco-25 before the
+    diodes). The rows beside b0 hold 15,400 um2 of central logic, which the fixed
+    outline needs there.
+  - antenna passes, and so does the own strict antenna check on the GDS with the
+    SRAMs' own metal (no item over the limit; runs/dcc_quadrant_closure.rst).
+  - hold +0.047 ns (fast), clocks (port registers within 0.387 ns of the mean at
     slow, bar 0.5 ns), electrical, drc with the kit's extra rules, lvs, routing, ir,
-    power (17.48 mW), gatesim, bench, coverage and mutants pass.
+    power (17.63 mW), gatesim, bench, coverage and mutants pass.
 - How the quadrant got there, all through `make` (records in
   runs/dcc_quadrant_closure.rst): the age limit's buses and 16,000 um2 on the fixed
   outline left global routing 2,300 to 3,500 over with one channel west of the banks
@@ -80,6 +88,11 @@ cause and attempts.
   it does not belong to, so fences either left cells nowhere to go or packed the
   central region to 76%, and the evaluator alone in a box of its own read worse at the
   tree stage and 935 over at global route.
+- Antenna diodes (q-route-58): the GDS of q-eco-25 broke the rule on two SRAM
+  address nets when the SRAM's own metal is counted and a diode only from the metal
+  that joins it, which check_antennas cannot see. The global-route stage now places
+  1,225 diodes before the route (flow/scripts/macro_antennas.tcl); they cost about
+  0.1 ns of setup at the final extraction against q-eco-25.
 - The quadrant before the mended RTL, q-eco-24 (q-route-27 with five ECO rounds),
   read setup -0.030 ns, two antenna nets and hold +0.038 ns in q-signoff-20; it is the
   quadrant under the top of record.
@@ -106,19 +119,26 @@ cause and attempts.
   top-signoff-10) is the quadrants' own recorded power counted four times (14.32 mW
   each from q-signoff-16), which top-signoff-10 did not have; the top's own cells
   read 10.3 mW in both.
-- Own checks on the quadrant of q-eco-25 (checks_q25, `make signoff-checks
-  CHECKS_LEVELS=dcc_quadrant`): 8 passed, 6 failed. Scan shift, reset X
-  propagation, the clock tree at fast, clock pin slew in both modes at both corners
-  and the skew table pass. The insertion delay at slow reads **2.818 ns** (limit
-  2.7 ns) and the spread of unscheduled sinks **0.808 ns** (limit 0.6 ns), both at
-  the hit queue's entry registers behind the delayed clock gates, which the own check
-  counts as unscheduled; the gate skew and the tree's targets conflict as built. The
-  starting utilization reads 58.80% (target 53%, pending). The four flat-timing steps
-  failed for want of the top's netlist and parasitics (the top was not yet rebuilt).
-  Hold buffers are 0.90% of the standard-cell area.
+- Own checks on the quadrant of q-eco-26 (checks_q26, `make signoff-checks
+  CHECKS_LEVELS=dcc_quadrant`): 9 passed, 6 failed. Scan shift, reset X
+  propagation, the strict antenna check, the clock tree at fast, clock pin slew in
+  both modes at both corners and the skew table pass. The insertion delay at slow
+  reads **3.052 ns** (limit 2.7 ns) and the spread of unscheduled sinks **1.040 ns**
+  (limit 0.6 ns), both at the hit queue's window registers behind the delayed clock
+  gates, which the own check counts as unscheduled; the gate skew and the tree's
+  targets conflict as built (q-eco-25 read 2.818 and 0.808 ns). The starting
+  utilization reads 58.80% (target 53%, pending). The four flat-timing steps failed
+  for want of the top's netlist and parasitics (the top was not yet rebuilt). Hold
+  buffers are 0.82% of the standard-cell area.
+- Tests added for faults that passed CI: the bench from random power-up states
+  (`make bench-random`, in CI) runs the bench's twelve runs from all ones and three
+  random seeds and passes all 48; on a copy of the RTL whose event queue keeps its
+  entry count through reset it fails every run at the ports (`make
+  bench-random-fault`, in CI). The strict antenna check on a level's GDS
+  (`checks-antenna-LEVEL`, in `make signoff-checks`) has its own fault case.
 - The skew table (doc/skew_table.rst) is written by flow/skew_table.py from q-eco-25's
-  tree and final stage, and the own skew check holds the routed tree to it within
-  0.001 ns at both corners (checks_q25).
+  tree and final stage, and the own skew check holds q-eco-26's routed tree to it
+  within 0.024 ns at both corners (checks_q26).
 - Own checks across both levels (`make signoff-checks`) were last run on
   top-route-11 with q-eco-9 (checks_t23): 24 passed, 4 failed (starting
   utilization, flat setup at slow -0.340 ns, the top's clock tree at slow: 5.424 ns
@@ -145,28 +165,28 @@ test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| implants per cycle, one quadrant, random pixels | >= 0.99 | 0.9983 | bench workload, commit 1e211b1; q-signoff-22 |
-| cycles per decay, one quadrant | <= 4.04 | 4.00 | bench workload; q-signoff-22 |
-| hit port to event port, uncontended | <= 16 cycles | 16 (with the quadrant's input stage) | bench workload, commit 88b9415; q-signoff-22 |
-| event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-22 |
-| bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.6% and 99.6% | `signoff run --only coverage` in CI, commit 081537b; q-signoff-22 |
+| implants per cycle, one quadrant, random pixels | >= 0.99 | 0.9983 | bench workload, commit 1e211b1; q-signoff-23 |
+| cycles per decay, one quadrant | <= 4.04 | 4.00 | bench workload; q-signoff-23 |
+| hit port to event port, uncontended | <= 16 cycles | 16 (with the quadrant's input stage) | bench workload, commit 88b9415; q-signoff-23 |
+| event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-23 |
+| bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.6% and 99.6% | `signoff run --only coverage` in CI, commit 081537b; q-signoff-23 |
 | mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants` in CI, commit 081537b |
-| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` (CI), commit be6ad3c; q-signoff-22 |
+| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` (CI), commit be6ad3c; q-signoff-23 |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
 | partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); **58.80%** with the record age limit, the time hold and the band link on the two-channel floorplan (q-route-53; 58.90% in the flow's floorplan report; pending) | own area check, checks_q25 |
 | die outline | 2:1 | 3,447.36 x 1,723.68 um, 2.0000:1 | area check, top floorplan on the quadrant of q-route-10 |
-| quadrant global-route overflow | 0 | 0 after the first pass (q-route-53) | global route |
-| quadrant detailed routing | 0 faults | 4 after routing (two spacing, two shorts), none after the ECO rounds' reroutes (q-eco-25) | detailed route and ECO stages; sign-off routing, q-signoff-22 |
-| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | **-1.188 ns**, 81 endpoints (pending) | q-signoff-22 on q-eco-25 |
-| quadrant hold, routed | WNS >= 0 | +0.042 ns | q-signoff-22 |
-| quadrant port registers against the mean clock arrival | within 0.5 ns | pass (0.420 ns at slow) | q-signoff-22 clocks |
-| quadrant DRC (the kit's main and extra rules) and LVS | 0 | pass | q-signoff-22 |
-| quadrant antenna | 0 nets over 200 | **1 net** (hit_data[22], ratio 466.4; pending) | q-signoff-22 |
-| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | **2.818 ns**, spread **0.808 ns** at slow (the hit queue's entry registers behind the gate skew); 1.200 ns and 0.338 ns at fast | own clock-tree check, q-eco-25 (checks_q25) |
-| quadrant skew table against the routed tree | within 0.1 ns | within 0.001 ns at both corners, table written from q-eco-25 (bank offsets -0.695 to -0.862 ns at slow); each bank -0.65 to -0.85 ns against its own read and write registers at slow (limit 1.2 ns) | own skew check, q-eco-25 (checks_q25) |
-| quadrant scan shift, reset X propagation, clock pin slew | pass | pass (2 chains of 1,850 cells) | own checks, q-eco-25 (checks_q25) |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off), 27 passed: slack and antenna | q-signoff-22 |
+| quadrant global-route overflow | 0 | 0 after the first pass (q-route-58) | global route |
+| quadrant detailed routing | 0 faults | none after routing and after each ECO round's reroute (q-route-58, q-eco-26) | detailed route and ECO stages; sign-off routing, q-signoff-23 |
+| quadrant setup at the slow corner, routed and extracted | WNS >= 0 | **-1.293 ns**, 88 endpoints (pending) | q-signoff-23 on q-eco-26 |
+| quadrant hold, routed | WNS >= 0 | +0.047 ns | q-signoff-23 |
+| quadrant port registers against the mean clock arrival | within 0.5 ns | pass (0.387 ns at slow) | q-signoff-23 clocks |
+| quadrant DRC (the kit's main and extra rules) and LVS | 0 | pass | q-signoff-23 |
+| quadrant antenna | 0 nets over 200 | pass; the strict reading with the SRAMs' own metal, a diode counted only from the metal that joins it: no item | q-signoff-23; own strict antenna check, q-eco-26 (checks_q26) |
+| quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | **3.052 ns**, spread **1.040 ns** at slow (the hit queue's window registers behind the gate skew); 1.318 ns and 0.446 ns at fast | own clock-tree check, q-eco-26 (checks_q26) |
+| quadrant skew table against the routed tree | within 0.1 ns | within 0.024 ns at both corners, table written from q-eco-25 (bank offsets -0.695 to -0.862 ns at slow); each bank within the 1.2 ns limit against its own read and write registers | own skew check, q-eco-26 (checks_q26) |
+| quadrant scan shift, reset X propagation, clock pin slew | pass | pass | own checks, q-eco-26 (checks_q26) |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | not signed off: 27 passed, slack open; printed SIGNOFF FAIL for the antenna group's stale pending row, since removed | q-signoff-23 |
 | top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-17; sign-off routing and antenna, top-signoff-12 |
 | top setup at the slow corner, routed and extracted | WNS >= 0 | **-0.229 ns**, 192 endpoints (pending) | top-signoff-12 on top-route-17 |
 | top hold, both modes, every corner | WNS >= 0 | pass | top-signoff-12 |
@@ -176,7 +196,7 @@ test.
 | top sign-off, both modes, three corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off), 28 passed; open: slack, levels | top-signoff-12 |
 | insertion delay from the top clock port, flat | <= 5.1 ns, spread <= 0.8 ns | **5.424 ns**, spread **0.929 ns** at slow; fast passes (not run on top-route-17) | own flat clock check, top-route-11 with q-eco-9 |
 | top setup and hold, flat timing across both levels | WNS >= 0 | func slow setup **-0.340 ns** (not run on top-route-17) | own flat timing, top-route-11 with q-eco-9 |
-| hold-buffer area | <= 10% per level | 0.90% quadrant (q-eco-25), 0.96% top (top-route-11) | own area check (checks_q25, checks_t23) |
+| hold-buffer area | <= 10% per level | 0.82% quadrant (q-eco-26), 0.96% top (top-route-11) | own area check (checks_q26, checks_t23) |
 
 EVENT_QUEUE_DEPTH is 10: ORFS synthesis without buffers gave 16,677 cells at depth 8,
 16,337 at 9 and 17,216 at 10, and 10 lies nearest the estimate of 17,000. The top's own
@@ -186,14 +206,15 @@ merger queues (1,178 each).
 Open items, largest first:
 
 - The top on the mended RTL. The top must be built, signed off and checked on the
-  views of q-eco-25 before its figures apply to the current RTL; the own checks across
-  both levels likewise. The first top run on those views (top-route-19, commit
-  081537b) repaired to -0.014 ns at global route, with its worst path after the tree
-  at the quadrant's `now` input, whose view carries the time hold's path; its
-  incremental global route after the repair's legalization had run 70 minutes when
-  this was written, and detailed routing, extraction and sign-off were not reached
+  views of q-eco-26 before its figures apply to the current RTL; the own checks across
+  both levels likewise, and `make signoff` has not yet run to its end. Its
+  global-route stage stopped `make signoff` (GRT-0232 in the incremental route after
+  the repair); the stage now ends that route after five rounds with the overflow
+  allowed and leaves antenna repair to detailed routing (top-interim-4, commit
+  a47244f). top-route-20 on q-eco-26's views read -1.989 ns (TNS -1,219.9 ns) at the
+  global-route estimate and was in the repair there when this was written
   (runs/dcc_top_route.rst).
-- Quadrant setup, -1.188 ns (above). The paths that miss cross a channel between the
+- Quadrant setup, -1.293 ns (above). The paths that miss cross a channel between the
   rows beside b0 and the central region. Fences do not keep the central logic out of
   those rows on this outline (q-route-54 to q-route-57), and the ECO rounds do not move
   the figure. Not tried: shorter logic on both paths, that is the record's 32-bit age
@@ -220,10 +241,11 @@ Open items, largest first:
   up to 4 mm, with and without congestion rounds (top-patch-2 -7.214 ns, top-patch-4
   -6.904 ns; its keep-better rule passed the input on). The cause is not found; the
   top's last violations therefore have no working ECO yet.
-- Quadrant antenna, one net (above): the fifth ECO round's split is the flow's mend
-  for such nets, and the fourth round before it stops on this floorplan (RSZ-0074).
-- The quadrant's clock tree at slow misses its insertion (2.818 ns, limit 2.7) and
-  spread (0.808 ns, limit 0.6) targets (q-eco-25) on the gate skew's delayed entry registers;
+- 56 of the 868 SRAM inputs have no diode within 40 um after the global-route
+  stage's repairs, which buffered their nets after the diodes were placed; the strict
+  check finds none of them over the limit on q-eco-26, but a later route could.
+- The quadrant's clock tree at slow misses its insertion (3.052 ns, limit 2.7) and
+  spread (1.040 ns, limit 0.6) targets (q-eco-26) on the gate skew's delayed entry registers;
   either the skew goes into the skew table as a scheduled offset with its reason, or
   the enable paths are shortened so that the skew is not needed. Own checks across
   both levels were not run on the current databases.
@@ -259,13 +281,14 @@ Python 3 with pytest, Icarus Verilog, and rumur for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants at both levels, the quadrant flow to placement, early sign-off of both levels, the floorplan check and its fault case |
+| `make ci` | the test command: model tests, proofs, co-simulation, bench with coverage and mutants at both levels, the bench from random power-up states and its fault case, the quadrant flow to placement, early sign-off of both levels, the floorplan check and its fault case |
+| `make bench-random` | the bench's twelve runs on the RTL from all ones and from three random seeds (Verilator, --x-initial unique); `make bench-random-fault` runs it on a copy whose event queue keeps its count through reset, which must fail at the ports |
 | `make model` | builds and runs the Murphi models (outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make quadrant` | the quadrant flow to detailed placement, with reports and pictures |
 | `make dcc_quadrant-gds dcc_quadrant-views` | the quadrant to GDS, and its LEF and Liberty views, one corner a session |
 | `make top-gds QUADRANT_VIEWS=build/flow/dcc_quadrant/views` | the top to GDS on the quadrant's views |
 | `make signoff` | both levels to GDS, `signoff run` at both, then the own checks (outside CI) |
-| `make signoff-checks` | the own checks: scan shift, reset X propagation, area, clock tree, clock slew, flat timing, TopMetal2 spacing, skew table |
+| `make signoff-checks` | the own checks: scan shift, reset X propagation, strict antenna ratios on the GDS, area, clock tree, clock slew, flat timing, TopMetal2 spacing, skew table |
 
 CI runs `.ci/run`, which installs pytest and calls `make ci`.
