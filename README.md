@@ -42,8 +42,8 @@ bank and at every phase of the link (commit 9f96450).
 The quadrant has been laid out and signed off on this RTL with antenna diodes beside
 every SRAM input and every gate that an SRAM or an input port drives: q-eco-26
 (q-route-58, commit 6e24d3a, three ECO rounds), signed off as q-signoff-23 (`--record`,
-commit a47244f), with the quadrant's own checks on it (checks_q26). The top has not yet
-been routed and signed off on it: top-route-20 (commit a47244f, the views of q-eco-26)
+commit bf68fa2), with the quadrant's own checks on it (checks_q26). The top has not yet
+been routed and signed off on it: top-route-20 (commit bf68fa2, the views of q-eco-26)
 was in its global-route stage when this was written. The top's layout of record is
 still top-route-17 (commit 419e78b's flow on the views of q-eco-24, the quadrant of
 commit eadb16d's RTL), signed off as top-signoff-12, and the own checks across both
@@ -211,7 +211,7 @@ Open items, largest first:
   global-route stage stopped `make signoff` (GRT-0232 in the incremental route after
   the repair); the stage now ends that route after five rounds with the overflow
   allowed and leaves antenna repair to detailed routing (top-interim-4, commit
-  a47244f). top-route-20 on q-eco-26's views read -1.989 ns (TNS -1,219.9 ns) at the
+  bf68fa2). top-route-20 on q-eco-26's views read -1.989 ns (TNS -1,219.9 ns) at the
   global-route estimate and was in the repair there when this was written
   (runs/dcc_top_route.rst).
 - Quadrant setup, -1.293 ns (above). The paths that miss cross a channel between the
