@@ -143,10 +143,10 @@ cause and attempts.
   top-route-11 with q-eco-9 (checks_t23): 24 passed, 4 failed (starting
   utilization, flat setup at slow -0.340 ns, the top's clock tree at slow: 5.424 ns
   against 5.1 ns, spread 0.929 ns against 0.8 ns); not run on the current databases.
-- CI: clean clones of commits 3a0c79e, d61a5be, b9cba14, 8227ba7, 67c35eb, 0bd0221, 7aadb45, f96c95b, 0364e3e,
-  53758ce, 79081fc, be6ad3c and 081537b with an empty HOME and a bare PATH printed "ci: 7
-  passed, 0 failed" on machines of this kind (081537b in about 16 minutes beside a top
-  run and the quadrant's own checks, with mutants at both levels).
+- CI: a clean clone of commit 78aad9c with an empty HOME printed "ci: 9 passed, 0
+  failed" (the two random-start steps added) in 30 minutes beside a top run; clean
+  clones of commits 3a0c79e to 081537b had printed "ci: 7 passed, 0 failed" with the
+  steps of their time.
 
 **RTL freeze** was declared at commit 1e211b1. Two commits changed the RTL after it,
 each for a reason from a sign-off report, and the outline of the freeze is kept:
