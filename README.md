@@ -44,7 +44,8 @@ every SRAM input and every gate that an SRAM or an input port drives: q-eco-26
 (q-route-58, commit 6e24d3a, three ECO rounds), signed off as q-signoff-23 (`--record`,
 commit bf68fa2), with the quadrant's own checks on it (checks_q26). The top has not yet
 been routed and signed off on it: top-route-20 (commit bf68fa2, the views of q-eco-26)
-was in its global-route stage when this was written. The top's layout of record is
+got through global route at -15.346 ns (below) and was in detailed routing at the
+session's end. The top's layout of record is
 still top-route-17 (commit 419e78b's flow on the views of q-eco-24, the quadrant of
 commit eadb16d's RTL), signed off as top-signoff-12, and the own checks across both
 levels were last run on top-route-11. Those top figures are of the RTL before the
@@ -211,9 +212,12 @@ Open items, largest first:
   global-route stage stopped `make signoff` (GRT-0232 in the incremental route after
   the repair); the stage now ends that route after five rounds with the overflow
   allowed and leaves antenna repair to detailed routing (top-interim-4, commit
-  bf68fa2). top-route-20 on q-eco-26's views read -1.989 ns (TNS -1,219.9 ns) at the
-  global-route estimate and was in the repair there when this was written
-  (runs/dcc_top_route.rst).
+  bf68fa2). top-route-20 on q-eco-26's views got through that stage (no GRT-0232), but
+  ended it at **-15.346 ns** at the estimate. After the second removal of repair-buffer
+  chains (59 buffers) the stage repairs only electrical faults and hold, so the
+  event buffer's read-pointer gates are left driving long wires unbuffered; that
+  branch needs a setup repair. Detailed routing of that run was under way at the
+  session's end (runs/dcc_top_route.rst).
 - Quadrant setup, -1.293 ns (above). The paths that miss cross a channel between the
   rows beside b0 and the central region. Fences do not keep the central logic out of
   those rows on this outline (q-route-54 to q-route-57), and the ECO rounds do not move
