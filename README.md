@@ -56,11 +56,10 @@ run from synthesis to a routed GDS by `make`, and every figure was measured on a
 machine of this kind. Every sign-off miss stands in signoff/pending with its figure,
 cause and attempts.
 
-- Quadrant (q-signoff-23 on q-eco-26): not signed off. 27 groups passed and slack is
-  open (pending). The run printed SIGNOFF FAIL because the antenna group passed while
-  its pending row still stood; the row is removed, and `signoff run --only
-  lock,antenna` then passes. The whole run has not been repeated since, so the
-  expected verdict, SIGNOFF OPEN, is not yet printed by a full run.
+- Quadrant (q-signoff-24 on q-eco-26): **SIGNOFF OPEN** (not signed off), 29 passed,
+  open slack only (pending). The recorded run q-signoff-23 had printed SIGNOFF FAIL
+  because its antenna group passed while the antenna pending row still stood; the row
+  is removed.
   - setup -1.293 ns at slow on 88 of 7,689 endpoints (TNS -37.76 ns); typical and
     fast meet it. Its paths cross a channel: from the `now` port through the west
     channel to the time hold's flag in the rows west of b0, and from the RMW pipeline
@@ -187,7 +186,7 @@ test.
 | quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | **3.052 ns**, spread **1.040 ns** at slow (the hit queue's window registers behind the gate skew); 1.318 ns and 0.446 ns at fast | own clock-tree check, q-eco-26 (checks_q26) |
 | quadrant skew table against the routed tree | within 0.1 ns | within 0.024 ns at both corners, table written from q-eco-25 (bank offsets -0.695 to -0.862 ns at slow); each bank within the 1.2 ns limit against its own read and write registers | own skew check, q-eco-26 (checks_q26) |
 | quadrant scan shift, reset X propagation, clock pin slew | pass | pass | own checks, q-eco-26 (checks_q26) |
-| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | not signed off: 27 passed, slack open; printed SIGNOFF FAIL for the antenna group's stale pending row, since removed | q-signoff-23 |
+| quadrant sign-off, routed, both modes, three corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off), 29 passed: slack | q-signoff-24 |
 | top global route and detailed routing | 0 | no overflow, no routing fault, no antenna fault | top-route-17; sign-off routing and antenna, top-signoff-12 |
 | top setup at the slow corner, routed and extracted | WNS >= 0 | **-0.229 ns**, 192 endpoints (pending) | top-signoff-12 on top-route-17 |
 | top hold, both modes, every corner | WNS >= 0 | pass | top-signoff-12 |
