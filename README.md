@@ -41,8 +41,9 @@ bank and at every phase of the link (commit 9f96450).
 
 The quadrant has been laid out and signed off on this RTL with antenna diodes beside
 every SRAM input and every gate that an SRAM or an input port drives: q-eco-26
-(q-route-58, commit 6e24d3a, three ECO rounds), signed off as q-signoff-23 (`--record`,
-commit bf68fa2), with the quadrant's own checks on it (checks_q26). The top has not yet
+(q-route-58, commit 6e24d3a, three ECO rounds), run through sign-off as q-signoff-23
+(`--record`, commit bf68fa2) and q-signoff-24 (SIGNOFF OPEN, commit 78aad9c), with the
+quadrant's own checks on it (checks_q26). The top has not yet
 been routed and signed off on it: top-route-20 (commit bf68fa2, the views of q-eco-26)
 got through global route at -15.346 ns (below) and was in detailed routing at the
 session's end. The top's layout of record is
