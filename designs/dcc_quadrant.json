@@ -6,8 +6,10 @@
     "rtl/sram_bank.sv",
     "rtl/hit_queue.sv",
     "rtl/sweep_control.sv",
+    "rtl/time_hold.sv",
     "rtl/bank_scheduler.sv",
     "rtl/rmw_pipeline.sv",
+    "rtl/stale_flag.sv",
     "rtl/candidate_evaluator.sv",
     "rtl/event_queue.sv",
     "rtl/dcc_quadrant.sv"

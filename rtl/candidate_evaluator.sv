@@ -72,12 +72,10 @@ module candidate_evaluator
   logic [31:0] upper_bound;
   logic [32:0] lower_difference;
   logic        bound_wraps;
-  logic [31:0] decay_age;
   logic        decay_stale;      // age against now of 2^31 or more, so every record in its window is too
   logic        bound_clk;
 
   assign lower_difference = {1'b0, request[HIT_TS_HI:HIT_TS_LO]} - {2'b0, window};
-  assign decay_age = now - request[HIT_TS_HI:HIT_TS_LO];
 
   clock_gate u_bound_gate (
     .clk(clk),
@@ -91,8 +89,14 @@ module candidate_evaluator
     lower_bound <= lower_difference[31:0];
     upper_bound <= request[HIT_TS_HI:HIT_TS_LO];
     bound_wraps <= lower_difference[32];
-    decay_stale <= decay_age[31];
   end
+
+  stale_flag u_decay_age (
+    .clk(bound_clk),
+    .now(now),
+    .timestamp(request[HIT_TS_HI:HIT_TS_LO]),
+    .stale(decay_stale)
+  );
 
   // CANDIDATES
   logic [3:0] not_below;

@@ -176,7 +176,6 @@ module dcc_quadrant
     .request_oldest(request_oldest),
     .request_timestamp(request_timestamp),
     .reference(reference),
-    .now_hold(now_hold),
     .clear_active(clear_active),
     .clear_address(clear_address),
     .clear_done(clear_done),
@@ -196,13 +195,27 @@ module dcc_quadrant
 
   assign stat_clear_done = clear_done;
 
-  // RMW PIPELINES
-  // A late implant's age against now, once for the four pipelines
-  logic [31:0] request_age;
-  logic        request_stale;
+  // TIME HOLD
+  time_hold u_time_hold (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .now(now),
+    .reference(reference),
+    .queue_empty(queue_empty),
+    .now_hold(now_hold)
+  );
 
-  assign request_age = now - request_timestamp;
-  assign request_stale = request_age[31];
+  // RMW PIPELINES
+  // A late implant's age against now, taken at its request stage beside the ports for the four
+  // pipelines, which take the flag in their access stage.
+  logic access_stale;
+
+  stale_flag u_request_age (
+    .clk(clk_core),
+    .now(now),
+    .timestamp(request_timestamp),
+    .stale(access_stale)
+  );
 
   logic [3:0]       sram_mem_enable;
   logic [3:0]       sram_write_enable;
@@ -262,7 +275,7 @@ module dcc_quadrant
       .issue_index(issue_index[bank]),
       .request_energy(request_energy),
       .request_timestamp(request_timestamp),
-      .request_stale(request_stale),
+      .access_stale(access_stale),
       .reference(reference),
       .now(now),
       .inflight_implant(inflight_implant[bank]),

@@ -18,7 +18,7 @@ module rmw_pipeline
   input  logic [3:0]  issue_index,
   input  logic [13:0] request_energy,
   input  logic [31:0] request_timestamp,
-  input  logic        request_stale,
+  input  logic        access_stale,
   input  logic [31:0] reference,
   input  logic [31:0] now,
   output logic        inflight_implant,
@@ -86,7 +86,6 @@ module rmw_pipeline
   logic [3:0]  access_index;
   logic [13:0] access_energy;
   logic [31:0] access_timestamp;
-  logic        access_stale;
   logic        access_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +120,6 @@ module rmw_pipeline
   always_ff @(posedge access_clk) begin
     access_energy <= request_energy;
     access_timestamp <= request_sweep ? reference : request_timestamp;
-    access_stale <= request_stale;
   end
 
   // An implant one stage behind a yielding sweep, at the same address, reads before the
@@ -247,8 +245,8 @@ module rmw_pipeline
   // Nothing is stored later than now, so an age against now of 2^31 or more has passed
   // the point where the serial compares would read it as a later time. Such a record
   // counts as expired and is cleared by the sweep, and such an implant leaves the record
-  // as it is. The implant's own age was taken at its request stage, which is exact here
-  // because now moves by at most 1 us over the two stages.
+  // as it is. The implant's own age against now was taken at its request stage
+  // (access_stale, registered beside the ports, which holds it in the access stage).
   assign record_age = now_copy - old_timestamp;
   assign record_stale = record_age[31];
   assign hit_stale = write_implant & write_stale;

@@ -11,7 +11,6 @@ module sweep_control
   input  logic            request_oldest,
   input  logic [31:0]     request_timestamp,
   output logic [31:0]     reference,
-  output logic            now_hold,
   output logic            clear_active,
   output logic [7:0]      clear_address,
   output logic            clear_done,
@@ -127,25 +126,6 @@ module sweep_control
   // no reset, loaded from now while the queue is empty in reset
   always_ff @(posedge reference_clk) begin
     reference <= queue_empty ? now : request_timestamp;
-  end
-
-  // TIME HOLD
-  // The top takes no word while a waiting hit has let the reference fall 2^29 - 2^24 us or more
-  // behind now. A hit that waits for the event port can hold the reference for any time. The
-  // flop acts one cycle after `now` moves, and the distributor lets no long step (2^24 us or
-  // more) follow a move of `now` at once, so now - reference stays below 2^29 + 2^30 - 1 while
-  // a hit waits (the plan, Time hold). With no hit waiting the reference catches up in the next
-  // cycle, so a jump of now alone raises no hold.
-  logic [31:0] lag;
-
-  assign lag = now - reference;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      now_hold <= 1'b0;
-    end else begin
-      now_hold <= ~queue_empty & ((|lag[31:29]) | (&lag[28:24]));
-    end
   end
 
   // EXPIRED PULSES

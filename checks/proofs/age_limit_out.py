@@ -6,10 +6,10 @@ import sys
 # reference from before that change. Every pattern must match exactly once.
 REPLACEMENTS = [
     ("  input  logic [31:0] now,\n", ""),
-    ("  input  logic        request_stale,\n", ""),
+    ("  input  logic        access_stale,\n", ""),
     ("  output logic        read_live,\n", ""),
     ("    now_copy <= now;\n", "    now_copy <= '0;\n"),
-    ("    access_stale <= request_stale;\n", "    access_stale <= 1'b0;\n"),
+    ("    write_stale <= access_stale;\n", "    write_stale <= 1'b0;\n"),
     ("  assign record_stale = record_age[31];\n", "  assign record_stale = 1'b0;\n"),
     ("  assign hit_stale = write_implant & write_stale;\n", "  assign hit_stale = 1'b0;\n"),
     ("  assign read_live = live;\n", ""),
