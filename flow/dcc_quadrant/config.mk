@@ -104,6 +104,12 @@ export PLACE_DENSITY_LB_ADDON = 0.08
 # 331 cells of each into the central region, and 463 nets crossed the level of
 # b1 and b2 in place of 293.
 export BAND_FENCES = 1
+# The time hold and the ages of an implant and of a decay against now take the
+# late `now` port straight into a register, so they stand in a fence of their
+# own just above the ports' corner (flow/scripts/band_regions.tcl): 10 rows
+# over the corner's width, about twice their cell area.
+export PORT_FENCE_INSTANCES = u_time_hold u_request_age u_evaluator/u_decay_age
+export PORT_FENCE_HEIGHT    = 37.8
 
 # RESET TREE
 # The reset's release is timed as recovery, so it gets a buffered tree of its
@@ -215,6 +221,13 @@ export ECO ?= 1
 # buffers ahead of one gate.
 export GATE_SKEW_SCAN_PINS = SCD
 export GATE_SKEW_MAX_STEPS = 8
+# No step takes a gated register's clock at slow past GATE_SKEW_INSERTION_BAR,
+# or further than GATE_SKEW_SPREAD_BAR after the earliest register's, both in
+# the flow's arrival without derate (the own clock check reads about 5% more):
+# with the check's figures from before the record age limit, 2.911 and
+# 0.806 ns.
+export GATE_SKEW_INSERTION_BAR = 2.75
+export GATE_SKEW_SPREAD_BAR    = 0.76
 # A gated register on a port path stays within this much of the mean arrival
 # of all registers (sign-off's bar is 0.5 ns with macros), and the fast
 # corner's room counts at the ratio of the tree's delays there (1.094 against

@@ -26,6 +26,55 @@ proc band_boxes {} {
   return $boxes
 }
 
+# PORT FENCE
+# The logic that takes the late `now` port straight into a register (the time
+# hold, and the ages of an implant and of a decay against now) stands in the
+# rows just above the ports' corner. Left free, the placer drew the time hold
+# with the sweep control in the rows west of b0 (q-route-58), and `now` took
+# 1.1 ns through the west channel before the compare. PORT_FENCE_INSTANCES
+# names the instances, PORT_FENCE_HEIGHT the fence's height in um; the fence
+# spans the corner's width, from the top of the corner box.
+proc port_fence_box {} {
+  if {[flow_env PORT_FENCE_INSTANCES ""] eq ""} {
+    return {}
+  }
+  lassign [floorplan_corner_box] x0 - x1 y0
+  set rows [expr {int(ceil([flow_dbu $::env(PORT_FENCE_HEIGHT)] / double([[flow_site] getHeight])))}]
+  return [list $x0 $y0 $x1 [expr {$y0 + $rows * [[flow_site] getHeight]}]]
+}
+
+proc port_fence_member {name} {
+  foreach instance $::env(PORT_FENCE_INSTANCES) {
+    if {[string match "$instance/*" $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_fence_create {} {
+  set box [port_fence_box]
+  if {![llength $box]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block port_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region port_fence]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [port_fence_member [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cell of PORT_FENCE_INSTANCES ($::env(PORT_FENCE_INSTANCES)) found"
+  }
+  puts [format "Fence port_fence (%.2f to %.2f um): %d cells" [flow_um [lindex $box 1]] [flow_um [lindex $box 3]] $count]
+}
+
 proc band_regions_create {} {
   set block [ord::get_db_block]
   set pattern [format {^%s\\?\[(\d+)\\?\]} $::env(RMW_INSTANCES)]
@@ -49,6 +98,7 @@ proc band_regions_create {} {
     }
     puts [format "Fence %s (%.2f to %.2f um): %d cells" $name [flow_um [lindex $box 1]] [flow_um [lindex $box 3]] $count]
   }
+  port_fence_create
 }
 
 # Cells added since the fences were drawn (buffers, clock cells, diodes) join
@@ -59,7 +109,12 @@ proc band_regions_join {} {
   set block [ord::get_db_block]
   set joined 0
   set left 0
-  foreach band [band_boxes] {
+  set fences [band_boxes]
+  set port_box [port_fence_box]
+  if {[llength $port_box]} {
+    lappend fences [list port_fence $port_box {} $port_box]
+  }
+  foreach band $fences {
     lassign $band name box members catchment
     lassign $box x0 y0 x1 y1
     lassign $catchment cx0 cy0 cx1 cy1
@@ -85,7 +140,7 @@ proc band_regions_join {} {
       }
     }
   }
-  puts "$joined new cells joined the band fences, $left left them"
+  puts "$joined new cells joined the fences, $left left them"
 }
 
 # The fences serve placement only. Antenna diodes join no group, and the

@@ -1,5 +1,6 @@
 source flow/scripts/flow_util.tcl
 source flow/scripts/timing_util.tcl
+source flow/scripts/macro_antennas.tcl
 set ::clock_tree_built 1
 flow_open
 set block [ord::get_db_block]
@@ -100,6 +101,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::
 set_dont_use [flow_env ECO_DELAY_CELLS ""]
 repair_design -slew_margin [flow_env SLEW_MARGIN 0] -cap_margin [flow_env CAP_MARGIN 0]
 unset_dont_use [concat [flow_env ECO_DONT_USE ""] [flow_env ECO_DELAY_CELLS ""]]
+# A diode again beside each SRAM input whose net the repair split
+# (flow/scripts/macro_antennas.tcl).
+macro_antenna_topup sram_[regsub {^\d+_} $stage ""]
 
 # Only new and resized cells may move in legalization. Moved neighbours took
 # their routed pins with them, and the first pass of the reroute found 88,455

@@ -1,5 +1,6 @@
 source flow/scripts/flow_util.tcl
 source flow/scripts/timing_util.tcl
+source flow/scripts/macro_antennas.tcl
 set ::clock_tree_built 1
 flow_open
 global_connect
@@ -36,4 +37,5 @@ foreach corner $::env(CORNERS) {
 }
 close $clocks
 sram_offset_report $::env(FLOW_REPORTS)/15_final_sram_offsets.txt
+macro_antenna_report $::env(FLOW_REPORTS)/15_final_macro_antennas.txt
 exec cat $::env(FLOW_REPORTS)/15_final_clocks.txt >@ stdout

@@ -84,8 +84,11 @@ proc eco_gate_skew_limits {inst movable} {
 # one that the port budgets count from. The mean of the port registers alone,
 # which q-eco-22 took, lay above it, and q-signoff-18 found the hit queue's
 # entry registers 0.579 ns after the mean of all (bar 0.5).
-proc eco_gate_skew_port_means {} {
-  return [dict map {corner entry} [register_arrival [register_clock_pins]] {lindex $entry 0}]
+proc eco_gate_skew_port_means {{arrivals ""}} {
+  if {$arrivals eq ""} {
+    set arrivals [register_arrival [register_clock_pins]]
+  }
+  return [dict map {corner entry} $arrivals {lindex $entry 0}]
 }
 
 # How much later a gate's port registers may take their clock, in ns: the
@@ -105,6 +108,29 @@ proc eco_gate_skew_port_room {inst} {
       set scale [expr {$corner eq [lindex $::env(CORNERS) 0] ? 1.0 : $::env(GATE_SKEW_FAST_SCALE)}]
       set room [expr {min($room, ($::env(GATE_SKEW_PORT_SKEW) - ($value - [dict get $::eco_gate_skew_means $corner])) / $scale)}]
     }
+  }
+  return $room
+}
+
+# How much later a gate's registers may take their clock at the first corner,
+# in ns: the least room under GATE_SKEW_INSERTION_BAR and under the earliest
+# register's arrival plus GATE_SKEW_SPREAD_BAR. q-eco-26's third round put
+# the hit queue's window registers 0.98 ns after the earliest register, and
+# the own clock check read insertion 3.052 ns and spread 1.040 ns at slow
+# (checks_q26), past the 2.911 and 0.806 ns that it read on q-eco-24. The bars
+# count the flow's arrival without derate; the check's late derate reads about
+# 5% more.
+proc eco_gate_skew_clock_room {inst} {
+  set corner [lindex $::env(CORNERS) 0]
+  set room 1e9
+  foreach sink [trunk_sinks $inst] {
+    set arrival [clock_arrival [string map {\\ ""} $sink]]
+    if {![dict exists $arrival $corner]} {
+      continue
+    }
+    set value [dict get $arrival $corner]
+    set room [expr {min($room, $::env(GATE_SKEW_INSERTION_BAR) - $value,
+                        $::eco_gate_skew_earliest + $::env(GATE_SKEW_SPREAD_BAR) - $value)}]
   }
   return $room
 }
@@ -166,14 +192,16 @@ proc eco_gate_skew {gate_master feed_master step setup_margin hold_margin max_st
   puts "Gate skew: [dict size $::eco_gate_skew_ports] registers on port paths"
   set inserted 0
   for {set pass 1} {$pass <= $max_steps} {incr pass} {
-    set ::eco_gate_skew_means [eco_gate_skew_port_means]
+    set arrivals [register_arrival [register_clock_pins]]
+    set ::eco_gate_skew_means [eco_gate_skew_port_means $arrivals]
+    set ::eco_gate_skew_earliest [lindex [dict get $arrivals [lindex $::env(CORNERS) 0]] 1]
     set moved 0
     dict for {name entry} $gates {
       lassign $entry inst input steps
       lassign [eco_gate_skew_limits $inst $movable] enable_setup launch_setup capture_hold
       if {$enable_setup eq "INF" || $enable_setup >= $setup_margin || $steps >= $max_steps
           || $launch_setup - $step <= $enable_setup || $capture_hold - $step < $hold_margin
-          || [eco_gate_skew_port_room $inst] < $step} {
+          || [eco_gate_skew_port_room $inst] < $step || [eco_gate_skew_clock_room $inst] < $step} {
         continue
       }
       # Through the resizer, so that its parasitics stay in step (buffers

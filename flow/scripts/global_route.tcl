@@ -83,6 +83,9 @@ global_route -end_incremental -congestion_report_file $congestion -congestion_it
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+# The repairs split some SRAM input nets and left the diode on the driver's
+# side: 56 of 868 SRAM inputs had none within 40 um (q-route-58).
+macro_antenna_topup sram_grt
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $congestion -congestion_iterations $::env(GRT_INCREMENTAL_ITERATIONS) -allow_congestion
 

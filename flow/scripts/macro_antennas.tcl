@@ -121,14 +121,42 @@ proc macro_antennas {} {
   return [dict get $state count]
 }
 
-# Writes each SRAM input whose net has no diode within REACH um of the pin
-# after the repairs, which may have split the nets, and the count of those
-# with one.
+# Writes each SRAM input whose net has no diode within REACH um of the pin,
+# and the count of those with one.
 proc macro_antenna_report {path {reach 40}} {
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![macro_antenna_skip_net [$iterm getNet]]} {
+        incr total
+      }
+    }
+  }
+  set missing [lmap item [macro_antenna_uncovered $reach] {
+    lassign $item inst iterm net
+    format "%s/%s %s" [$inst getName] [[$iterm getMTerm] getName] [$net getName]
+  }]
+  set covered [expr {$total - [llength $missing]}]
+  set handle [open $path w]
+  puts $handle "SRAM inputs with a diode within $reach um: $covered"
+  puts $handle "SRAM inputs without: [llength $missing]"
+  foreach line $missing {
+    puts $handle "  $line"
+  }
+  close $handle
+  puts "Macro antenna diodes: $covered SRAM inputs with a diode within $reach um, [llength $missing] without ($path)"
+}
+
+# The SRAM inputs whose net has no diode within REACH um of the pin, as
+# {inst iterm net} lists. A repair that buffers such a net leaves the diode on
+# the driver's side, with the new buffer's net on the pin.
+proc macro_antenna_uncovered {reach} {
   set block [ord::get_db_block]
   set limit [flow_dbu $reach]
-  set covered 0
-  set missing {}
+  set uncovered {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -150,19 +178,36 @@ proc macro_antenna_report {path {reach 40}} {
           }
         }
       }
-      if {$near} {
-        incr covered
-      } else {
-        lappend missing "[$inst getName]/[[$iterm getMTerm] getName] [$net getName]"
+      if {!$near} {
+        lappend uncovered [list $inst $iterm $net]
       }
     }
   }
-  set handle [open $path w]
-  puts $handle "SRAM inputs with a diode within $reach um: $covered"
-  puts $handle "SRAM inputs without: [llength $missing]"
-  foreach line $missing {
-    puts $handle "  $line"
+  return $uncovered
+}
+
+# A diode beside each SRAM input that the repairs left without one within
+# REACH um, named with TAG; the caller legalizes and routes them. Returns the
+# number placed.
+proc macro_antenna_topup {tag {reach 40}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+  set pin [macro_antenna_pin $master]
+  set count 0
+  foreach item [macro_antenna_uncovered $reach] {
+    lassign $item inst iterm net
+    lassign [$iterm getAvgXY] found x y
+    lassign [macro_antenna_outside $inst $x $y] x y
+    set name "${tag}_antenna_$count"
+    if {[$block findInst $name] ne "NULL"} {
+      error "instance $name exists already"
+    }
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm $pin] connect $net
+    incr count
   }
-  close $handle
-  puts "Macro antenna diodes: $covered SRAM inputs with a diode within $reach um, [llength $missing] without ($path)"
+  puts "Macro antenna diodes: $count more beside SRAM inputs that the repairs left without one ($tag)"
+  return $count
 }

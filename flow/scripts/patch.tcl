@@ -35,6 +35,7 @@ source flow/scripts/clock_trunk.tcl
 source flow/scripts/gate_skew.tcl
 source flow/scripts/eco_corrections.tcl
 source flow/scripts/patch_util.tcl
+source flow/scripts/macro_antennas.tcl
 source $::env(MACRO_PLACEMENT_TCL)
 set ::clock_tree_built 1
 flow_open
@@ -157,6 +158,7 @@ patch_gate_trim [$db findMaster $::env(CLOCK_GATE_CELL)] [$db findMaster $::env(
 unset_dont_use [flow_env ECO_DELAY_CELLS ""]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 unset_dont_use [flow_env ECO_DONT_USE ""]
+macro_antenna_topup sram_patch
 patch_legalize $cells_before
 
 # ROUTE THE CHANGED NETS
