@@ -116,6 +116,15 @@ corner was 106.72 um wide, the 304 port nets fanned out from there through
 the central region's south-west, and global routing stood 9,346 over there
 and across b3.
 
+The logic that takes the late ``now`` port straight into a register stands in
+a fence of its own, 10 rows (37.80 um) high over the corner's width, just above
+the corner: the time hold (u_time_hold), the implant's age against ``now`` at its
+request stage (u_request_age, which the four RMW pipelines take in their access
+stage) and the decay's (u_evaluator/u_decay_age). The fence serves placement
+and goes with the band's at the tree stage. Without it the time hold stood with
+the sweep control in the rows west of b0, and ``now`` took 1.1 ns through the
+west channel before its compare (q-route-58).
+
 The sizes follow from three settings:
 
 - Width. The banks are 596.48 um wide, and the channels beside them take
