@@ -1,16 +1,14 @@
 source flow/top/top_timing.tcl
 source flow/top/top_objects.tcl
 source flow/top/buffer_chains.tcl
-source flow/scripts/macro_antennas.tcl
 set ::clock_tree_built 1
 top_open
 set block [ord::get_db_block]
 
-# BLOCK ANTENNAS
-# The quadrant's abstract and the SRAMs' LEF have no antenna values for what
-# lies inside them, so check_antennas cannot see a net that breaks the rule
-# there. Every input of a quadrant or an event buffer SRAM, and every gate
-# that one drives, gets a diode beside it.
+# QUADRANT ANTENNAS
+# The quadrant's abstract has no antenna values, so check_antennas cannot
+# see a net that breaks the rule inside it. Every quadrant input and every
+# gate that a quadrant drives gets a diode beside it.
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 foreach term [$diode_master getMTerms] {
   if {[$term getSigType] ni {POWER GROUND}} {
@@ -26,8 +24,8 @@ proc place_diode {net x y} {
   [$diode findITerm $diode_pin] connect $net
   incr diodes
 }
-foreach hardened [concat [dict values [top_quadrants]] [dict values [top_slices]]] {
-  foreach iterm [$hardened getITerms] {
+dict for {index quadrant} [top_quadrants] {
+  foreach iterm [$quadrant getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
@@ -37,12 +35,7 @@ foreach hardened [concat [dict values [top_quadrants]] [dict values [top_slices]
       continue
     }
     if {[$iterm isInputSignal]} {
-      if {[[$hardened getMaster] getName] eq $::env(SRAM_NAME)} {
-        # outside the SRAM's halo, on its side nearest to the pin
-        place_diode $net {*}[macro_antenna_outside $hardened $x $y]
-      } else {
-        place_diode $net $x [expr {$y - [[flow_site] getHeight]}]
-      }
+      place_diode $net $x [expr {$y - [[flow_site] getHeight]}]
     } else {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
@@ -53,7 +46,7 @@ foreach hardened [concat [dict values [top_quadrants]] [dict values [top_slices]
     }
   }
 }
-puts "Block antenna diodes: $diodes"
+puts "Quadrant antenna diodes: $diodes"
 global_connect
 detailed_placement
 check_placement -verbose
@@ -107,11 +100,8 @@ if {[top_remove_buffer_chains $::env(BUFFER_CHAIN_LIMIT)]} {
 # with its default rounds it stopped on them (GRT-0232) or ran for over 70
 # minutes (top-route-19). Few rounds, and overflow allowed: the detailed
 # router takes what is left, and the congestion report lists it.
-proc top_incremental_route {congestion {topup ""}} {
+proc top_incremental_route {congestion} {
   global_route -start_incremental
-  if {$topup ne ""} {
-    macro_antenna_topup $topup
-  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion \
     -congestion_iterations $::env(GRT_INCREMENTAL_ITERATIONS) -allow_congestion
@@ -131,10 +121,7 @@ top_reports global_route_rerouted "global route estimate"
 # once more.
 top_repair_design
 top_repair_unbuffered $::env(GRT_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
-# A diode again beside each block input whose net the repairs split
-# (flow/scripts/macro_antennas.tcl), routed with the changed nets.
-top_incremental_route $congestion block
-macro_antenna_report $::env(FLOW_REPORTS)/global_route_block_antennas.txt
+top_incremental_route $congestion
 
 # ANTENNAS
 # Repaired after detailed routing (flow/top/detail_route.tcl), as in the
