@@ -741,6 +741,10 @@ def wrap(case):
     case.core_reset()
     late_past_half(case)
     case.core_reset()
+    decay_past_half(case)
+    case.core_reset()
+    decay_below_half(case)
+    case.core_reset()
     held_time(case)
     case.core_reset()
     idle_jumps(case)
@@ -847,6 +851,70 @@ def late_past_half(case):
     assert not case.send([dcc.decay(*pixel, energy(rng), case.now)])
     case.expired(exact=True)
     case.counters()
+
+
+def decay_past_half(case):
+    """Decays exactly 2^31 before `now`, one in every quadrant, whose window holds a record that
+    would read as live once `now` has moved on, with WINDOW = EXPIRY = 2^31 - 1.
+
+    Right after the core reset, implant R goes to address 255 of one bank in each quadrant, and
+    markers sent back to back move `now` on to 8 us short of 2^32 past R before the idle sweep
+    reaches that address. Each decay D beside R, 2^31 - 8 us after R, is late, and the marker
+    taken right after it moves `now` on by 16 us before D reads R. R's age against `now` has then
+    wrapped past 2^32 to 8 us, and D's own age is past 2^31, so D must find no candidate.
+    """
+    rng = case.random
+    limit = (1 << 31) - 1
+    case.configure(dcc.EXPIRY, limit)
+    case.configure(dcc.WINDOW, limit)
+    step = 16
+    t = 1_000_000_000
+    records = [(32 * (number >> 1) + 30 + (number >> 1), 32 * (number & 1) + 30 + (number & 1)) for number in range(4)]
+    assert all((row & 31) >> 1 << 4 | (column & 31) >> 1 == 255 for row, column in records)
+    hits = [dcc.implant(*pixel, energy(rng), t + step * number) for number, pixel in enumerate(records)]
+    now = t + step * 3
+    target = t + (1 << 32) - step // 2
+    while now != target:
+        now += min(LEAP, target - now)
+        hits.append(dcc.marker(now & MASK))
+    for row, column in records:
+        hits += [dcc.decay(row - 1, column - 1, energy(rng), now - (1 << 31) & MASK), dcc.marker(now + step & MASK)]
+        now += step
+    assert not case.send(hits)
+    assert case.chip.counters["no_candidate"] == len(records)
+    case.counters()
+    case.configure(dcc.WINDOW, 1_000)
+    case.configure(dcc.EXPIRY, 100_000)
+
+
+def decay_below_half(case):
+    """Late implants and decays 2^31 - 1 us before `now`, in every bank of every quadrant, with
+    EXPIRY = 2^31 - 1 so that the sweep keeps the implants.
+
+    `now` is 0x60000000, with bits 28:0 zero. Each decay finds the implant of its own timestamp
+    beside it, whose age against `now` is 2^31 - 1, and gives a late data word. A decay age read
+    one us or more too high reaches 2^31, and the decay would find no candidate.
+    """
+    rng = case.random
+    case.configure(dcc.EXPIRY, (1 << 31) - 1)
+    now = 0x6000_0000
+    t = now - (1 << 31) + 1 & MASK
+    hits = [dcc.marker(now)]
+    for number in range(4):
+        chosen = []
+        for bank in range(4):
+            while True:
+                pixel = bank_pixel(rng, number, bank, 2)
+                if all(max(abs(pixel[0] - row), abs(pixel[1] - column)) >= 3 for row, column in chosen):
+                    break
+            chosen.append(pixel)
+            down, right = rng.choice(dcc.NEIGHBORHOOD)
+            hits += [dcc.implant(*pixel, energy(rng), t), dcc.decay(pixel[0] - down, pixel[1] - right, energy(rng), t)]
+    words = case.send(hits)
+    assert len(words) == 16 and all(word >> 124 & 1 for word in words)
+    assert case.now == now
+    case.counters()
+    case.configure(dcc.EXPIRY, 100_000)
 
 
 def held_time(case):
