@@ -3,18 +3,18 @@ dcc_quadrant,bench_decay_interval,4
 dcc_quadrant,bench_event_rate,0.8888
 dcc_quadrant,bench_hit_to_event_cycles,16
 dcc_quadrant,bench_insert_rate,0.9983
-dcc_quadrant,cell_area_um2,476204
+dcc_quadrant,cell_area_um2,470797
 dcc_quadrant,core_area_um2,994460
 dcc_quadrant,die_area_um2,1.01231e+06
 dcc_quadrant,excepted_endpoints,0
 dcc_quadrant,exceptions,2
-dcc_quadrant,hold_slack_ns,0.046894
+dcc_quadrant,hold_slack_ns,0.037313
 dcc_quadrant,period_ns,7.299
-dcc_quadrant,power_mw,17.6294
-dcc_quadrant,setup_slack_ns,-1.29348
-dcc_quadrant,synth_cells,20378
-dcc_quadrant,timed_endpoints,16486
-dcc_quadrant,wire_length_um,2.11736e+06
+dcc_quadrant,power_mw,16.654
+dcc_quadrant,setup_slack_ns,-1.25019
+dcc_quadrant,synth_cells,20352
+dcc_quadrant,timed_endpoints,16456
+dcc_quadrant,wire_length_um,2.11066e+06
 dcc_top,bench_decay_interval,4
 dcc_top,bench_event_rate,0.8888
 dcc_top,bench_hit_to_event_cycles,16

@@ -61,8 +61,11 @@ Which layout is of which commit:
 Every sign-off miss stands in signoff/pending with its figure, cause and attempts.
 runs/runs.csv gives each run's commit, and runs/dcc_quadrant_closure.rst the records.
 
-- Quadrant (q-signoff-25 on q-eco-27): **SIGNOFF FAIL** (not signed off). Open: slack
-  (pending); failed: antenna and electrical.
+- Quadrant (q-signoff-25 on q-eco-27): **SIGNOFF FAIL** (not signed off), 26 passed.
+  Open: slack (pending); failed: antenna and electrical (max fanout 13 against 8 on
+  three repair buffers of the third ECO round, slew 0.682 ns against 0.595 ns at
+  u_bank_3's A_DIN[41]). drc with the kit's extra rules, lvs, routing, clocks, ir,
+  power (16.65 mW), gatesim, bench, coverage and mutants pass.
   - setup -1.250 ns at slow in the flow's final extraction (TNS -15.67 ns, against
     -1.240 ns and -37.35 ns on q-eco-26). No path from the `now` port misses any more,
     and the evaluator's best record reads -0.33 ns on the second ECO round's database
@@ -101,9 +104,12 @@ runs/runs.csv gives each run's commit, and runs/dcc_quadrant_closure.rst the rec
   bench-random`) and its fault case (`make bench-random-fault`); the wrap test's decays
   at the age limit's edge, which catch the two mutants that the stale flag let survive
   (commit 35aae2a); the proofs of the registers beside the ports and their fault cases.
-  With all of them both mutant draws pass: the quadrant's catches 50 of 50, the top's
-  all but a test_mode mutant inside the APB reset synchronizer and an enable mutant of a
-  write-stage clock gate that changes only the SRAM's idle write-data pins.
+  With them the quadrant's draw catches 30 of 30 and 20 of 20 (q-signoff-25). A run
+  of `signoff run signoff/dcc_top.toml --only mutants` on the tree of commit 35aae2a
+  caught all but a test_mode mutant inside the APB reset synchronizer and an enable
+  mutant of a write-stage clock gate that changes only the SRAM's idle write-data pins.
+- CI: a clean clone of commit 35aae2a with an empty HOME printed "ci: 9 passed, 0
+  failed" beside the layout runs.
 - Bench: the runs took 42 s and 46 s together in the latest runs at the two levels,
   against the 40 s that the sign-off command asks for, on a loaded machine.
 
@@ -130,7 +136,7 @@ test.
 | event port rate, all quadrants busy | n / (n + 2) | 0.889 (16 / 18) | bench full_rate; q-signoff-23 |
 | bench coverage, lines and branches | >= 90% | quadrant 100% and 100%, top 99.6% and 99.6% | `signoff run --only coverage` in CI, commit 081537b; q-signoff-23 |
 | mutants caught, all and control, top draw | 26 of 30, 14 of 20 | 29 of 30 (one proved equivalent), 20 of 20; the survivor (test_mode stuck at 0 inside the APB reset synchronizer) shows only where test_mode changes within two scan clock edges of presetn, which the interface note does not define | `signoff run --only mutants` in CI, commit 081537b |
-| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` (CI), commit be6ad3c; q-signoff-23 |
+| mutants caught, quadrant draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | q-signoff-25 (commit 35aae2a's bench) |
 | quadrant cells (no buffers) | about 17,000 | 17,216 at EVENT_QUEUE_DEPTH = 10 | ORFS synthesis, commit b2bed95 |
 | top's own cells (no buffers) | about 11,000 | 13,992 | ORFS synthesis, commit 16bd198 |
 | partition starting utilization | 53% | 52.90% at RTL freeze (q-route-10); **58.94%** on q-route-59's floorplan with the record age limit, the time hold, the band link and the registers beside the ports (59.04% in the flow's floorplan report; pending) | own area check, checks_q27 |
@@ -140,7 +146,7 @@ test.
 | quadrant setup at the slow corner, routed and extracted | WNS >= 0 | **-1.250 ns** (TNS -15.67 ns; pending) | q-signoff-25 on q-eco-27 |
 | quadrant hold, routed | WNS >= 0 | +0.030 ns at fast by the flow | q-eco-27 final stage |
 | quadrant port registers against the mean clock arrival | within 0.5 ns | pass | q-signoff-25 clocks |
-| quadrant DRC (the kit's main and extra rules) and LVS | 0 | lvs passes; drc: see q-signoff-25 | q-signoff-25 |
+| quadrant DRC (the kit's main and extra rules) and LVS | 0 | pass | q-signoff-25 |
 | quadrant antenna | 0 nets over 200 | **1 net** (hit_data[1] at a hold buffer, 246.6 on Metal2); the own strict check reads 251.3 at the same place | q-signoff-25; own strict antenna check, checks_q27 |
 | quadrant insertion delay and spread, routed | <= 2.7 ns, <= 0.6 ns | 2.576 ns, spread **0.734 ns** at slow (the hit queue's window registers behind the gate skew) | own clock-tree check, q-eco-27 (checks_q27) |
 | quadrant skew table against the routed tree | within 0.1 ns | **0.106 ns** at u_bank_1 at slow, table written from q-eco-25; each bank within the 1.2 ns limit against its own read and write registers | own skew check, q-eco-27 (checks_q27) |
